@@ -40,7 +40,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) design.json
 	@cat $(SYNTH_DIR)/registers_by_clock.txt
 
 # both modes' constraints on the synthesized netlist; a check_setup finding or a query that matches nothing fails
-.PHONY: check-constraints eqcheck-synth eqcheck-placed tool-versions
+.PHONY: check-constraints equivalence-synth equivalence-placed tool-versions
 check-constraints: $(SYNTH_NETLIST)
 	@for mode in func shift; do \
 	    report=$(SYNTH_DIR)/check_$$mode; \
@@ -54,11 +54,11 @@ check-constraints: $(SYNTH_NETLIST)
 
 # equivalence of the synthesized netlist, and of the last placed one with its chains, with the RTL
 EQCHECK_DIR := build/eqcheck
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	tools/eqcheck.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth $(RTL_FILES)
 
 PLACED_DB ?= build/flow/4_scan_stitch.odb
-eqcheck-placed: $(PLACED_DB)
+equivalence-placed: $(PLACED_DB)
 	@mkdir -p $(EQCHECK_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(PLACED_DB)) $(abspath $(EQCHECK_DIR)/placed.v) > $(EQCHECK_DIR)/export.tcl
 	$(ROUTER) -exit $(EQCHECK_DIR)/export.tcl > $(EQCHECK_DIR)/export.log 2>&1
