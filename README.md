@@ -56,13 +56,12 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 | `flow/` | The Tcl flow: settings, floorplan, grid, scan, placement, clock tree, routing, finishing, views |
 | `tools/` | Everything that names the four team tools: make include, synthesis script, equivalence job |
 | `checks/` | The project's own checks |
-| `signoff/` | Sign-off configuration, the specification's locked limits, and the pending list |
+| `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | The runs table and records |
 
 ## Open points
 
-- The locked limits plan 100,000 cells, while the requirements speak of about 50,000; the size check therefore allows 150,000 synthesized cells. Synthesis gives 43,385. It stands in `signoff/pending` as a project row.
 - The sign-off RTL comparison proves all but 245 of 41,826 compare points, which rest on 20,000 random cycles (the key hash registers).
 - Three mutants survive the bench: a sketch read enable stuck at 1 and two lane-buffer conditions that no traffic reaches (entry 3 after a pop). They are within the bars and are explained in the specification's verification section.
 - About 7,000 hold buffers sit on scan-input pins, since SI pins are hold-checked in functional mode; the chain order is the likely lever.
