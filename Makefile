@@ -44,7 +44,7 @@ ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) synth check-constraints
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
+	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
 	signoff run signoff/granadilla.toml --early $(RESULTS)/4_scan_stitch.def
 	signoff run signoff/granadilla.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
@@ -94,7 +94,7 @@ $(eval $(call inputs_rule,5_place,$(RESULTS)/4_scan_stitch.odb $(SDC) flow/place
 $(eval $(call stage_rule,5_place,$(RESULTS)/4_scan_stitch.odb,flow/place.tcl))
 $(RESULTS)/5_place.sum: $(RESULTS)/4_scan_stitch.odb
 
-$(eval $(call inputs_rule,6_cts,$(RESULTS)/5_place.odb $(SDC) flow/cts.tcl))
+$(eval $(call inputs_rule,6_cts,$(RESULTS)/5_place.odb $(SDC) flow/cts.tcl flow/scan.tcl flow/scan_hold.tcl))
 $(eval $(call stage_rule,6_cts,$(RESULTS)/5_place.odb,flow/cts.tcl,CTS_ARGS="$(CTS_ARGS)"))
 $(RESULTS)/6_cts.sum: $(RESULTS)/5_place.odb
 
@@ -106,7 +106,7 @@ $(eval $(call inputs_rule,8_route,$(RESULTS)/7_global_route.odb $(SDC) flow/rout
 $(eval $(call stage_rule,8_route,$(RESULTS)/7_global_route.odb,flow/route.tcl,CLOCK_TREE_BUILT=1))
 $(RESULTS)/8_route.sum: $(RESULTS)/7_global_route.odb
 
-$(eval $(call inputs_rule,9_final,$(RESULTS)/8_route.odb $(SDC) flow/finish.tcl))
+$(eval $(call inputs_rule,9_final,$(RESULTS)/8_route.odb $(SDC) flow/finish.tcl flow/scan.tcl flow/scan_hold.tcl))
 $(eval $(call stage_rule,9_final,$(RESULTS)/8_route.odb,flow/finish.tcl,CLOCK_TREE_BUILT=1))
 $(RESULTS)/9_final.sum: $(RESULTS)/8_route.odb
 

@@ -82,7 +82,7 @@ result $verdict "utilization [format %.2f $utilization]% ([format %.0f $cell_are
     over [format %.0f $free_core] um2; target $target_utilization% within $utilization_tolerance)"
 puts "NOTE utilization_without_taps [format %.2f $without_taps]%"
 
-# clock tree at the slow corner: latency over the register clock pins, and setup skew
+# clock tree at the slow and fast corners: latency over the register clock pins, and skew
 proc report_text {command} {
     sta::redirect_string_begin
     set failed [catch {uplevel 1 $command} message]
@@ -93,23 +93,27 @@ proc report_text {command} {
     return $text
 }
 
-foreach clock {clk reg_clk} {
-    set latency [report_text [list report_clock_latency -clock $clock -corner slow -digits 2]]
-    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+) latency\n\s+([-\d.]+) skew} $latency -> earliest latest spread]} {
-        result FAIL "$clock latency report unread"
-        continue
+foreach {corner tag} {slow SS fast FF} {
+    foreach clock {clk reg_clk} {
+        set latency [report_text [list report_clock_latency -clock $clock -corner $corner -digits 2]]
+        if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+) latency\n\s+([-\d.]+) skew} $latency -> earliest latest spread]} {
+            result FAIL "$clock latency report at $tag unread"
+            continue
+        }
+        if {$latest <= 0.0} {
+            result FAIL "$clock has no clock tree latency at $tag, so the clock is not propagated"
+            continue
+        }
+        puts "FIGURE ${clock}_insertion_ps $earliest to $latest at $tag (arrival spread $spread over register and macro clock pins)"
+        foreach check {setup hold} {
+            set skew_report [report_text [list report_clock_skew -$check -clock $clock -corner $corner -digits 2]]
+            if {![regexp "(\[-\\d.\]+) $check skew" $skew_report -> skew]} {
+                result FAIL "$clock $check skew report at $tag unread"
+                continue
+            }
+            puts "FIGURE ${clock}_${check}_skew_ps $skew at $tag (largest $check skew between registers, uncertainty and CRPR included)"
+        }
     }
-    set skew_report [report_text [list report_clock_skew -clock $clock -corner slow -digits 2]]
-    if {![regexp {([-\d.]+) setup skew} $skew_report -> setup_skew]} {
-        result FAIL "$clock skew report unread"
-        continue
-    }
-    if {$latest <= 0.0} {
-        result FAIL "$clock has no clock tree latency, so the clock is not propagated"
-        continue
-    }
-    puts "FIGURE ${clock}_insertion_ps $earliest to $latest at SS (arrival spread $spread over register and macro clock pins)"
-    puts "FIGURE ${clock}_skew_ps $setup_skew at SS (largest setup skew between registers, uncertainty and CRPR included)"
 }
 
 # scan chains, traced from each scan_in port

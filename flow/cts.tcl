@@ -19,6 +19,10 @@ if {[info exists ::env(CTS_ARGS)]} {
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_args
 set_propagated_clock [all_clocks]
+
+# chains stitched again along the tree's leaves and branches, so that few hops cross between leaves
+set scan_step order
+source [file join [file dirname [info script]] scan.tcl]
 estimate_parasitics -placement
 
 # The macros need 50 ps of hold, which binds at the fast corner, so each is moved off its leaf
@@ -146,6 +150,8 @@ close $lead_report
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_hold.tcl]
+scan_hold_report $reports/scan_hold_before_repair.txt $hold_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -22,5 +22,8 @@ report_clock_skew >> $reports/final_slack.txt
 report_design_area >> $reports/final_slack.txt
 report_cell_usage >> $reports/final_slack.txt
 
+source [file join [file dirname [info script]] scan_hold.tcl]
+scan_hold_report $reports/scan_hold_final.txt 0.0
+
 write_verilog $results/granadilla_final.v
 save_stage

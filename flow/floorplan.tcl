@@ -114,20 +114,46 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
-# pins: lanes on the west edge, engines below the keep-out on the east, the rest south
+# Lane and engine pins are spread evenly over their spans in order of bit, alternating M4 and M6, so that
+# the chip's own routing can meet them at the pitch that the specification gives.
+proc track_y {layer y} {
+    lassign [dict get {M4 {0.012 0.048} M6 {0.016 0.064}} $layer] offset pitch
+    return [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
+}
+
+proc spread_pins {port side top bottom} {
+    set names [list ${port}_tvalid ${port}_tready]
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names "${port}_tdata\[$bit\]"
+    }
+    lappend names "${port}_tuser\[0\]" "${port}_tuser\[1\]"
+    set step [expr {($top - $bottom) / ([llength $names] - 1)}]
+    set x [expr {$side eq "west" ? 0.0 : $::die_width}]
+    set index 0
+    foreach name $names {
+        set layer [lindex {M4 M6} [expr {$index % 2}]]
+        set size [dict get {M4 {0.084 0.024} M6 {0.070 0.032}} $layer]
+        place_pin -pin_name $name -layer $layer -location [list $x [track_y $layer [expr {$top - $index * $step}]]] \
+            -pin_size $size -force_to_die_boundary
+        incr index
+    }
+}
+
 for {set lane 0} {$lane < 4} {incr lane} {
     set top [expr {$die_height - $lane * $lane_pin_span - $pin_corner_gap}]
     set bottom [expr {$die_height - ($lane + 1) * $lane_pin_span + $pin_corner_gap}]
-    set_io_pin_constraint -pin_names [get_ports row${lane}_*] -region left:$bottom-$top
+    spread_pins row$lane west $top $bottom
 }
 for {set engine 0} {$engine < 4} {incr engine} {
     set top [expr {$keepout_y - $engine * $engine_pin_span - $pin_corner_gap}]
     set bottom [expr {$keepout_y - ($engine + 1) * $engine_pin_span + $pin_corner_gap}]
-    set_io_pin_constraint -pin_names [get_ports engine${engine}_*] -region right:$bottom-$top
+    spread_pins engine$engine east $top $bottom
 }
+
+# clock, reset, register and test pins on the south edge
 set_io_pin_constraint -pin_names [get_ports {clk rst_n reg_* scan_*}] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance $pin_corner_gap \
-    -exclude right:$keepout_y-$die_height -exclude top:*
+    -exclude left:* -exclude right:* -exclude top:*
 
 source [file join [file dirname [info script]] grid.tcl]
 

@@ -1,4 +1,4 @@
-# scan_step is swap (after the floorplan) or stitch (after a first global placement)
+# scan_step is swap (after the floorplan), stitch (after a first global placement) or order (after the clock tree)
 set scan_block [ord::get_db_block]
 set scan_db [ord::get_db]
 set scan_clk_chains 16
@@ -88,7 +88,7 @@ proc scan_is_gated {net} {
 }
 
 # a chain starts and ends on a flip-flop of the free clock tree, since port timing counts from the tree's mean arrival;
-# a chain with none takes the nearest one from another chain of its clock
+# a chain with none trades its end for the nearest one in another chain of its clock
 proc scan_free_ends {chains first_chain last_chain movable_name} {
     upvar $movable_name movable
     set moved 0
@@ -126,9 +126,15 @@ proc scan_free_ends {chains first_chain last_chain movable_name} {
             if {$found eq ""} { error "scan: no flip-flop on a free clock branch for an end of chain $index" }
             lassign $found source position
             set inst [lindex $chains $source $position]
-            lset chains $source [lreplace [lindex $chains $source] $position $position]
-            set chain [lindex $chains $index]
-            lset chains $index [expr {$end eq "0" ? [linsert $chain 0 $inst] : [linsert $chain end $inst]}]
+            if {$source == $index || [lindex $chains $index $end] in $::scan_sync_members} {
+                lset chains $source [lreplace [lindex $chains $source] $position $position]
+                set chain [lindex $chains $index]
+                lset chains $index [expr {$end eq "0" ? [linsert $chain 0 $inst] : [linsert $chain end $inst]}]
+            } else {
+                # from another chain it trades places with the end, so that lengths stay, unless the end is a synchronizer's
+                lset chains $source $position [lindex $chains $index $end]
+                lset chains $index $end $inst
+            }
             incr moved
         }
     }
@@ -350,6 +356,91 @@ proc scan_order {items columns rows} {
     return $ordered
 }
 
+# nearest-neighbour path from a point, over items whose x and y are at indices 1 and 2
+proc scan_path_from {items x y} {
+    set rest $items
+    set ordered {}
+    while {[llength $rest]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach item $rest {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
+        }
+        set item [lindex $rest $best]
+        lappend ordered $item
+        set rest [lreplace $rest $best $best]
+        lassign [lrange $item 1 2] x y
+    }
+    return $ordered
+}
+
+proc scan_centroid {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# the clock gate whose branch holds a net, or the port for the free tree
+proc scan_branch_of {net} {
+    if {[info exists ::scan_branch_cache($net)]} { return $::scan_branch_cache($net) }
+    set branch ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set branch [$bterm getName] }
+    }
+    if {$branch eq ""} {
+        set driver [scan_driver $net]
+        if {$driver eq "NULL"} { error "scan: clock net [$net getName] has no driver" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set branch [$inst getName]
+        } elseif {[scan_is_repeater $inst]} {
+            set branch [scan_branch_of [[scan_repeater_input $inst] getNet]]
+        } else {
+            error "scan: clock net [$net getName] is driven by [$inst getName]"
+        }
+    }
+    set ::scan_branch_cache($net) $branch
+    return $branch
+}
+
+# Chains by clock tree: flip-flops of one leaf stay together, and the leaves of one clock gate's branch too,
+# so that a hop from QN to SI crosses a leaf only where a chain moves on. Inside each group the order is
+# by location, branches and leaves in a nearest-neighbour path from the lower left corner.
+proc scan_tree_order {items} {
+    set leaves [dict create]
+    foreach item $items {
+        set leaf [scan_net_of [lindex $item 0 0] CLK]
+        dict lappend leaves $leaf $item
+    }
+    set branches [dict create]
+    dict for {leaf members} $leaves {
+        dict lappend branches [scan_branch_of $leaf] [list $members {*}[scan_centroid $members]]
+    }
+    set groups {}
+    dict for {branch leaf_items} $branches {
+        set all {}
+        foreach leaf_item $leaf_items { lappend all {*}[lindex $leaf_item 0] }
+        lappend groups [list $leaf_items {*}[scan_centroid $all]]
+    }
+    set ordered {}
+    set x 0
+    set y 0
+    foreach group [scan_path_from $groups 0 0] {
+        foreach leaf_item [scan_path_from [lindex $group 0] $x $y] {
+            set flops [scan_path_from [lindex $leaf_item 0] $x $y]
+            lappend ordered {*}$flops
+            lassign [lrange [lindex $flops end] 1 2] x y
+        }
+    }
+    return $ordered
+}
+
 # an item is one flip-flop or a synchronizer's two stages, which stay adjacent and in order
 proc scan_cut {ordered lengths} {
     set chains {}
@@ -375,6 +466,15 @@ proc scan_connect_chain {chain index} {
     if {$net eq "NULL"} {
         set net [scan_new_net "scan_in_$index"]
         $port_in connect $net
+    }
+
+    # once placement has buffered the port, the chain starts behind its buffer
+    if {[$net isDoNotTouch]} {
+        set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+        if {[llength $loads] != 1 || ![scan_is_repeater [lindex $loads 0]]} {
+            error "scan: scan_in\[$index\] has no single port buffer"
+        }
+        set net [scan_net_of [lindex $loads 0] Y]
     }
     foreach inst $chain {
         set test [$inst findITerm SI]
@@ -405,8 +505,10 @@ proc scan_connect_chain {chain index} {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
-    lassign [scan_centre [lindex $chain end]] x y
-    scan_place $buffer $x $y
+    if {![$out_net isDoNotTouch]} {
+        lassign [scan_centre [lindex $chain end]] x y
+        scan_place $buffer $x $y
+    }
 }
 
 proc scan_remove_idle_ties {} {
@@ -430,7 +532,7 @@ proc scan_remove_idle_ties {} {
     return $removed
 }
 
-proc scan_stitch {chain_file} {
+proc scan_stitch {chain_file order} {
     set flops {}
     foreach inst [$::scan_block getInsts] {
         set master [[$inst getMaster] getName]
@@ -461,6 +563,7 @@ proc scan_stitch {chain_file} {
     }
     set seconds {}
     foreach first [array names follower] { lappend seconds $follower($first) }
+    set ::scan_sync_members [concat [array names follower] $seconds]
 
     set items [dict create clk {} reg_clk {}]
     foreach inst $flops {
@@ -479,8 +582,13 @@ proc scan_stitch {chain_file} {
     for {set chain 0} {$chain < $::scan_clk_chains} {incr chain} {
         lappend lengths [expr {($chain + 1) * $core_count / $::scan_clk_chains - $chain * $core_count / $::scan_clk_chains}]
     }
-    set chains [scan_cut [scan_order [dict get $items clk] 4 4] $lengths]
-    lappend chains {*}[scan_cut [scan_order [dict get $items reg_clk] 1 1] [list $register_count]]
+    if {$order eq "tree"} {
+        set chains [scan_cut [scan_tree_order [dict get $items clk]] $lengths]
+        lappend chains {*}[scan_cut [scan_tree_order [dict get $items reg_clk]] [list $register_count]]
+    } else {
+        set chains [scan_cut [scan_order [dict get $items clk] 4 4] $lengths]
+        lappend chains {*}[scan_cut [scan_order [dict get $items reg_clk] 1 1] [list $register_count]]
+    }
 
     array set movable {}
     foreach inst $flops {
@@ -505,11 +613,15 @@ proc scan_stitch {chain_file} {
     set ties [scan_remove_idle_ties]
 
     # scan_en reaches every SE pin through a tree of its own, built anew where placement has buffered it
-    set enable [scan_enable_net]
-    set loads {}
-    set removed [scan_unbuffer $enable 0 loads]
-    set loads [lmap iterm $loads { list $iterm {*}[scan_centre [$iterm getInst]] }]
-    set levels [scan_buffer_tree $enable $loads]
+    set levels 0
+    set removed 0
+    if {$order eq "location"} {
+        set enable [scan_enable_net]
+        set loads {}
+        set removed [scan_unbuffer $enable 0 loads]
+        set loads [lmap iterm $loads { list $iterm {*}[scan_centre [$iterm getInst]] }]
+        set levels [scan_buffer_tree $enable $loads]
+    }
 
     # every hop from QN to SI inverts, and the output buffer does not
     file mkdir [file dirname $chain_file]
@@ -530,14 +642,14 @@ proc scan_stitch {chain_file} {
     close $list
 
     set summary [lmap chain $chains { llength $chain }]
-    puts "scan: chain lengths $summary, [array size follower] synchronizers kept in order, $moved chain ends moved to free clock branches, $ties idle tie cells removed, scan_en tree of $levels levels in place of $removed repeaters"
+    puts "scan: chains by $order, lengths $summary, [array size follower] synchronizers kept in order, $moved chain ends moved to free clock branches, $ties idle tie cells removed, scan_en tree of $levels levels in place of $removed repeaters"
 }
 
+set chain_folder [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
 switch -- $scan_step {
     swap { scan_swap }
-    stitch {
-        set chain_file [file join [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}] scan_chains.txt]
-        scan_stitch $chain_file
-    }
-    default { error "scan: scan_step is '$scan_step', not swap or stitch" }
+    stitch { scan_stitch [file join $chain_folder scan_chains_placed.txt] location }
+    order { scan_stitch [file join $chain_folder scan_chains.txt] tree }
+    procs {}
+    default { error "scan: scan_step is '$scan_step', not swap, stitch, order or procs" }
 }
