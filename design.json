@@ -73,7 +73,8 @@
       "+test=review2",
       "+test=registers",
       "+test=reset",
-      "+test=dense"
+      "+test=dense",
+      "+test=recovery"
     ],
     "timescale": "1ns/1ps"
   },

@@ -317,7 +317,7 @@ The outcome of requests that meet on one value:
 - A threshold or control write that is acknowledged before the last lane ends its build is used by that build's decision. One acknowledged after the decision is used by the next one. Between the two, which value the decision uses is free.
 - After a decision, ``STATUS``, the estimates and the row counts read the new values within 16 ``reg_clk`` cycles. ``STATUS.DECISIONS`` changes with them, so software can poll it.
 - A read of a value at the edge at which the new copy arrives returns the old or the new value, never a mix of the two.
-- A decision taken while the register domain is in reset, or whose transfer is still in flight when the register domain leaves reset, is not delivered. The registers then read zero until the next decision.
+- A decision taken while the register domain is in reset, or whose transfer is still in flight when the register domain leaves reset, is either delivered whole or not delivered, and which is free. If the decision is not delivered, the registers read zero until the next decision.
 - A core reset ends a status transfer in flight, so a decision taken in the last few core cycles before the reset may not be delivered. A decision whose first row has left an engine port before the core reset is always delivered.
 
 Resets

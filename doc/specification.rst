@@ -427,7 +427,7 @@ Verification
 
 The reference model (``model/granadilla_model.py``) follows the interface bit for bit: both hashes, the finalizer, the sketches, the estimates and the decision, and which rows each engine port must receive. Its tests include the check values, random, dense and strided key sets of 256 to 4,096 keys (every estimate within 10%), the all-23 sketch that saturates, the empty sketch and linear counting.
 
-The top-level testbench was written from the interface and this specification, not from the RTL. It checks every port against the rules of the interface and the model, and has eleven runs:
+The top-level testbench was written from the interface and this specification, not from the RTL. It checks every port against the rules of the interface and the model, and has twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +457,8 @@ The top-level testbench was written from the interface and this specification, n
      - Each reset alone in mid-traffic, a transfer and a request in the first cycle after each reset, the sketch clear.
    * - ``dense``
      - Dense and strided keys with the estimates read back, and sketch updates of one register zero to three idle cycles apart in builds of 4,096 keys.
+   * - ``recovery``
+     - A register reset of one and of four ``reg_clk`` cycles landing on every edge of both held-bus transfers, at five phases between the clocks at their specified periods: reset values reach the core (the next build is broadcast), results read zero or one whole set, a request held through the reset is taken at edge X+2, and the next decision arrives in time.
 
 The bench also runs at ``STAGE_DEPTH`` 4 outside the sign-off command (``tests/bench_depth.sh``).
 
