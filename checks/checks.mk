@@ -13,7 +13,7 @@ $(error CHECK_SIMULATE, the simulator's command for the checks, is not set by to
 endif
 export CHECK_SIMULATE
 
-.PHONY: checks scan-sim reset-sim check-targets
+.PHONY: checks scan-sim reset-sim check-targets worst-paths
 
 checks:
 	@status=0; \
@@ -48,3 +48,12 @@ check-targets:
 	grep -E '^(PASS|FAIL|FIGURE|NOTE|[0-9]+ failed)' $(CHECKS_DIR)/targets.log | tee $(CHECKS_DIR)/targets.txt; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/targets.txt; then tail -5 $(CHECKS_DIR)/targets.log; fi; \
 	exit $$status
+
+# worst setup path of each group at SS and the worst hold path at FF, in the mode of WORST_SDC
+WORST_SDC ?= constraints/granadilla_func.sdc
+worst-paths:
+	@mkdir -p $(CHECKS_DIR)
+	FLOW_IN=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) FLOW_RESULTS=$(abspath $(CHECKS_DIR)) \
+	FLOW_SDC=$(abspath $(WORST_SDC)) NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
+	$(ROUTER) -exit checks/worst_paths.tcl > $(CHECKS_DIR)/worst_paths_$(notdir $(basename $(WORST_SDC))).txt 2>&1
+	grep -q '^worst paths reported' $(CHECKS_DIR)/worst_paths_$(notdir $(basename $(WORST_SDC))).txt

@@ -2,15 +2,21 @@
 VIEWS_DIR := build/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_TAGS := SS FF TT
+VIEW_MODES := func shift
 VIEW_THREADS ?= 4
 ACTIVITY_DIR ?= build/signoff/granadilla/power
 
+view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+
+# standalone constraints of a mode: SS figures under the mode's own name, the other corners' under their tag
+view_sdc = $(VIEWS_DIR)/granadilla_$(1)$(if $(filter SS,$(2)),,_$(2)).sdc
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(call view_sdc,$(mode),$(tag))))
+
 VIEW_FILES := $(VIEWS_DIR)/granadilla.gds $(VIEWS_DIR)/granadilla.v $(VIEWS_DIR)/granadilla.spef \
     $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt \
-    $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/granadilla_$(tag).lib) \
-    $(VIEWS_DIR)/granadilla_func.sdc $(VIEWS_DIR)/granadilla_shift.sdc
+    $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/granadilla_$(tag).lib) $(VIEW_SDC_FILES)
 
-.PHONY: views views-check
+.PHONY: views views-check view-check-abstract view-check-liberty view-check-sdc view-check-bumps
 .NOTPARALLEL: views
 
 views: $(VIEW_FILES) views-check
@@ -35,14 +41,38 @@ $(VIEWS_DIR)/granadilla.spef: $(RESULTS)/granadilla.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/granadilla_%.sdc: constraints/granadilla_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Port delays in the project's constraints count from the sign-off installation's at_mean_arrival. The standalone
+# files give them as numbers, from the clock's mean arrival at that corner on the routed layout.
+define standalone_sdc_rules
+$(call view_sdc,$(1),$(2)) $(VIEWS_RUN)/sdc_$(1)_$(2).txt &: $(RESULTS)/9_final.odb $(RESULTS)/granadilla.spef \
+        constraints/granadilla_$(1).sdc flow/standalone_sdc.tcl flow/settings.tcl flow/setup.tcl
+	@mkdir -p $(VIEWS_RUN)
+	FLOW_IN=$(abspath $(RESULTS)/9_final.odb) FLOW_SDC=$(abspath constraints/granadilla_$(1).sdc) \
+	FLOW_CORNERS="$(call view_corner,$(2)) $(2)" CLOCK_TREE_BUILT=1 NUM_CORES=$(VIEW_THREADS) \
+	SDC_STEP=write SDC_MODE=$(1) SDC_SPEF=$(abspath $(RESULTS)/granadilla.spef) \
+	SDC_OUT=$(abspath $(call view_sdc,$(1),$(2))) SDC_FIGURES=$(abspath $(VIEWS_RUN)/sdc_$(1)_$(2).txt) \
+	$(ROUTER) -exit flow/standalone_sdc.tcl 2>&1 | tee $(VIEWS_RUN)/sdc_$(1)_$(2).log
+	test -s $(call view_sdc,$(1),$(2))
+
+# read back on the routed netlist alone, as an integrator would
+view-check-sdc-$(1)-$(2): $(call view_sdc,$(1),$(2)) $(VIEWS_RUN)/sdc_$(1)_$(2).txt \
+        $(VIEWS_DIR)/granadilla.v $(VIEWS_DIR)/granadilla.spef
+	FLOW_IN=$(abspath $(VIEWS_DIR)/granadilla.v) FLOW_SDC=$(abspath $(call view_sdc,$(1),$(2))) \
+	FLOW_CORNERS="$(call view_corner,$(2)) $(2)" CLOCK_TREE_BUILT=1 NUM_CORES=$(VIEW_THREADS) \
+	SDC_STEP=check SDC_MODE=$(1) SDC_SPEF=$(abspath $(VIEWS_DIR)/granadilla.spef) \
+	SDC_FIGURES=$(abspath $(VIEWS_RUN)/sdc_$(1)_$(2).txt) SDC_REPORT=$(abspath $(VIEWS_RUN)/sdc_$(1)_$(2)_check_setup.txt) \
+	$(ROUTER) -exit flow/standalone_sdc.tcl 2>&1 | tee $(VIEWS_RUN)/sdc_$(1)_$(2)_check.log
+	grep -q '^standalone constraints .* read back clean' $(VIEWS_RUN)/sdc_$(1)_$(2)_check.log
+
+.PHONY: view-check-sdc-$(1)-$(2)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(eval $(call standalone_sdc_rules,$(mode),$(tag)))))
 
 # a driving cell on the clock port would be counted into every arc of the timing models
 $(VIEWS_RUN)/granadilla_views.sdc: constraints/granadilla_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
 VIEW_SESSION = VIEW_DIR=$(abspath $(VIEWS_DIR)) FLOW_IN=$(abspath $(RESULTS)/9_final.odb) \
     FLOW_SDC=$(abspath $(VIEWS_RUN)/granadilla_views.sdc) CLOCK_TREE_BUILT=1 NUM_CORES=$(VIEW_THREADS)
@@ -53,16 +83,37 @@ $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt &: $(RESULTS)/9_fi
 	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/abstract.log
 	cat $(VIEWS_DIR)/granadilla_bumps.txt
 
-view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
-
 $(VIEWS_DIR)/granadilla_%.lib: $(RESULTS)/9_final.odb $(RESULTS)/granadilla.spef $(VIEWS_RUN)/granadilla_views.sdc \
         flow/views.tcl flow/settings.tcl flow/setup.tcl
 	$(VIEW_SESSION) VIEW_STEP=timing FLOW_CORNERS="$(call view_corner,$*) $*" VIEW_SPEF=$(abspath $(RESULTS)/granadilla.spef) \
 	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/timing_$*.log
 	test -s $@
 
-# abstract and timing models read back in a fresh session, against the netlist's ports
-views-check: $(VIEW_FILES)
-	VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_STEP=check \
+views-check: view-check-abstract view-check-liberty view-check-sdc view-check-bumps
+
+# abstract and models read back in a fresh session, against the netlist's ports and the routed layout
+view-check-abstract: $(VIEW_FILES) $(RESULTS)/9_final.odb
+	VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_STEP=check FLOW_IN=$(abspath $(RESULTS)/9_final.odb) \
 	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/check.log
 	grep -q '^views agree' $(VIEWS_RUN)/check.log
+
+# directions, clock pins and arcs of every port at each corner, and clock to output falling from SS to FF
+view-check-liberty: $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/granadilla_$(tag).lib) $(VIEWS_DIR)/granadilla.v
+	python3 checks/timing_views.py --netlist $(VIEWS_DIR)/granadilla.v \
+	    --liberty $(foreach tag,$(VIEW_TAGS),$(tag)=$(VIEWS_DIR)/granadilla_$(tag).lib) | tee $(VIEWS_RUN)/timing_views.txt
+
+view-check-sdc: $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),view-check-sdc-$(mode)-$(tag)))
+
+# the map against the GDS, and each broken copy of it in tests/cases refused
+view-check-bumps: $(VIEWS_DIR)/granadilla_bumps.txt $(VIEWS_DIR)/granadilla.gds flow/settings.tcl
+	python3 checks/bump_map.py --map $< --gds $(VIEWS_DIR)/granadilla.gds --settings flow/settings.tcl \
+	    | tee $(VIEWS_RUN)/bump_map.txt
+	@for case in tests/cases/bump_map_*.sed; do \
+	    broken=$(VIEWS_RUN)/$$(basename $$case .sed).txt; \
+	    sed -f $$case $< > $$broken; \
+	    if cmp -s $< $$broken; then echo "$$case changes nothing in the bump map"; exit 1; fi; \
+	    python3 checks/bump_map.py --map $$broken --gds $(VIEWS_DIR)/granadilla.gds --settings flow/settings.tcl \
+	        > $$broken.log 2>&1 && { echo "the bump map check passed $$case"; exit 1; }; \
+	    grep -q '^FAIL bump map' $$broken.log || { echo "the bump map check did not run on $$case"; tail -3 $$broken.log; exit 1; }; \
+	    echo "$$case refused: $$(grep -m1 '^FAIL' $$broken.log)"; \
+	done
