@@ -69,3 +69,8 @@ tool-versions:
 
 # the simulator without timing checks, for the scan shift and reset simulations of checks/checks.mk
 CHECK_SIMULATE ?= $(SIMULATOR) sim --threads 4 --build-threads 4 -nospecify --seed 1 -f {files} --top {top}
+
+# the simulator for the workload activity of flow/activity.mk, two runs side by side on two threads each;
+# {start} is in picoseconds, and the activity counts from then to the end of the run
+ACTIVITY_SIMULATE ?= $(SIMULATOR) sim --threads 2 --build-threads 2 -nospecify --seed 1 -f {files} --top {top} \
+    --top {monitor} --activity {activity} --activity-from {start} --activity-scope {scope}
