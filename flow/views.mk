@@ -4,7 +4,6 @@ VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_TAGS := SS FF TT
 VIEW_MODES := func shift
 VIEW_THREADS ?= 4
-ACTIVITY_DIR ?= build/signoff/granadilla/power
 
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
@@ -14,18 +13,15 @@ VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(call
 
 VIEW_FILES := $(VIEWS_DIR)/granadilla.gds $(VIEWS_DIR)/granadilla.v $(VIEWS_DIR)/granadilla.spef \
     $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt \
-    $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/granadilla_$(tag).lib) $(VIEW_SDC_FILES)
+    $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/granadilla_$(tag).lib) $(VIEW_SDC_FILES) \
+    $(VIEWS_DIR)/granadilla_workload.saif $(VIEWS_DIR)/granadilla_workload.txt
+
+include flow/activity.mk
 
 .PHONY: views views-check view-check-abstract view-check-liberty view-check-sdc view-check-bumps
 .NOTPARALLEL: views
 
 views: $(VIEW_FILES) views-check
-	@found=$$(find $(ACTIVITY_DIR) -maxdepth 1 \( -name '*.vcd*' -o -name '*.saif*' \) 2>/dev/null | head -1); \
-	if [ -n "$$found" ]; then \
-	    cp $$found $(VIEWS_DIR)/granadilla_workload.$${found#*.}; \
-	else \
-	    echo "no workload activity (VCD or SAIF) under $(ACTIVITY_DIR): none handed off"; \
-	fi
 	@ls -l $(VIEWS_DIR) | grep -v '^total\|run$$'
 
 $(VIEWS_DIR)/granadilla.gds: $(RESULTS)/final.gds
