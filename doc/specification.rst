@@ -399,7 +399,7 @@ Floorplan
 
 The macros take 18,520 um2: 11,172 for the queues, 6,224 for the partition buffers and 1,124 for the sketches. At the plan's size the standard cells take about 8,300 um2 after scan, so cells and macros take about 26,800 um2, and at 53% utilization of the core less the 40 x 40 um keep-out that gives a core of about 50,600 um2 plus the keep-out. A die of about 290 x 180 um (1.61 to 1) holds it. The first full pass at ``STAGE_DEPTH`` 4 filled 56% of that core less the keep-out, so the outline was sized again to 298 x 186 um. The smaller netlist at ``STAGE_DEPTH`` 2 then filled only 50.4% at the chain stitch, and the outline was set to a die of 294 x 184 um (1.60 to 1, 54,096 um2), whose core less the keep-out (51,517 um2) the routed block fills to 53.4%. That outline is frozen with the RTL.
 
-Row inputs lie on the west edge, each lane's 132 pins in its own quarter. Engine outputs lie on the east edge below the keep-out, 35 um for each port's 132 pins, about 0.27 um a pin on M4 and M6. ``clk``, ``rst_n``, ``reg_*`` and ``scan_*`` lie on the south edge. No pin, cell or wire lies within the keep-out, on any layer.
+Row inputs lie on the west edge, each lane's 132 pins spread evenly over its own quarter, about 0.34 um a pin. Engine outputs lie on the east edge below the keep-out, each port's 132 pins spread evenly over 35 um, about 0.25 um a pin. Both keep 1 um clear at each end of their span, take the order ``tvalid``, ``tready``, ``tdata[0]`` to ``tdata[127]``, ``tuser[0]``, ``tuser[1]`` from north to south, and alternate between M4 and M6, each pin on a track of its layer. ``clk``, ``rst_n``, ``reg_*`` and ``scan_*`` lie on the south edge. No pin, cell or wire lies within the keep-out, on any layer.
 
 The queues form two columns of two in the west half, lanes 0 and 1 in the north and lanes 2 and 3 in the south, and a lane's data crosses a macro only on M5 to M7. The sketches sit beside their lanes' hash logic. The partition buffers form two columns of two east of the staging FIFOs, with their tops at or below y = 138 um so that they clear the keep-out. Macros are placed upright (R0 or MY) with their M4 pins facing their logic, and never turned by 90 degrees, because their pins and supply stripes run on horizontal M4. Channels between macros carry soft placement blockages.
 
@@ -415,7 +415,7 @@ The limit is 3% static drop on each rail at 1.25 times peak power. Static drop s
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Chains 0 to 15 shift on ``clk`` and are balanced within 1% of each other. Chain 16 shifts on ``reg_clk``, holds the register domain's flip-flops, and is no longer than the others. Chains are stitched by location after a first global placement, each within one clock domain. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at every stage that takes QN, and the scan shift simulation expects the pattern that the stitch records. Clock gates are the kit's integrated clock gates with their test enable on ``scan_en``. A shift simulation drives a pattern through every chain, and a four-state simulation shows that no control output is unknown after reset.
+Every flip-flop is a scan flip-flop. Chains 0 to 15 shift on ``clk`` and are balanced within 1% of each other. Chain 16 shifts on ``reg_clk``, holds the register domain's flip-flops, and is no longer than the others. Chains are stitched by location after a first global placement, each within one clock domain, so that placement sees their wires. Once the clock tree is built they are stitched again from the same ports: the flip-flops of each tree leaf stay together, and the leaves of each clock gate's branch, so that a hop from QN to SI crosses between leaves only where a chain moves on. A hop between branches carries the nominal skew between them and the derate on the tree that the two flip-flops do not share, which the common-path credit does not remove, and needs hold buffers in functional mode, where SI is timed too. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at every stage that takes QN, and the scan shift simulation expects the pattern that the stitch records. Clock gates are the kit's integrated clock gates with their test enable on ``scan_en``. A shift simulation drives a pattern through every chain, and a four-state simulation shows that no control output is unknown after reset.
 
 RTL freeze
 ----------

@@ -61,5 +61,23 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0
      - 27,249
+   * - Chains stitched along the clock tree, lane and engine pins spread
+     - f3ff8eb
+     - whole sign-off, record only failed (figures moved)
+     - +63.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 26,990
+   * - Third whole sign-off, with the recovery run in the bench
+     - 7a3dafd
+     - whole sign-off, SIGNOFF PASS
+     - +63.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 26,990
 
-The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records of the runs that decided something: `First full pass <first_full_pass.rst>`_ and `First whole sign-off <signoff_1.rst>`_ and `Second whole sign-off <signoff_2.rst>`_.
+The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, and Worst paths of the final layout.

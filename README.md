@@ -1,6 +1,6 @@
 # Granadilla-XR
 
-Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four 128-bit AXI4-Stream lanes, hashes every key twice (CRC-32 and CRC-32C), keeps a 1,024-register HyperLogLog sketch of the build keys in each lane, and sends rows to four join engines. A build whose distinct-key estimate fits every engine's table is replicated to all four engines and its probe rows go to the least-loaded engine; any other build, and its probe, is partitioned by hash. The block is one flat level, `granadilla`, in ASAP7: 12 SRAM macros, about 54,000 placed cells, a 0.943 ns core clock and a 4 ns register clock.
+Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four 128-bit AXI4-Stream lanes, hashes every key twice (CRC-32 and CRC-32C), keeps a 1,024-register HyperLogLog sketch of the build keys in each lane, and sends rows to four join engines. A build whose distinct-key estimate fits every engine's table is replicated to all four engines and its probe rows go to the least-loaded engine; any other build, and its probe, is partitioned by hash. The block is one flat level, `granadilla`, in ASAP7: 12 SRAM macros, about 51,000 placed cells, a 0.943 ns core clock and a 4 ns register clock.
 
 ![Routed layout, 294 x 184 um](doc/layout.png)
 
@@ -8,27 +8,38 @@ The routed block (die 294 x 184 um) with its supply grid hidden: replication que
 
 ## Status
 
-The routed block signs off: the sign-off command gave **SIGNOFF PASS** on the whole run of commit 323dee6 (both modes, SS, TT and FF corners, DRC, LVS, power and IR), and the project's own checks pass on it. The RTL and the outline are frozen (see the specification's floorplan section). Open points are listed at the end.
+The routed block signs off: the whole sign-off run of commit 7a3dafd gave **SIGNOFF PASS** (both modes, SS, TT and FF corners, DRC, LVS, power and IR, and the goals including the frozen outline's area), and the project's own checks (`make checks`) passed on the same layout. The RTL and the outline are frozen (see the specification's floorplan section). Open points are listed below.
 
-| Target | Specification | Measured | Where |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, func | 0.943 ns, slack >= 0 | +49.3 ps | sign-off |
-| Setup at SS, shift (10 ns) | slack >= 0 | +793 ps | sign-off |
-| Hold at FF, both modes | slack >= 0 | +6.7 ps | sign-off |
-| Scatter throughput | >= 2.5 rows a cycle | 3.017 | bench, `+test=scatter` |
-| Broadcast throughput | 1.0 row a cycle on every port | 1.000 | bench, `+test=broadcast` |
-| Scatter latency | <= 10 cycles | 6 | bench, `+test=latency` |
-| Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.11% (14.7 mV at 96.9 mW), estimate | sign-off |
-| SLVT share | <= 28% of cells | 1.9% | `make check-targets` |
-| Utilization, cells and macros over the core less the keep-out | 53% | 53.35% | `make check-targets` |
-| Aspect ratio | about 1.6 to 1 | 1.598 (294 x 184 um) | floorplan check |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | sign-off routing, floorplan check |
-| Scan chains | 16 on clk within 1%, chain 16 no longer | 765 to 769, chain 16 of 609 | `make check-targets`, `make scan-sim` |
-| DRC, LVS, router violations | none beyond a stock block | 0, clean, 0 | sign-off |
-| Coverage | 90% lines and branches | 98.5% and 97.1% | sign-off |
-| Mutants | 85% and 70% | 96.7% and 90% | sign-off |
+| Core clock, setup at SS with 5% OCV, func | 0.943 ns, slack >= 0 | +63.3 ps | sign-off, 7a3dafd |
+| Setup at SS, shift (10 ns) | slack >= 0 | +783 ps | sign-off, 7a3dafd |
+| Hold at FF, func and shift | slack >= 0 | +8.1 ps and +8.1 ps | sign-off, 7a3dafd |
+| Scatter throughput | >= 2.5 rows a cycle | 3.017 | sign-off bench, `+test=scatter`, 7a3dafd |
+| Broadcast throughput | 1.0 row a cycle on every port | 1.000 | sign-off bench, `+test=broadcast`, 7a3dafd |
+| Scatter latency | <= 10 cycles | 6 | sign-off bench, `+test=latency`, 7a3dafd |
+| Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.12% VSS, 1.75% VDD (14.8 mV at 96.7 mW), estimate | sign-off, 7a3dafd |
+| SLVT share | <= 28% of cells | 2.38% | `make check-targets`, 7a3dafd |
+| Die area (frozen outline) | <= 54,096 um2 | 54,096 um2 (294 x 184 um, 1.60 to 1) | sign-off goal, 7a3dafd |
+| Utilization, cells and macros over the core less the keep-out | 53% | 52.84% | `make check-targets`, 7a3dafd |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | sign-off routing, 7a3dafd |
+| Pins | lanes west, engines east below the keep-out (35 um each), register and test south | as specified, spread in order of bit on M4 and M6 | `make views` abstract check, 7a3dafd |
+| Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 767, chain 16 of 609 | `make check-targets`, `make scan-sim`, 7a3dafd |
+| Clock insertion, clk | (balanced by the chip) | 140 to 275 ps at SS, 90 to 176 ps at FF | `make check-targets`, 7a3dafd |
+| Clock skew, clk, setup and hold | (within slack) | 148 and -110 ps at SS, 105 and -74 ps at FF | `make check-targets`, 7a3dafd |
+| Clock insertion, reg_clk | (balanced by the chip) | 96 to 118 ps at SS, 59 to 75 ps at FF | `make check-targets`, 7a3dafd |
+| Clock skew, reg_clk, setup and hold | (within slack) | 196 and 58 ps at SS, 169 and 34 ps at FF | `make check-targets`, 7a3dafd |
+| DRC, LVS, router violations | none beyond a stock block | 0, clean, 0 | sign-off, 7a3dafd |
+| Coverage | 90% lines and branches | 98.5% and 97.1% | sign-off, 7a3dafd |
+| Mutants | 85% and 70% | 96.7% and 90% | sign-off, 7a3dafd |
 
-Power and IR figures are estimates: the SRAM models carry no power, so each macro is counted at the specification's full-rate figure, and the macros have a typical timing view only. The figures above come from the whole sign-off run of commit 323dee6, recorded in `runs/signoff.csv`.
+Insertion is the earliest to the latest arrival at register and macro clock pins, and skew the largest between registers with uncertainty and the common-path credit included. Power and IR figures are estimates: the SRAM models carry no power, so each macro is counted at the specification's full-rate figure, and the macros have a typical timing view only. The sign-off figures of commit 7a3dafd are recorded in `runs/signoff.csv`. Later commits change documents and run records only, so the layout and the figures are the same.
+
+Placed standard cells: 51,324 without taps and fill, of which 4,064 are hold buffers and 134 sit on scan-input nets (see the runs record Scan-input hold and port pins). Synthesis gives 43,385 cells against the specification's estimate of about 50,000.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layout and figures are those of the whole sign-off run of commit 7a3dafd above, since the commits between change documents and run records alone. `make signoff` in a clean clone of it rebuilds the block from committed files, and `make views` then writes the hand-off views. The runs folder records how long that took and what it gave.
 
 ## Building
 
@@ -37,11 +48,12 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of every landing: model tests, synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist, the early sign-off run, and the sign-off command's lock, design, bench, coverage and mutant checks. About 8 minutes. |
-| `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run, and the own checks. About 25 minutes. |
+| `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run, and the own checks. About 30 minutes. |
 | `make gds`, `make route`, `make place` | The flow to a stage; a stage reruns only when its inputs' content changes. |
 | `make checks` | Scan shift simulation of the routed netlist, four-state reset simulation of the RTL and the netlist, and the targets that sign-off does not measure. |
 | `make model` | The two Murphi models of the phase protocol and the sketch pipeline (outside CI). |
-| `make views` | The hand-off views. |
+| `make views` | The hand-off views, each read back: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, standalone SDC of both modes at each corner, the bump map, and the peak-workload activity (SAIF). About 5 minutes. |
+| `make worst-paths` | The worst path of each group in the mode of `WORST_SDC`. |
 
 ## Repository
 
@@ -62,7 +74,11 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 ## Open points
 
-- The sign-off RTL comparison proves all but 245 of 41,826 compare points, which rest on 20,000 random cycles (the key hash registers).
+- The sign-off RTL comparison proves all but 244 of 41,826 compare points, which rest on 64 random runs of 20,000 cycles (the key hash registers).
 - Three mutants survive the bench: a sketch read enable stuck at 1 and two lane-buffer conditions that no traffic reaches (entry 3 after a pop). They are within the bars and are explained in the specification's verification section.
-- About 7,000 hold buffers sit on scan-input pins, since SI pins are hold-checked in functional mode; the chain order is the likely lever.
-- The register domain relies on its 4 ns clock being longer than the core's synchronizer delay after a register-domain reset drops a transfer in flight.
+- 4,064 hold buffers remain, most on port paths, whose minimum delay of 0 from the mean clock arrival meets 5% derate on the tree, and some on functional paths between clock-gate branches. A tree that balances gated and free branches more closely has not been tried.
+- Hold inside the block is 8.1 ps at FF, on a scan hop between two clock-gate branches. No flat timing of a chip with the block inside exists.
+- The workload activity covers 1,000 core cycles at 2.33 rows a cycle, with engines ready three cycles in four, so the macros are accessed in 53% to 77% of the cycles, not in every one. Power and IR sign-off count the macros at full rate regardless.
+- The register domain relies on its 4 ns clock being longer than the core's synchronizer delay after a register-domain reset drops a transfer in flight. The `recovery` run shows it at the specified clocks; the integration notes state the assumption.
+- A decision whose status transfer is in flight when the register domain leaves reset may be delivered or not. The interface leaves that outcome free; the testbench cannot tell the two apart at the ports.
+- The hand-off models cover the functional mode only; scan shift is not modelled for the chip.
