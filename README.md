@@ -39,7 +39,7 @@ Placed standard cells: 51,324 without taps and fill, of which 4,064 are hold buf
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout and figures are those of the whole sign-off run of commit 7a3dafd above, since the commits between change documents and run records alone. `make signoff` in a clean clone of it rebuilds the block from committed files, and `make views` then writes the hand-off views. The runs folder records how long that took and what it gave.
+Release 1.0 is commit db1dcdf, tagged `v1.0`. `make signoff` in a clean clone of it, with no `build/`, rebuilt the block from committed files in 27 minutes and gave SIGNOFF PASS with every figure above, compared with those recorded from commit 7a3dafd (the runs record Release 1.0 from a clean clone). `make views` in the same clone then wrote every hand-off view in 5 minutes. The commits after it add run records alone.
 
 ## Building
 
