@@ -55,26 +55,32 @@ proc scan_repeater_input {inst} {
     return NULL
 }
 
-# the port behind a clock pin, through buffers, inverters and clock gates
-proc scan_clock_source {net} {
-    if {[info exists ::scan_clock_cache($net)]} { return $::scan_clock_cache($net) }
-    set source ""
+# The port behind a clock net, through buffers, inverters and clock gates, or with stop_at_gate the
+# first clock gate on the way, which names the gate's branch of the tree.
+proc scan_clock_walk {net stop_at_gate} {
+    set key "$net $stop_at_gate"
+    if {[info exists ::scan_clock_cache($key)]} { return $::scan_clock_cache($key) }
+    set found ""
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { set source [$bterm getName] }
+        if {[$bterm getIoType] eq "INPUT"} { set found [$bterm getName] }
     }
-    if {$source eq ""} {
+    if {$found eq ""} {
         set driver [scan_driver $net]
         if {$driver ne "NULL"} {
             set inst [$driver getInst]
             if {[string match ICG* [[$inst getMaster] getName]]} {
-                set source [scan_clock_source [scan_net_of $inst CLK]]
+                set found [expr {$stop_at_gate ? [$inst getName] : [scan_clock_walk [scan_net_of $inst CLK] 0]}]
             } elseif {[scan_is_repeater $inst]} {
-                set source [scan_clock_source [[scan_repeater_input $inst] getNet]]
+                set found [scan_clock_walk [[scan_repeater_input $inst] getNet] $stop_at_gate]
             }
         }
     }
-    set ::scan_clock_cache($net) $source
-    return $source
+    set ::scan_clock_cache($key) $found
+    return $found
+}
+
+proc scan_clock_source {net} {
+    return [scan_clock_walk $net 0]
 }
 
 # whether a clock pin is reached through a clock gate
@@ -316,26 +322,8 @@ proc scan_swap {} {
 proc scan_path {items} {
     if {![llength $items]} { return {} }
     set rest [lsort -integer -index 1 [lsort -integer -index 2 $items]]
-    set ordered {}
     lassign [lrange [lindex $rest 0] 1 2] x y
-    while {[llength $rest]} {
-        set best 0
-        set best_distance inf
-        set index 0
-        foreach item $rest {
-            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $index
-            }
-            incr index
-        }
-        set item [lindex $rest $best]
-        lappend ordered $item
-        set rest [lreplace $rest $best $best]
-        lassign [lrange $item 1 2] x y
-    }
-    return $ordered
+    return [scan_path_from $rest $x $y]
 }
 
 proc scan_order {items columns rows} {
@@ -388,24 +376,8 @@ proc scan_centroid {items} {
 
 # the clock gate whose branch holds a net, or the port for the free tree
 proc scan_branch_of {net} {
-    if {[info exists ::scan_branch_cache($net)]} { return $::scan_branch_cache($net) }
-    set branch ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { set branch [$bterm getName] }
-    }
-    if {$branch eq ""} {
-        set driver [scan_driver $net]
-        if {$driver eq "NULL"} { error "scan: clock net [$net getName] has no driver" }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            set branch [$inst getName]
-        } elseif {[scan_is_repeater $inst]} {
-            set branch [scan_branch_of [[scan_repeater_input $inst] getNet]]
-        } else {
-            error "scan: clock net [$net getName] is driven by [$inst getName]"
-        }
-    }
-    set ::scan_branch_cache($net) $branch
+    set branch [scan_clock_walk $net 1]
+    if {$branch eq ""} { error "scan: clock net [$net getName] reaches no port and no clock gate" }
     return $branch
 }
 
