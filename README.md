@@ -33,13 +33,13 @@ The routed block signs off: the whole sign-off run of commit 7a3dafd gave **SIGN
 | Coverage | 90% lines and branches | 98.5% and 97.1% | sign-off, 7a3dafd |
 | Mutants | 85% and 70% | 96.7% and 90% | sign-off, 7a3dafd |
 
-Insertion is the earliest to the latest arrival at register and macro clock pins, and skew the largest between registers with uncertainty and the common-path credit included. Power and IR figures are estimates: the SRAM models carry no power, so each macro is counted at the specification's full-rate figure, and the macros have a typical timing view only. The sign-off figures of commit 7a3dafd are recorded in `runs/signoff.csv`. Later commits change documents and run records only, so the layout and the figures are the same.
+Insertion is the earliest to the latest arrival at register and macro clock pins, and skew the largest between registers with uncertainty and the common-path credit included. Power and IR figures are estimates: the SRAM models carry no power, so each macro is counted at the specification's full-rate figure, and the macros have a typical timing view only. The sign-off figures of commit 7a3dafd are recorded in `runs/signoff.csv`. Later commits change documents, run records, tool notes and the scan script's form only, and the routed layout is the same file, so the figures are the same.
 
 Placed standard cells: 51,324 without taps and fill, of which 4,064 are hold buffers and 134 sit on scan-input nets (see the runs record Scan-input hold and port pins). Synthesis gives 43,385 cells against the specification's estimate of about 50,000.
 
 ## Release 1.0
 
-Release 1.0 is commit db1dcdf, tagged `v1.0`. `make signoff` in a clean clone of it, with no `build/`, rebuilt the block from committed files in 27 minutes and gave SIGNOFF PASS with every figure above, compared with those recorded from commit 7a3dafd (the runs record Release 1.0 from a clean clone). `make views` in the same clone then wrote every hand-off view in 5 minutes. The commits after it add run records alone.
+Release 1.0 is the commit tagged `v1.0`. Its layout and figures are those of the whole sign-off run of commit 7a3dafd above: the commits between change documents, run records, tool notes and a rewrite of the scan script that leaves the routed DEF the same byte for byte. `make signoff` in a clean clone of the tagged commit, with no `build/`, rebuilds the block from committed files and gives SIGNOFF PASS with every figure above, compared with those recorded. `make views` then writes the hand-off views. The runs record Release 1.0 from a clean clone gives the times and results, and the commits after the tag add run records alone.
 
 ## Building
 
