@@ -80,7 +80,7 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 26,990
    * - Release 1.0 from a clean clone (make signoff)
-     - db1dcdf
+     - dacbd43
      - whole sign-off, SIGNOFF PASS, record compared
      - +63.3
      - 0
