@@ -1,8 +1,9 @@
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_DB ?= build/flow/9_final.odb
 CHECK_SPEF ?= build/flow/granadilla.spef
 CHECK_NETLIST ?= build/flow/granadilla_final.v
 CHECK_CHAINS ?= build/flow/scan_chains.txt
+CHECK_MACRO_LEAD ?= build/flow/reports/macro_clock_lead.txt
 CHECK_THREADS ?= 4
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_MACRO_MODELS := $(wildcard models/*.v)
@@ -42,7 +43,7 @@ reset-sim: $(CHECK_CELLS)
 check-targets:
 	@mkdir -p $(CHECKS_DIR)
 	@FLOW_IN=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) FLOW_RESULTS=$(abspath $(CHECKS_DIR)) \
-	NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
+	CHECK_MACRO_LEAD=$(abspath $(CHECK_MACRO_LEAD)) NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
 	$(ROUTER) -exit checks/targets.tcl > $(CHECKS_DIR)/targets.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL|FIGURE|NOTE|[0-9]+ failed)' $(CHECKS_DIR)/targets.log | tee $(CHECKS_DIR)/targets.txt; \

@@ -82,7 +82,7 @@ result $verdict "utilization [format %.2f $utilization]% ([format %.0f $cell_are
     over [format %.0f $free_core] um2; target $target_utilization% within $utilization_tolerance)"
 puts "NOTE utilization_without_taps [format %.2f $without_taps]%"
 
-# clock tree at the slow and fast corners: latency over the register clock pins, and skew
+# clock tree at the slow and fast corners
 proc report_text {command} {
     sta::redirect_string_begin
     set failed [catch {uplevel 1 $command} message]
@@ -91,6 +91,40 @@ proc report_text {command} {
         error $message
     }
     return $text
+}
+
+proc clock_arrival {pin clock corner} {
+    set text [report_text [list report_arrival -scene $corner -digits 3 $pin]]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising $clock arrival at [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+
+# flip-flop clock pins, without clock gates and macros
+set flop_pins {}
+set flop_names {}
+foreach clock {clk reg_clk} {
+    dict set flop_pins $clock {}
+    foreach pin [all_registers -clock_pins -clock $clock -edge_triggered] {
+        set inst [get_property $pin instance]
+        if {[get_property $inst is_sequential] && ![get_property $inst is_clock_gate] && ![get_property $inst is_memory]} {
+            dict lappend flop_pins $clock $pin
+            dict set flop_names [get_full_name $pin] $clock
+        }
+    }
+}
+
+# enable pins of the clock gates, by the clock at their clock pin
+set gates [get_cells -quiet -filter "is_clock_gate == 1" *]
+set gate_enables {}
+set gate_count {}
+foreach gate $gates {
+    set enables [get_pins -of_objects $gate -filter "direction == input && is_clock == 0"]
+    foreach clock [get_property [get_pins -of_objects $gate -filter "is_clock == 1"] clocks] {
+        dict lappend gate_enables [get_name $clock] {*}$enables
+        dict incr gate_count [get_name $clock]
+    }
 }
 
 foreach {corner tag} {slow SS fast FF} {
@@ -105,14 +139,138 @@ foreach {corner tag} {slow SS fast FF} {
             continue
         }
         puts "FIGURE ${clock}_insertion_ps $earliest to $latest at $tag (arrival spread $spread over register and macro clock pins)"
-        foreach check {setup hold} {
-            set skew_report [report_text [list report_clock_skew -$check -clock $clock -corner $corner -digits 2]]
-            if {![regexp "(\[-\\d.\]+) $check skew" $skew_report -> skew]} {
-                result FAIL "$clock $check skew report at $tag unread"
+
+        set pins [dict get $flop_pins $clock]
+        set early_range {1e30 -1e30}
+        set late_range {1e30 -1e30}
+        if {[llength $pins] == 0} {
+            result FAIL "no flip-flop clock pins on $clock"
+        } elseif {[catch {
+            foreach pin $pins {
+                lassign [clock_arrival $pin $clock $corner] early late
+                set early_range [list [expr {min([lindex $early_range 0], $early)}] [expr {max([lindex $early_range 1], $early)}]]
+                set late_range [list [expr {min([lindex $late_range 0], $late)}] [expr {max([lindex $late_range 1], $late)}]]
+            }
+        } message]} {
+            result FAIL "$clock flip-flop arrival at $tag unread: $message"
+        } else {
+            lassign $early_range early_min early_max
+            lassign $late_range late_min late_max
+            puts "FIGURE ${clock}_flop_insertion_ps [format %.2f $late_min] to [format %.2f $late_max] at $tag (late arrival over\
+                [llength $pins] flip-flop clock pins, spread [format %.2f [expr {$late_max - $late_min}]];\
+                early arrival [format %.2f $early_min] to [format %.2f $early_max], so [format %.2f [expr {$late_max - $early_min}]]\
+                from the earliest early to the latest late)"
+        }
+
+        if {![dict exists $gate_enables $clock]} {
+            result FAIL "no clock gate enable found on $clock"
+            continue
+        }
+        foreach {check delay} {setup max hold min} {
+            set worst ""
+            foreach end [find_timing_paths -to [dict get $gate_enables $clock] -path_delay $delay -scenes $corner \
+                             -group_path_count 1 -endpoint_path_count 1] {
+                if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+                    set worst $end
+                }
+            }
+            if {$worst eq ""} {
+                result FAIL "no $check path to the $clock clock gate enables at $tag"
                 continue
             }
-            puts "FIGURE ${clock}_${check}_skew_ps $skew at $tag (largest $check skew between registers, uncertainty and CRPR included)"
+            puts "FIGURE ${clock}_gate_${check}_slack_ps [format %.2f [get_property $worst slack]] at $tag (worst clock gate\
+                enable $check check over [dict get $gate_count $clock] gates, from\
+                [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]])"
         }
+    }
+}
+
+# Cut the clock gates' enable checks and the macro clock pins while the skew is reported, so that only
+# flip-flops launch or capture. The gate checks are cut by arc, because the skew report still ends at a
+# gate whose enable pin is cut whole. The reported ends are checked against the flip-flop pins all the same.
+set gate_arcs {}
+foreach pin [get_pins -quiet -of_objects $gates -filter "direction == input"] {
+    set name [get_property $pin lib_pin_name]
+    if {[get_property $pin is_clock]} {
+        set gate_clock $name
+    } else {
+        lappend gate_arcs $name
+    }
+}
+set gate_arcs [lsort -unique $gate_arcs]
+set macro_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "is_memory == 1" *] -filter "is_clock == 1"]
+foreach name $gate_arcs {
+    set_disable_timing -from $gate_clock -to $name $gates
+}
+set_disable_timing $macro_clock_pins
+foreach {corner tag} {slow SS fast FF} {
+    foreach clock {clk reg_clk} {
+        foreach check {setup hold} {
+            set skew_report [report_text [list report_clock_skew -$check -clock $clock -corner $corner -digits 2]]
+            set pattern [format {source latency (\S+) [\^v]\n.*target latency (\S+) [\^v]\n.*\n\s*([-\d.]+) %s skew} $check]
+            if {![regexp $pattern $skew_report -> source target skew]} {
+                result FAIL "$clock flip-flop $check skew report at $tag unread"
+                continue
+            }
+            if {![dict exists $flop_names $source] || ![dict exists $flop_names $target]} {
+                result FAIL "$clock $check skew at $tag runs from $source to $target, not between flip-flops"
+                continue
+            }
+            puts "FIGURE ${clock}_flop_${check}_skew_ps $skew at $tag (largest $check skew between flip-flops joined by a path,\
+                uncertainty and CRPR included, from $source to $target)"
+        }
+    }
+}
+foreach name $gate_arcs {
+    unset_disable_timing -from $gate_clock -to $name $gates
+}
+unset_disable_timing $macro_clock_pins
+
+# macro clock lead on the mean register arrival, as the clock tree step reported it before routing
+set macro_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_names [$inst getName]
+    }
+}
+set leads {}
+set listed {}
+set lead_read 0
+if {![info exists ::env(CHECK_MACRO_LEAD)]} {
+    result FAIL "macro clock lead report not named (CHECK_MACRO_LEAD)"
+} elseif {[catch {open $::env(CHECK_MACRO_LEAD)} channel]} {
+    result FAIL "macro clock lead report unread: $channel"
+} else {
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set lead_read [expr {[regexp {at the (\w+) corner} [lindex $lines 0] -> lead_corner] && [dict exists $corners $lead_corner]}]
+    if {!$lead_read} {
+        result FAIL "macro clock lead report $::env(CHECK_MACRO_LEAD) names no corner in its first line"
+    } else {
+        foreach line [lrange $lines 1 end] {
+            set lead_read [expr {[regexp {^(\S+) lead ([-\d.]+) ps, ([-\d.]+) ps (\w+), from } $line -> name lead other_lead other_corner]
+                && [dict exists $corners $other_corner]}]
+            if {!$lead_read} {
+                result FAIL "macro clock lead report line unread: $line"
+                break
+            }
+            lappend listed $name
+            dict lappend leads [dict get $corners $lead_corner] $lead
+            dict lappend leads [dict get $corners $other_corner] $other_lead
+        }
+    }
+}
+if {$lead_read && [lsort $listed] ne [lsort $macro_names]} {
+    result FAIL "macro clock lead report lists [llength $listed] macros, not the [llength $macro_names] of the block"
+} elseif {$lead_read} {
+    foreach tag {SS FF} {
+        if {![dict exists $leads $tag]} {
+            result FAIL "macro clock lead report has no figures at $tag"
+            continue
+        }
+        set values [dict get $leads $tag]
+        puts "FIGURE macro_clock_lead_ps [format %.1f [tcl::mathfunc::min {*}$values]] to [format %.1f [tcl::mathfunc::max {*}$values]]\
+            at $tag (lead of the [llength $values] macros on the mean register clock arrival, estimated at the clock tree step)"
     }
 }
 
