@@ -2,6 +2,10 @@ include = ["signoff/granadilla.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# the testbench run whose activity gives the sign-off power; others are measured with -D power_run=NAME
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/synth/granadilla.v"
 def = "build/flow/final.def"
@@ -35,7 +39,7 @@ reason = "scan flip-flops are swapped in after the floorplan, the chains stitche
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=$power_run"
 
 # register clock and core clock handshakes of the register file
 [[crossing]]
