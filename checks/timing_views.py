@@ -5,12 +5,15 @@ import sys
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[(){}:;,]|[^\s(){}:;,"]+', re.S)
 
-# Ports that carry no arc in the functional models, with the reason.
+# Ports that carry no arc in each mode's models, with the reason.
 NO_ARCS = {
-    "scan_en": "held at 0 by case analysis in the functional mode that the models are written from",
+    "func": {"scan_en": "held at 0 by case analysis in the functional mode that these models are written from"},
+    "shift": {"scan_en": "held at 1 by case analysis in the shift mode that these models are written from"},
 }
 
 CLOCKS = ("clk", "reg_clk")
+
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
 
 
 class Group:
@@ -150,14 +153,18 @@ def cell_pins(cell):
 
 def main():
     parser = argparse.ArgumentParser(description="read the block's Liberty models back against its netlist")
+    parser.add_argument("--mode", choices=sorted(NO_ARCS), required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, metavar="TAG=FILE")
     parser.add_argument("--load", type=float, default=10.0, help="output load in fF for clock-to-output")
     parser.add_argument("--order", default="FF,TT,SS", help="corners from fast to slow")
+    parser.add_argument("--against", nargs="*", default=[], metavar="TAG=FILE",
+                        help="models of another mode whose tables to compare, corner by corner")
     parser.add_argument("--sample", nargs="*", default=["engine0_tvalid", "row0_tready", "reg_ack"])
     arguments = parser.parse_args()
 
     ports = netlist_ports(arguments.netlist)
+    no_arcs = NO_ARCS[arguments.mode]
     failures = 0
 
     def result(verdict, message):
@@ -174,7 +181,9 @@ def main():
         if len(cells) != 1:
             raise ValueError(f"{path}: no cell granadilla")
         pins = cell_pins(cells[0])
-        print(f"{tag}: {path}, {library.value('nom_voltage')} V, {library.value('nom_temperature')} C, {len(pins)} pins")
+        print(f"{arguments.mode} {tag}: {path}, {library.value('nom_voltage')} V, {library.value('nom_temperature')} C, {len(pins)} pins")
+        expected_name = "granadilla_" + ("shift_" if arguments.mode == "shift" else "") + tag
+        result("PASS" if library.args == [expected_name] else "FAIL", f"{tag} library name {library.args}, expected {expected_name}")
 
         # directions and clocks
         wrong = [name for name, direction in ports.items()
@@ -195,7 +204,7 @@ def main():
                 continue
             arcs = [(timing.value("related_pin"), timing.value("timing_type"), timing)
                     for timing in pins[name].find("timing")]
-            if name in NO_ARCS:
+            if name in no_arcs:
                 if arcs:
                     print(f"NOTE {tag} {name} has {len(arcs)} arcs, though listed as having none")
                 continue
@@ -215,7 +224,7 @@ def main():
         result("FAIL" if missing or stray else "PASS",
                f"{tag} arcs: setup and hold on every input, clock to output on every output, each on its own clock;"
                f" {len(missing)} ports without, {len(stray)} arcs on another clock" + listed(missing + stray))
-        for name, reason in NO_ARCS.items():
+        for name, reason in no_arcs.items():
             print(f"NOTE {tag} {name} has no arcs by design: {reason}")
 
     # a faster corner must give a shorter clock to output on every output
@@ -241,6 +250,25 @@ def main():
     for name in arguments.sample:
         if all(name in clock_to_output[tag] for tag in order):
             print(f"FIGURE {name} " + " ".join(f"{clock_to_output[tag][name]:.1f}" for tag in order))
+
+    # largest difference between this mode's tables and another mode's, where both have the same groups
+    for item in arguments.against:
+        tag, path = item.split("=", 1)
+        mine = [value for value in dict(entry.split("=", 1) for entry in arguments.liberty).items() if value[0] == tag]
+        if len(mine) != 1:
+            result("FAIL", f"no {tag} model to compare with {path}")
+            continue
+        texts = []
+        for file in (mine[0][1], path):
+            with open(file) as handle:
+                texts.append(re.sub(r"library\s*\(\s*\S+?\s*\)", "library ()", handle.read()))
+        numbers_found = [[float(value) for value in NUMBER.findall(text)] for text in texts]
+        shapes = [NUMBER.sub("#", text) for text in texts]
+        if shapes[0] != shapes[1]:
+            result("FAIL", f"{tag} model and {path} differ in more than their figures")
+            continue
+        largest = max(abs(first - second) for first, second in zip(*numbers_found))
+        print(f"FIGURE {tag} largest difference from {path}: {largest:.2f} over {len(numbers_found[0])} figures")
 
     print(f"{failures} failed")
     return 1 if failures else 0

@@ -5,18 +5,23 @@ VIEW_TAGS := SS FF TT
 VIEW_MODES := func shift
 VIEW_THREADS ?= 4
 
+include flow/activity.mk
+
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
 # standalone constraints of a mode: SS figures under the mode's own name, the other corners' under their tag
 view_sdc = $(VIEWS_DIR)/granadilla_$(1)$(if $(filter SS,$(2)),,_$(2)).sdc
 VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(call view_sdc,$(mode),$(tag))))
 
+# timing models: the functional ones under the block's name alone, the shift ones with the mode's
+view_lib = $(VIEWS_DIR)/granadilla$(if $(filter shift,$(1)),_shift)_$(2).lib
+view_library = granadilla$(if $(filter shift,$(1)),_shift)_$(2)
+VIEW_LIB_FILES := $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(call view_lib,$(mode),$(tag))))
+
 VIEW_FILES := $(VIEWS_DIR)/granadilla.gds $(VIEWS_DIR)/granadilla.v $(VIEWS_DIR)/granadilla.spef \
     $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt \
-    $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/granadilla_$(tag).lib) $(VIEW_SDC_FILES) \
-    $(VIEWS_DIR)/granadilla_workload.saif $(VIEWS_DIR)/granadilla_workload.txt
-
-include flow/activity.mk
+    $(VIEW_LIB_FILES) $(VIEW_SDC_FILES) \
+    $(ACTIVITY_FILES)
 
 .PHONY: views views-check view-check-abstract view-check-liberty view-check-sdc view-check-bumps
 .NOTPARALLEL: views
@@ -65,25 +70,31 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(eval $(call standalone_sdc_rules,$(mode),$(tag)))))
 
 # a driving cell on the clock port would be counted into every arc of the timing models
-$(VIEWS_RUN)/granadilla_views.sdc: constraints/granadilla_func.sdc
+$(VIEWS_RUN)/granadilla_views_%.sdc: constraints/granadilla_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
 VIEW_SESSION = VIEW_DIR=$(abspath $(VIEWS_DIR)) FLOW_IN=$(abspath $(RESULTS)/9_final.odb) \
-    FLOW_SDC=$(abspath $(VIEWS_RUN)/granadilla_views.sdc) CLOCK_TREE_BUILT=1 NUM_CORES=$(VIEW_THREADS)
+    CLOCK_TREE_BUILT=1 NUM_CORES=$(VIEW_THREADS)
 
-$(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt &: $(RESULTS)/9_final.odb $(VIEWS_RUN)/granadilla_views.sdc \
+$(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt &: $(RESULTS)/9_final.odb $(VIEWS_RUN)/granadilla_views_func.sdc \
         flow/views.tcl flow/settings.tcl flow/setup.tcl
-	$(VIEW_SESSION) VIEW_STEP=abstract FLOW_CORNERS="typical TT" \
+	$(VIEW_SESSION) FLOW_SDC=$(abspath $(VIEWS_RUN)/granadilla_views_func.sdc) VIEW_STEP=abstract FLOW_CORNERS="typical TT" \
 	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/abstract.log
 	cat $(VIEWS_DIR)/granadilla_bumps.txt
 
-$(VIEWS_DIR)/granadilla_%.lib: $(RESULTS)/9_final.odb $(RESULTS)/granadilla.spef $(VIEWS_RUN)/granadilla_views.sdc \
+# one corner and one mode a session
+define view_liberty_rule
+$(call view_lib,$(1),$(2)): $(RESULTS)/9_final.odb $(RESULTS)/granadilla.spef $(VIEWS_RUN)/granadilla_views_$(1).sdc \
         flow/views.tcl flow/settings.tcl flow/setup.tcl
-	$(VIEW_SESSION) VIEW_STEP=timing FLOW_CORNERS="$(call view_corner,$*) $*" VIEW_SPEF=$(abspath $(RESULTS)/granadilla.spef) \
-	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/timing_$*.log
-	test -s $@
+	$(VIEW_SESSION) FLOW_SDC=$(abspath $(VIEWS_RUN)/granadilla_views_$(1).sdc) VIEW_STEP=timing \
+	FLOW_CORNERS="$(call view_corner,$(2)) $(2)" VIEW_SPEF=$(abspath $(RESULTS)/granadilla.spef) \
+	VIEW_LIBRARY=$(call view_library,$(1),$(2)) VIEW_LIB=$(abspath $(call view_lib,$(1),$(2))) \
+	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/timing_$(1)_$(2).log
+	test -s $(call view_lib,$(1),$(2))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(eval $(call view_liberty_rule,$(mode),$(tag)))))
 
 views-check: view-check-abstract view-check-liberty view-check-sdc view-check-bumps
 
@@ -93,10 +104,17 @@ view-check-abstract: $(VIEW_FILES) $(RESULTS)/9_final.odb
 	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/check.log
 	grep -q '^views agree' $(VIEWS_RUN)/check.log
 
-# directions, clock pins and arcs of every port at each corner, and clock to output falling from SS to FF
-view-check-liberty: $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/granadilla_$(tag).lib) $(VIEWS_DIR)/granadilla.v
-	python3 checks/timing_views.py --netlist $(VIEWS_DIR)/granadilla.v \
-	    --liberty $(foreach tag,$(VIEW_TAGS),$(tag)=$(VIEWS_DIR)/granadilla_$(tag).lib) | tee $(VIEWS_RUN)/timing_views.txt
+# directions, clock pins and arcs of every port at each corner, and clock to output falling from SS to FF, mode by mode
+view-check-liberty: $(VIEW_LIB_FILES) $(VIEWS_DIR)/granadilla.v
+	@for mode in $(VIEW_MODES); do \
+	    python3 checks/timing_views.py --mode $$mode --netlist $(VIEWS_DIR)/granadilla.v \
+	        --liberty $(foreach tag,$(VIEW_TAGS),$(tag)=$(VIEWS_DIR)/granadilla$$([ $$mode = shift ] && echo _shift)_$(tag).lib) \
+	        $$([ $$mode = shift ] && echo --against $(foreach tag,$(VIEW_TAGS),$(tag)=$(VIEWS_DIR)/granadilla_$(tag).lib)) \
+	        > $(VIEWS_RUN)/timing_views_$$mode.txt; \
+	    status=$$?; \
+	    cat $(VIEWS_RUN)/timing_views_$$mode.txt; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
 
 view-check-sdc: $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),view-check-sdc-$(mode)-$(tag)))
 

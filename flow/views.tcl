@@ -262,14 +262,14 @@ if {$step eq "check"} {
             of its [llength [dict get $straps M8]] M8 straps[expr {[llength $differences] > 0 ? "; [join $differences {; }]" : ""}]"
     }
 
-    # timing models, read by the timer
-    foreach tag {SS FF TT} {
-        read_liberty $views/granadilla_$tag.lib
+    # timing models of both modes, read by the timer
+    foreach library {granadilla_SS granadilla_FF granadilla_TT granadilla_shift_SS granadilla_shift_FF granadilla_shift_TT} {
+        read_liberty $views/$library.lib
         set found {}
-        foreach pin [get_lib_pins granadilla_$tag/granadilla/*] {
+        foreach pin [get_lib_pins $library/granadilla/*] {
             dict set found [get_property $pin name] [get_property $pin direction]
         }
-        compare granadilla_$tag.lib $found
+        compare $library.lib $found
     }
 
     if {$failures > 0} {
@@ -372,6 +372,6 @@ if {$step eq "check"} {
         read_spef $::env(VIEW_SPEF)
         report_worst_slack -max -digits 1
         report_worst_slack -min -digits 1
-        write_timing_model -corner $corner -library_name granadilla_$tag $views/granadilla_$tag.lib
+        write_timing_model -corner $corner -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
     }
 }
