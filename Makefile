@@ -141,6 +141,28 @@ signoff: gds power-sources
 	signoff run signoff/granadilla.toml -j 8
 	$(MAKE) checks
 
+# sign-off power of each candidate peak run over its window, and the table by group in both accountings
+POWER_RUNS := workload scatter broadcast
+.PHONY: power-runs $(addprefix power-run-,$(POWER_RUNS))
+power-runs: $(addprefix power-run-,$(POWER_RUNS))
+	python3 checks/power_table.py --limits signoff/granadilla.limits.toml \
+	    $(foreach run,$(POWER_RUNS),$(run)=build/signoff/power_$(run)) | tee build/signoff/power_runs.txt
+
+$(addprefix power-run-,$(POWER_RUNS)): power-run-%: gds
+	signoff run signoff/power/$*.toml --only power -j 2 --out build/signoff/power_$*
+
+# Sign-off's DRC checks a draw of the die's windows. Further draws go each in their own folder, and the
+# coverage counts the windows of every draw found, the whole run's included.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: drc-coverage
+drc-seed-%: gds
+	signoff run signoff/granadilla.toml --only drc --seed $* -j 4 --out build/signoff/drc_seed$*
+
+drc-coverage:
+	$(KLAYOUT_PYTHON) checks/drc_coverage.py --die 294 184 --columns 30 --rows 19 \
+	    $(foreach run,$(wildcard build/signoff/granadilla/report.json build/signoff/drc_seed*/report.json), \
+	        $(notdir $(patsubst %/,%,$(dir $(run))))=$(dir $(run))) | tee build/signoff/drc_coverage.txt
+
 # the README's picture, from the final layout's
 doc/layout.png: $(RESULTS)/granadilla.png
 	convert $< -resize 720x -colors 64 $@

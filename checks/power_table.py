@@ -23,6 +23,7 @@ def read_run(folder):
     run = [item["text"] for item in power["items"] if item["name"] == "total"]
     if len(run) != 1:
         raise ValueError(f"{folder}: no total item")
+    run += [note for note in power.get("notes", []) if note.startswith("activity is counted")]
 
     # the macros' own Liberty power, instance by instance
     liberty = {}
@@ -34,7 +35,7 @@ def read_run(folder):
                 entry[1] += 1000.0 * float(row["total_w"])
     if not liberty:
         raise ValueError(f"{folder}: no macro in instances.tsv")
-    return run[0], figures, liberty
+    return "; ".join(run), figures, liberty
 
 
 def main():
@@ -62,9 +63,9 @@ def main():
         rows.append((label, text, figures, cells, macro_liberty, macro_specified,
                      {cell: power / count for cell, (count, power) in liberty.items()}))
 
-    print("power in mW at TT, whole run, from the sign-off command's power check")
+    print("power in mW at TT from the sign-off command's power check, over the time that each run's note gives")
     print(f"{'run':<12} {'clock':>7} {'seq':>7} {'comb':>7} {'cells':>7} {'mac_lib':>8} {'mac_spec':>8}"
-          f" {'signoff':>8} {'spec':>7} {'run_ns':>8} {'energy_nj':>9}")
+          f" {'signoff':>8} {'spec':>7} {'time_ns':>8} {'energy_nj':>9}")
     for label, _, figures, cells, macro_liberty, macro_specified, _ in rows:
         print(f"{label:<12} {figures['clock_power_mw']:7.2f} {figures['sequential_power_mw']:7.2f}"
               f" {figures['combinational_power_mw']:7.2f} {cells:7.2f} {macro_liberty:8.2f} {macro_specified:8.2f}"
@@ -73,10 +74,12 @@ def main():
     for label, text, _, _, _, _, each in rows:
         print(f"{label}: {text}; macro Liberty power each: "
               + ", ".join(f"{cell} {power:.2f}" for cell, power in sorted(each.items())))
-    peak = max(rows, key=lambda row: row[2]["power_mw"])
-    others = [row for row in rows if row is not peak]
-    print(f"highest: {peak[0]}, {peak[2]['power_mw']:.2f} mW as signed off, {peak[3]:.2f} mW of standard cells"
-          + "".join(f"; {row[0]} {peak[2]['power_mw'] - row[2]['power_mw']:.2f} mW below" for row in others))
+    for title, value in (("as signed off", lambda row: row[2]["power_mw"]),
+                         ("in standard cells", lambda row: row[3]),
+                         ("in the specification's accounting", lambda row: row[3] + row[5])):
+        peak = max(rows, key=value)
+        print(f"highest {title}: {peak[0]} {value(peak):.2f} mW"
+              + "".join(f", {row[0]} {value(peak) - value(row):.2f} below" for row in rows if row is not peak))
     return 0
 
 

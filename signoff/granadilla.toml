@@ -1,60 +1,9 @@
-include = ["signoff/granadilla.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
-patience = 3
+include = ["signoff/granadilla.block.toml"]
 
-# the testbench run whose activity gives the sign-off power; others are measured with -D power_run=NAME
-[vars]
-power_run = "workload"
-
-[files]
-synth = "build/synth/granadilla.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/granadilla_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/granadilla_shift.sdc"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan, the chains stitched after global placement and stitched again along the clock tree once it is built"
-
+# Power and drop are judged over the peak of the workload run, cycles 800 to 1,800, which draws the most of the
+# runs measured by make power-runs. The window opens a quarter period after a falling clock edge.
 [power]
 mode = "func"
-workload = "test=$power_run"
-
-# register clock and core clock handshakes of the register file
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control_path.u_register_file.cfg_valid", "u_control_path.u_register_file.config_acknowledge", "u_control_path.u_register_file.config_request", "u_control_path.u_register_file.status_acknowledge", "u_control_path.u_register_file.status_request"]
-reason = "four-phase request and acknowledge of the two held-bus transfers, and the core's copy-valid flag, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control_path.u_register_file.status_bus"]
-to = ["u_control_path.u_register_file.estimate_copy", "u_control_path.u_register_file.rows_copy", "u_control_path.u_register_file.status_copy"]
-reason = "status, estimates and row counts held by the core from its request until the acknowledge, and taken only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control_path.u_register_file.snapshot"]
-to = ["u_control_path.u_register_file.broadcast_enable", "u_control_path.u_register_file.thresholds"]
-reason = "control word and thresholds held by the register domain from its request until the acknowledge, and taken only after the synchronized request"
+workload = "test=workload"
+from_ns = 754.635
+to_ns = 1697.635
