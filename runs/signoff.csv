@@ -10,7 +10,7 @@ granadilla,exceptions,10
 granadilla,hold_slack_ns,0.008088
 granadilla,max_delays_ns,0.943
 granadilla,period_ns,0.943
-granadilla,power_mw,96.7397
+granadilla,power_mw,104.3
 granadilla,setup_slack_ns,0.063261
 granadilla,synth_cells,43385
 granadilla,timed_endpoints,58024
