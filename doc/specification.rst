@@ -392,7 +392,7 @@ Memories
 
 A read returns data 218 ps after the clock edge. The macros have a typical view alone, so sign-off derates them by 10%, which leaves 240 ps, and all macro figures in timing and power are estimates. The single-port queues and partition buffers alternate a two-row write with a two-row read, which carries one row a cycle in and out. A read and a write of the same sketch word in one cycle return the old data, and ``sketch_update`` forwards the newest value of a word from its stages in flight. The macros need 50 ps of hold on every input, so their clock pins are placed about 40 ps ahead of the registers that drive them, which the read paths gain as well.
 
-The macros carry no power in their views. Power and IR sign-off add each macro at its full-rate figure: 3.0 mW for fakeram7_256x256, 2.0 mW for fakeram7_64x256 and 1.6 mW for fakeregfile_128x64, 26.4 mW for the twelve, whatever the measured access rate.
+The specification gives each macro's power at full rate: 3.0 mW for fakeram7_256x256, 2.0 mW for fakeram7_64x256 and 1.6 mW for fakeregfile_128x64, 26.4 mW for the twelve. The kit's Liberty views of the macros carry power of their own as well, about 3.0 to 3.2 mW for each 256x256 or 64x256 and 5.8 mW for each 128x64 two-port at the workload's activity, 47 to 48 mW for the twelve. Power and IR sign-off add the specification's figure to every macro on top of its Liberty power, whatever the measured access rate, so each macro is counted twice and the signed-off power and drop are conservative by the Liberty share. The block's power as the specification accounts it is its standard cells plus the 26.4 mW of macros at full rate.
 
 Floorplan
 ---------
@@ -410,7 +410,7 @@ Power grid
 
 M1 and M2 rails follow the rows. M5 and M7 straps run north-south and M6 and M8 east-west, and M9 runs north-south under the bump columns. Bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um, VDD and VSS alternating in a checkerboard, and each lands on M9. The bump at (275, 175) um lies over the keep-out and carries the monitor's own supply, so it is not connected, and the grid near the north-east corner is made denser to carry that current from farther bumps. The M6 and M7 straps over the crossbar column are spaced wider, because the crossbar needs those tracks, and M8 and M9 carry the current across it.
 
-The limit is 3% static drop on each rail at 1.25 times peak power. Static drop scales with current, so sign-off holds it to 2.4% at peak, with the peak taken from the workload run and the macro figures above. Every IR figure is an estimate, since the macro currents are not modelled.
+The limit is 3% static drop on each rail at 1.25 times peak power. Static drop scales with current, so sign-off holds it to 2.4% at peak, with the peak taken from cycles 800 to 1,800 of the workload run, which draws the most of the runs measured, and the macros counted as above. Every IR figure is an estimate, since the macro currents are not modelled.
 
 Test
 ----
@@ -436,7 +436,7 @@ The top-level testbench was written from the interface and this specification, n
    * - Run
      - Contents
    * - ``workload``
-     - The peak case: every input offers a row every cycle, random keys and payloads, scatter behind an overflowed build, engines ready three cycles in four. Its activity gives the power sign-off.
+     - The peak case: every input offers a row every cycle, random keys and payloads, scatter behind an overflowed build, engines ready three cycles in four. Its activity over cycles 800 to 1,800 gives the power sign-off.
    * - ``scatter``
      - Throughput over 2,000 cycles after fill, uniform random keys, engines always ready.
    * - ``broadcast``

@@ -44,4 +44,4 @@ Figures of this run:
    * - Placed cells, utilization
      - 54,020, 50.6%
 
-Gate simulation, equivalence, the RTL comparison (245 of 41,826 points on 20,000 random cycles rather than a proof), LVS and the IR drop passed. The drop is an estimate, since the macro models carry no power of their own beyond the specification's per-macro figures.
+Gate simulation, equivalence, the RTL comparison (245 of 41,826 points on 20,000 random cycles rather than a proof), LVS and the IR drop passed. The drop is an estimate, since the macro currents are the kit's placeholder Liberty power plus the specification's per-macro figures, not a model of the real macros. (An earlier version of this record said that the macro models carry no power of their own, which was wrong.)
