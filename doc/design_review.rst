@@ -58,8 +58,8 @@ First review
    * - 9
      - A lane moves about 0.7 rows a cycle in scatter, so no macro is accessed in every cycle at the peak.
      - Low
-     - Each macro is counted at its full-rate figure, and the workload's activity gives the standard cells' power.
-     - The power sign-off, whose configuration names the macro figures.
+     - Each macro is counted at its full-rate figure (on top of its Liberty power), and the workload's peak window gives the standard cells' power. The scatter peak, which moves 3 rows a cycle with its macros idle, draws 0.5 mW more in standard cells and 0.5 mW less in all as sign-off counts it.
+     - The power sign-off over the workload peak window, whose configuration names the macro figures, and ``make power-runs``.
 
 Second review
 -------------

@@ -21,11 +21,13 @@ Views
    * - ``granadilla.lef``
      - The abstract. Signal pins and the VDD and VSS pins on M9, with every layer from M1 to M9 closed beyond a 1 um rim at the edges. The Pad layer is blocked over the keep-out alone.
    * - ``granadilla_SS.lib``
-     - Timing model at SS (0.63 V, 100 C), for setup.
+     - Timing model of the functional mode at SS (0.63 V, 100 C), for setup.
    * - ``granadilla_FF.lib``
-     - Timing model at FF, for hold.
+     - Timing model of the functional mode at FF, for hold.
    * - ``granadilla_TT.lib``
-     - Timing model at TT, for power and early floorplanning.
+     - Timing model of the functional mode at TT, for power and early floorplanning.
+   * - ``granadilla_shift_SS.lib``, ``granadilla_shift_FF.lib``, ``granadilla_shift_TT.lib``
+     - Timing models of the scan shift mode at the same corners.
    * - ``granadilla.spef``
      - The routed parasitics. The kit has one set of extraction rules, so this one file serves every corner.
    * - ``granadilla_func.sdc``, ``granadilla_shift.sdc``
@@ -35,13 +37,15 @@ Views
    * - ``granadilla_bumps.txt``
      - Every bump over the block, with its centre, net, and each M9 strap of that net beneath its pad (x centre, width and extent). The monitor bump is listed as unconnected.
    * - ``granadilla_workload.saif``
-     - Activity of the routed netlist over 1,000 core cycles of the peak workload.
-   * - ``granadilla_workload.txt``
-     - The window, clock, toggle and access rates of that activity.
+     - Activity of the routed netlist over cycles 800 to 1,800 of the testbench's ``workload`` run, the window on which sign-off judges power and static drop.
+   * - ``granadilla_scatter.saif``
+     - Activity of the routed netlist over cycles 1,800 to 3,400 of the ``scatter`` run, whose standard cells draw the most.
+   * - ``granadilla_workload.txt``, ``granadilla_scatter.txt``
+     - The window, clock, toggle and access rates of each activity.
 
-Each timing model is written in a session that loads that corner alone, since a session with several corners gives every model the slow clock-to-output and hides hold misses at the top. The models are written from a copy of the functional SDC with the ``set_driving_cell`` lines removed, because a driving cell on the clock port would be counted into every arc. Their arcs count from the ``clk`` and ``reg_clk`` ports and include the block's clock tree. ``scan_en`` has no arc in them, since it is held at 0 in the functional mode.
+Each timing model is written in a session that loads that corner and mode alone, since a session with several corners gives every model the slow clock-to-output and hides hold misses at the top. The models are written from a copy of the mode's SDC with the ``set_driving_cell`` lines removed, because a driving cell on the clock port would be counted into every arc. Their arcs count from the ``clk`` and ``reg_clk`` ports and include the block's clock tree. ``scan_en`` has no arc in either set, since each mode holds it constant (0 in ``func``, 1 in ``shift``).
 
-``make views`` fails unless every view reads back. The abstract and the three models are read in a fresh session and their pins compared with the netlist's ports, and all 1,168 port bits agree in name and direction. Each model must have setup and hold arcs on every input and clock-to-output arcs on every output, on its own clock, and clock to output must fall from SS to TT to FF on every output. The abstract's pins must lie on the edges and layers given below, the keep-out must be obstructed on every routing and cut layer, and its VDD and VSS pins must match the grid's M8 and M9 straps. The bump map is compared with the M9 shapes of the GDS and their nets, and two broken maps kept with the project's test cases must be refused on every run.
+``make views`` fails unless every view reads back. The abstract and the six models are read in a fresh session and their pins compared with the netlist's ports, and all 1,168 port bits agree in name and direction. Each model must carry its mode's library name, setup and hold arcs on every input and clock-to-output arcs on every output, on its own clock, and clock to output must fall from SS to TT to FF on every output. The shift models are also compared with the functional ones, table by table. The abstract's pins must lie on the edges and layers given below, the keep-out must be obstructed on every routing and cut layer, and its VDD and VSS pins must match the grid's M8 and M9 straps. The bump map is compared with the M9 shapes of the GDS and their nets, and two broken maps kept with the project's test cases must be refused on every run.
 
 The project's own SDC files take each port delay from the register nearest the mean clock arrival, through the sign-off installation's procedures. The standalone files handed off need nothing from that installation. Each port delay in them is the budget plus the mean late arrival at the registers for a maximum input delay, and the mean early arrival for a minimum one (less the mean early or late arrival for outputs), counted from the clock port with ``-clock``. The arrivals are those of the routed layout at the file's corner.
 
@@ -62,9 +66,43 @@ The project's own SDC files take each port delay from the register nearest the m
      - 74.9 to 87.9
      - 62.2 to 72.8
 
-Read back on the routed netlist and its SPEF, the standalone files give a worst port slack within 1.1 ps of the project's constraints at SS and within 0.3 ps for hold (at FF the standalone setup figure is 7.7 ps lower, the safe side).
+Read back on the routed netlist and its SPEF, the standalone files give a worst port setup slack 13.7 ps below the project's constraints at SS, 5.8 ps below at TT and 11.3 ps below at FF, the safe side, and a worst port hold slack within 1.0 ps of theirs at every corner (``make views``, ``build/views/run/sdc_*_check.log``). The functional and shift files agree on hold, and on setup in shift within 0.2 ps. An earlier version of these notes gave 1.1 ps for setup at SS, and the check logs of the final layout give the figures above.
 
-The activity is made by ``make views`` from the testbench's ``+test=workload`` run on the routed netlist, with the kit's cell models and the macro models, and no timing. Every input offers a row in every cycle with random keys and payloads, scatter follows an overflowed build, and the engines are ready three cycles in four. The window covers core cycles 800 to 1,800 at 0.943 ns (754.6 to 1,697.6 ns), after the first row has left in cycle 660 and before the first lane ends its build in cycle 1,936. In that window 2.33 rows a cycle are taken and delivered, the flip-flops toggle 0.156 times a cycle on average (0.176 over the 11,373 whose value is known), the queues are accessed in 0.77 of the cycles, the sketches read and written in 0.58 and the partition buffers in 0.53. The 1,497 flip-flops that stay unknown are the merge, estimator and status registers, which have no reset and are loaded first at the decision. The file names the netlist's nets and every cell pin, and the router's power engine reads it back with all 211,361 pins annotated. The activity has no glitches, and it stops short of the specification's peak, in which every macro is accessed each cycle. Sign-off therefore counts each macro at its full-rate figure whatever the activity says.
+The activities are made by ``make views`` from two testbench runs on the routed netlist, with the kit's cell models and the macro models, and no timing. Each file names the netlist's nets and every cell pin, and the router's power engine reads it back with all 211,361 pins annotated. Neither has glitches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Activity
+     - ``granadilla_workload.saif``
+     - ``granadilla_scatter.saif``
+   * - Run
+     - ``workload``: every input offers a row in every cycle, scatter follows an overflowed build, engines ready three cycles in four
+     - ``scatter``: every input offers a probe row in every cycle, engines always ready
+   * - Window
+     - Cycles 800 to 1,800, 754.635 to 1,697.635 ns
+     - Cycles 1,800 to 3,400, 1,697.635 to 3,206.435 ns
+   * - First row delivered
+     - Cycle 660
+     - Cycle 1,461
+   * - Rows a cycle, taken and delivered
+     - 2.33
+     - 3.06
+   * - Toggles per flip-flop per cycle (over those known)
+     - 0.156 (0.176)
+     - 0.140 (0.178)
+   * - Flip-flops unknown through the window
+     - 1,497
+     - 2,728
+   * - Macro accesses per cycle: queues, sketches, partition buffers
+     - 0.77, 0.58, 0.53
+     - none
+   * - Power at TT as sign-off counts it (standard cells)
+     - 104.30 mW (29.71 mW)
+     - 103.82 mW (30.24 mW)
+
+The workload window lies after the first row has left and before the first lane ends its build in cycle 1,936, and sign-off judges power and static drop over it. In the scatter window the probe rows pass no macro, so its macros show no access, and its standard cells draw the most of any run measured. The flip-flops that stay unknown are registers with no reset that the run has not loaded yet, such as the merge, estimator and status registers (loaded first at the decision) and, in the scatter run, also registers of the partition buffers and output stages, which take data from partition buffer macros that the run never reads. The activity stops short of the specification's peak, in which every macro is accessed each cycle, so the macros' power is taken from the specification's figures (see Power below).
 
 Outline and pins
 ----------------
@@ -195,7 +233,7 @@ Bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um, VDD and VSS alternating in
 
 The block is fed by 11 VDD and 12 VSS bumps, 23 in all, with three straps under each. ``granadilla_bumps.txt`` is written from the routed grid, not from the plan, so a bump without a strap of its net shows there as unconnected. Sign-off feeds the grid at those three straps under each of the 23 bumps.
 
-The grid is judged against the specification's static drop limit at the block's own bumps, with the macros at their full-rate figures. The block is fed by the bumps on its own M9, with no chip grid between them, so it takes the whole limit of 3% at 1.25 times peak power, held as 2.4% at peak. The whole sign-off run of commit 7a3dafd read 2.12% (14.8 mV) on VSS and 1.75% (12.2 mV) on VDD at 96.7 mW, both at the sketch macros of the west edge. Any drop in the bumps and the package comes on top and is not counted here.
+The grid is judged against the specification's static drop limit at the block's own bumps, at the power that sign-off counts over the workload peak (see Power below). The block is fed by the bumps on its own M9, with no chip grid between them, so it takes the whole limit of 3% at 1.25 times peak power, held as 2.4% at peak. The whole sign-off run of commit 2652c86 read 2.16% (15.1 mV) on VSS, at the sketch macro of lane 3 on the west edge, and 1.81% (12.7 mV) on VDD, at a clock buffer near the west edge, at 104.3 mW. Any drop in the bumps and the package comes on top and is not counted here.
 
 Clocks and resets
 -----------------
@@ -217,29 +255,38 @@ Clocks and resets
      - 10 ns
      - 609, chain 16
 
-The two clocks are asynchronous and must be kept so at the chip level. Both are propagated inside the block. The block's clock insertion delay, from the port to its registers and macros, is in each model as its clock tree path. The table gives the earliest and latest arrival at register and macro clock pins, and the largest setup and hold skew between registers with uncertainty and the common-path credit included, from ``make check-targets`` on the layout of commit 7a3dafd.
+The two clocks are asynchronous and must be kept so at the chip level. Both are propagated inside the block. The block's clock insertion delay, from the port to its registers and macros, is in each model as its clock tree path. The table gives the figures of the flip-flops alone, from ``make check-targets`` on the final layout (commit 3bf2a27 and later, same DEF as 7a3dafd). Insertion is the late arrival at the flip-flop clock pins, with 5% derate, and the earliest early arrival is given beside it. Skew is the largest between two flip-flops joined by a path, with the clock uncertainty (``clk`` 28 ps setup and 8 ps hold, ``reg_clk`` 120 ps setup and 8 ps hold) and the common-path credit included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 30 30
 
-   * - Clock
-     - Insertion, SS (ps)
-     - Skew, SS (ps)
-     - Insertion, FF (ps)
-     - Skew, FF (ps)
-   * - ``clk``
-     - 140 to 275
-     - 148 setup, -110 hold
-     - 90 to 176
-     - 105 setup, -74 hold
-   * - ``reg_clk``
-     - 96 to 118
-     - 196 setup, 58 hold
-     - 59 to 75
-     - 169 setup, 34 hold
+   * - Figure (ps)
+     - SS
+     - FF
+   * - ``clk`` insertion, 12,261 flip-flops
+     - 231.9 to 274.7 (spread 42.9), earliest early 198.8
+     - 144.4 to 175.6 (spread 31.2), earliest early 124.3
+   * - ``clk`` flip-flop skew, setup and hold
+     - 89.3 and -68.1
+     - 68.0 and -46.3
+   * - ``clk`` worst clock gate enable slack, setup and hold
+     - 62.2 and 105.8
+     - 297.9 and 50.8
+   * - ``reg_clk`` insertion, 609 flip-flops
+     - 113.8 to 117.9 (spread 4.1), earliest early 95.7
+     - 69.6 to 75.3 (spread 5.6), earliest early 59.5
+   * - ``reg_clk`` flip-flop skew, setup and hold
+     - 136.6 and -22.5
+     - 130.5 and -18.5
+   * - ``reg_clk`` worst clock gate enable slack, setup and hold
+     - 1,912.5 and 140.8
+     - 2,081.8 and 76.9
+   * - Macro clock lead on the mean register arrival, from the clock tree step
+     - 33.3 to 85.6
+     - 16.4 to 47.6
 
-The ``clk`` spread includes the macros, whose clock pins are placed about 40 ps ahead of the registers that drive them, and the branches of the 94 clock gates. The registers of each port group sit within 13 ps of the mean arrival (the sign-off run's port skew at FF). The chip's clock tree should balance against the mean arrivals of the standalone constraints above.
+The clock gates' own clock pins sit upstream of their branches, and the macros are clocked ahead of the registers that drive them, so neither is counted in the flip-flop figures. Taken over every register and macro clock pin, the ``clk`` arrivals run from 140 to 275 ps at SS and 90 to 176 ps at FF, the earliest being a macro. The worst enable check of a clock gate at SS is on the head gate of lane 0's row input (62.2 ps). The registers of each port group sit within 13 ps of the mean arrival (the sign-off run's port skew at FF). The chip's clock tree should balance against the mean arrivals of the standalone constraints above. The runs record Clock tree of the final layout says where the flip-flop spread comes from.
 
 ``rst_n`` and ``reg_rst_n`` are synchronous and active low, and each is registered twice inside the block. Each must be driven synchronously to its own clock, because it is timed as an input of that clock. Either may be asserted alone, for one cycle of its clock or longer.
 
@@ -265,6 +312,8 @@ Scan
    * - 16
      - ``reg_clk``
      - 609
+
+The chip times scan shift through the block with the shift models in place of the functional ones, in its own shift mode. Chains 0 to 15 enter and leave on ``clk`` and chain 16 on ``reg_clk``, as in the standalone ``granadilla_shift*.sdc`` files, and the chip holds ``scan_en`` at 1 by case analysis as the block does. The shift models differ from the functional ones by at most 0.3 ps in any table (``make views`` prints the figure at each corner), because the scan flip-flops check both their data and their scan inputs in either mode, and the clock gates pass the clock in both. ``scan_en`` itself has no arc in either set. It reaches the test enable of every scan flip-flop and clock gate inside the block, so the chip must switch it while the clocks are stopped, or time it flat from the routed netlist and SPEF.
 
 Port budgets
 ------------
@@ -296,7 +345,7 @@ Port delays count from the mean clock arrival at the registers, and the inside f
      - 1.6 ns
      - 2.28 ns
 
-The models give the block's figures from the clock ports, with the clock tree included. The table gives the worst over each group in the models of commit 7a3dafd, at zero input transition and, for outputs, a 10 fF load.
+The models give the block's figures from the clock ports, with the clock tree included. The table gives the worst over each group in the functional models of the final layout, at zero input transition and, for outputs, a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -343,15 +392,65 @@ Less the mean late arrival at SS (252 ps), the engine outputs leave the block at
 
 The models leave out path exceptions that have ``-to``, which here are the crossing bounds and hold removals between the clocks. Those paths run between registers inside the block, and every port arc in the models relates to one clock alone, so nothing is lost.
 
+Power
+-----
+
+The block's peak power, as the specification accounts it, is 56.6 mW at TT: 30.2 mW of standard cells in the peak window of the ``scatter`` run and 26.4 mW for the twelve macros at their full-rate figures (3.0 mW for each 256x256, 2.0 mW for each 64x256 and 1.6 mW for each 128x64 two-port). That is the figure to budget for the block. The macro figures stand for the real SRAMs, whose own power the kit's fakeram views do not model.
+
+Sign-off counts power differently. It adds the specification's figure to every macro on top of the power that the kit's Liberty views of the macros give at the run's activity (about 3.0 to 3.2 mW for each single-port macro and 5.8 mW for each two-port one, 47 to 48 mW for the twelve), so each macro is counted twice. Static drop is judged at that larger figure, 104.3 mW over the peak window of the ``workload`` run, which draws the most of the runs measured as sign-off counts power. It is 1.84 times the specification's peak, so the drop limit, set at 1.25 times peak, is judged with margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power at TT (mW), sign-off power check
+     - ``workload`` window
+     - ``scatter`` window
+     - ``broadcast`` window
+   * - Clock network
+     - 5.26
+     - 5.14
+     - 3.75
+   * - Sequential
+     - 12.21
+     - 11.60
+     - 6.84
+   * - Combinational
+     - 12.25
+     - 13.50
+     - 5.67
+   * - Standard cells
+     - 29.71
+     - 30.24
+     - 16.26
+   * - Macros, kit Liberty power
+     - 48.19
+     - 47.19
+     - 47.48
+   * - Macros, specification's full-rate figures
+     - 26.40
+     - 26.40
+     - 26.40
+   * - Total as sign-off counts it
+     - 104.30
+     - 103.82
+     - 90.14
+   * - Total as the specification counts it
+     - 56.11
+     - 56.64
+     - 42.66
+
+The windows are cycles 800 to 1,800 of ``workload``, 1,800 to 3,400 of ``scatter`` and 2,200 to 3,700 of ``broadcast``, measured by ``make power-runs``. Over whole runs, which include setup and drain, the ``workload`` run averages 96.7 mW as sign-off counts it (22.7 mW of standard cells) and ``scatter`` 94.8 mW. The runs record Power at the peak has every run measured. Glitch power is not counted, and leakage is at TT only (1.65 mW over the whole ``workload`` run).
+
 Estimates
 ---------
 
-The SRAMs have a typical timing view alone. Sign-off derates them by 10% early and late at every corner, so every path through a macro, and the models' arcs near one, are estimates. The macros carry no power in their views, so power and static drop count each macro at its full-rate figure from the specification, 26.4 mW for the twelve. The workload's power (96.7 mW at TT in the sign-off run) and the drop above are estimates on that basis.
+The SRAMs have a typical timing view alone. Sign-off derates them by 10% early and late at every corner, so every path through a macro, and the models' arcs near one, are estimates. The macro power above is the specification's figure plus the kit's placeholder Liberty power, not a model of the real SRAMs, so the power and the static drop are estimates.
 
 Checks run
 ----------
 
-The views come from the layout that the whole sign-off run of commit 7a3dafd judged, with the same DEF and GDS. That run ended in SIGNOFF PASS. It checked the testbench on the RTL and the netlists, coverage and mutants, equivalence, the clock-domain crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% on-chip variation, port budgets and clock skew, slew, capacitance and fanout, placement and routing, the power grid and static drop, DRC and LVS, and the goals, the outline's area among them.
+The views come from the layout that the whole sign-off run of commit 2652c86 judged with the release bars, the same DEF as that of 7a3dafd. That run ended in SIGNOFF PASS. It checked the testbench on the RTL and the netlists, coverage and mutants, equivalence, the clock-domain crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% on-chip variation, port budgets and clock skew, slew, capacitance and fanout, placement and routing, the power grid and static drop, DRC and LVS, and the goals, the outline's area among them. Its DRC ran on one draw of the die's windows, and further draws are recorded in the runs record DRC coverage (see DRC below).
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +469,7 @@ The views come from the layout that the whole sign-off run of commit 7a3dafd jud
      - 12.6 ps
      - 12.6 ps
    * - Worst static drop at peak
-     - 2.12% (VSS)
+     - 2.16% (VSS)
      -
    * - SLVT cells
      - 2.38% of 51,324 (28% allowed)
@@ -378,4 +477,45 @@ The views come from the layout that the whole sign-off run of commit 7a3dafd jud
 
 The rest of the cells are LVT, and the clock tree is SLVT. The project's own checks passed on the same layout: the scan shift simulation of the routed netlist through all 17 chains, the four-state reset simulation of the RTL and the netlist, and the targets that sign-off does not measure.
 
-Antenna rules were not judged by sign-off on this kit. No flat timing of a chip with the block inside has been run, and the abstract and models were checked against the layout only as ``make views`` describes above. Hold inside the block has 8.1 ps at FF, on a scan hop, and may lose a few picoseconds when the block is timed flat inside the chip. The standalone SDCs were read back on the block alone. Scan shift timing is not in the models, since they are written from the functional mode.
+DRC
+~~~
+
+Sign-off runs the kit flow's KLayout deck on a draw of 114 of the die's 570 windows of about 10 um, not on the whole die, and allows no marker in the rules that it judges. The whole sign-off run's draw and nine further draws with other seeds together covered 328 of the 570 windows (57.5%), each with no marker in a judged rule. The windows not yet checked lie mostly over the macros, which the command draws rarely. The runs record DRC coverage has each draw.
+
+Markers in 14 of the deck's rules are counted but not judged, because stock ASAP7 blocks break the same rules. The whole sign-off run's draw held 186,354 of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Rules
+     - The deck's description
+     - Markers
+   * - ``V2.M3.AUX.2``, ``V4.M5.AUX.2``, ``V5.M6.AUX.2``, ``V6.M7.AUX.2``, ``V7.M8.AUX.2``
+     - A via must be exactly as wide as the metal above it, across that metal's length.
+     - 170,765
+   * - ``M1.S.2``
+     - Spacing of 25 nm between two M1 edges when one is over 36 nm long.
+     - 6,317
+   * - ``LIG.S.4-5``, ``LIG.LISD.S.7``
+     - Spacing between short LIG edges, and corner spacing between LISD and LIG.
+     - 6,290
+   * - ``M4.S.5``, ``M5.S.5``
+     - Parallel run of at least 44 nm for two M4 or two M5 wires on adjacent tracks.
+     - 2,805
+   * - ``M4.S.3``, ``M4.S.4``
+     - Tip-to-tip spacing of 40 nm between two M4 wires on adjacent tracks.
+     - 100
+   * - ``V0.S.1``
+     - Spacing between V0 cuts.
+     - 66
+   * - ``GATE.S.1``
+     - Exact gate pitch of 54 nm.
+     - 11
+
+The sign-off command leaves these rules out on every ASAP7 block, as its report notes, because stock blocks break them too. The LIG, LISD, V0 and GATE layers are drawn only inside the kit's cells, and the via and M4 and M5 rules fire on the flow's own vias and wires. The router's own checker, with the technology LEF's rules, found no violation. A chip whose deck judges these rules will see them in this block as in any other ASAP7 block.
+
+Other checks
+~~~~~~~~~~~~
+
+Antenna rules were not judged by sign-off on this kit. No flat timing of a chip with the block inside has been run, and the abstract and models were checked against the layout only as ``make views`` describes above. Hold inside the block has 8.1 ps at FF, on a scan hop, and may lose a few picoseconds when the block is timed flat inside the chip. The standalone SDCs were read back on the block alone. The shift models were read back and compared with the functional ones, but no chip has timed its shift mode with them.

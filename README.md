@@ -8,38 +8,55 @@ The routed block (die 294 x 184 um) with its supply grid hidden: replication que
 
 ## Status
 
-The routed block signs off: the whole sign-off run of commit 7a3dafd gave **SIGNOFF PASS** (both modes, SS, TT and FF corners, DRC, LVS, power and IR, and the goals including the frozen outline's area), and the project's own checks (`make checks`) passed on the same layout. The RTL and the outline are frozen (see the specification's floorplan section). Open points are listed below.
+The routed block signs off: the whole sign-off run of commit 2652c86 with the release bars (`signoff run --release`) gave **SIGNOFF PASS** (both modes, SS, TT and FF corners, DRC, LVS, power and IR over the peak window, and the goals including the frozen outline's area), with every main figure equal to those recorded by the whole run of e8de152, and the project's own checks (`make checks`) passed on the same layout. The layout is the one that the whole run of 7a3dafd first signed off, the same DEF byte for byte. The RTL and the outline are frozen (see the specification's floorplan section). Open points are listed below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, func | 0.943 ns, slack >= 0 | +63.3 ps | sign-off, 7a3dafd |
-| Setup at SS, shift (10 ns) | slack >= 0 | +783 ps | sign-off, 7a3dafd |
-| Hold at FF, func and shift | slack >= 0 | +8.1 ps and +8.1 ps | sign-off, 7a3dafd |
-| Scatter throughput | >= 2.5 rows a cycle | 3.017 | sign-off bench, `+test=scatter`, 7a3dafd |
-| Broadcast throughput | 1.0 row a cycle on every port | 1.000 | sign-off bench, `+test=broadcast`, 7a3dafd |
-| Scatter latency | <= 10 cycles | 6 | sign-off bench, `+test=latency`, 7a3dafd |
-| Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.12% VSS, 1.75% VDD (14.8 mV at 96.7 mW), estimate | sign-off, 7a3dafd |
+| Core clock, setup at SS with 5% OCV, func | 0.943 ns, slack >= 0 | +63.3 ps | sign-off, 2652c86 |
+| Setup at SS, shift (10 ns) | slack >= 0 | +783 ps | sign-off, 2652c86 |
+| Hold at FF, func and shift | slack >= 0 | +8.1 ps and +8.1 ps | sign-off, 2652c86 |
+| Scatter throughput | >= 2.5 rows a cycle | 3.017 | sign-off bench, `+test=scatter`, 2652c86 |
+| Broadcast throughput | 1.0 row a cycle on every port | 1.000 | sign-off bench, `+test=broadcast`, 2652c86 |
+| Scatter latency | <= 10 cycles | 6 | sign-off bench, `+test=latency`, 2652c86 |
+| Peak power at TT, as the specification accounts it (cells plus 26.4 mW of macros at full rate) | (the block's budget) | 56.6 mW, over the scatter peak (30.2 mW of cells), estimate | `make power-runs`, 948af9c |
+| Power at TT as sign-off counts it (macros counted twice) | (basis of the drop) | 104.3 mW, over the workload peak, estimate | sign-off, 2652c86 |
+| Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.16% VSS, 1.81% VDD (15.1 mV at 104.3 mW), estimate | sign-off, 2652c86 |
 | SLVT share | <= 28% of cells | 2.38% | `make check-targets`, 7a3dafd |
-| Die area (frozen outline) | <= 54,096 um2 | 54,096 um2 (294 x 184 um, 1.60 to 1) | sign-off goal, 7a3dafd |
+| Die area (frozen outline) | <= 54,096 um2 | 54,096 um2 (294 x 184 um, 1.60 to 1) | sign-off goal, 2652c86 |
 | Utilization, cells and macros over the core less the keep-out | 53% | 52.84% | `make check-targets`, 7a3dafd |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | sign-off routing, 7a3dafd |
-| Pins | lanes west, engines east below the keep-out (35 um each), register and test south | as specified, spread in order of bit on M4 and M6 | `make views` abstract check, 7a3dafd |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | sign-off routing, 2652c86 |
+| Pins | lanes west, engines east below the keep-out (35 um each), register and test south | as specified, spread in order of bit on M4 and M6 | `make views` abstract check, bf54ee8 |
 | Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 767, chain 16 of 609 | `make check-targets`, `make scan-sim`, 7a3dafd |
-| Clock insertion, clk | (balanced by the chip) | 140 to 275 ps at SS, 90 to 176 ps at FF | `make check-targets`, 7a3dafd |
-| Clock skew, clk, setup and hold | (within slack) | 148 and -110 ps at SS, 105 and -74 ps at FF | `make check-targets`, 7a3dafd |
-| Clock insertion, reg_clk | (balanced by the chip) | 96 to 118 ps at SS, 59 to 75 ps at FF | `make check-targets`, 7a3dafd |
-| Clock skew, reg_clk, setup and hold | (within slack) | 196 and 58 ps at SS, 169 and 34 ps at FF | `make check-targets`, 7a3dafd |
-| DRC, LVS, router violations | none beyond a stock block | 0, clean, 0 | sign-off, 7a3dafd |
-| Coverage | 90% lines and branches | 98.5% and 97.1% | sign-off, 7a3dafd |
-| Mutants | 85% and 70% | 96.7% and 90% | sign-off, 7a3dafd |
+| Clock insertion at the flip-flops, clk | (balanced by the chip) | 232 to 275 ps at SS (spread 43 ps), 144 to 176 ps at FF (spread 31 ps) | `make check-targets`, 3bf2a27 |
+| Flip-flop skew, clk, setup and hold | (within slack) | 89 and -68 ps at SS, 68 and -46 ps at FF | `make check-targets`, 3bf2a27 |
+| Clock insertion at the flip-flops, reg_clk | (balanced by the chip) | 114 to 118 ps at SS (spread 4 ps), 70 to 75 ps at FF (spread 6 ps) | `make check-targets`, 3bf2a27 |
+| Flip-flop skew, reg_clk, setup and hold | (within slack) | 137 and -22 ps at SS, 131 and -18 ps at FF | `make check-targets`, 3bf2a27 |
+| Clock gate enable checks, worst | slack >= 0 | clk 62.2 ps setup at SS, 50.8 ps hold at FF | `make check-targets`, 3bf2a27 |
+| Macro clock lead on the registers | about 40 ps | 33 to 86 ps at SS, 16 to 48 ps at FF | clock tree step report, 7a3dafd |
+| DRC | none beyond a stock block | 0 in every window checked, 328 of the die's 570 windows (57.5%) over ten draws; 14 rule classes that stock blocks break are not judged | sign-off drc, 2652c86 and seeds 1 to 9, `make drc-coverage` |
+| LVS, router violations | clean, 0 | clean, 0 | sign-off, 2652c86 |
+| Timing models | (hand-off) | func and shift at SS, TT and FF, read back; shift within 0.3 ps of func | `make views`, bf54ee8 |
+| Coverage | 90% lines and branches | 98.5% and 97.1% | sign-off, 2652c86 |
+| Mutants | 85% and 70% | 96.7% and 90% | sign-off, 2652c86 |
 
-Insertion is the earliest to the latest arrival at register and macro clock pins, and skew the largest between registers with uncertainty and the common-path credit included. Power and IR figures are estimates: the SRAM models carry no power, so each macro is counted at the specification's full-rate figure, and the macros have a typical timing view only. The sign-off figures of commit 7a3dafd are recorded in `runs/signoff.csv`. Later commits change documents, run records, tool notes and the scan script's form only, and the routed layout is the same file, so the figures are the same.
+Clock insertion is the late arrival, with 5% derate, at the flip-flop clock pins alone, and skew the largest between two flip-flops joined by a path, with the clock uncertainty (28 ps setup on clk, 120 ps on reg_clk) and the common-path credit included. Clock gates and macros are left out of both, and the runs record Clock tree of the final layout says where the spread comes from. Power and IR figures are estimates: the SRAMs have a typical timing view only, and sign-off counts each macro at the kit's placeholder Liberty power plus the specification's full-rate figure (see the runs record Power at the peak). The sign-off figures are recorded in `runs/signoff.csv`.
 
 Placed standard cells: 51,324 without taps and fill, of which 4,064 are hold buffers and 134 sit on scan-input nets (see the runs record Scan-input hold and port pins). Synthesis gives 43,385 cells against the specification's estimate of about 50,000.
 
+## Release 1.0.1
+
+Release 1.0.1 is the commit tagged `v1.0.1`. It keeps the layout, RTL and limits of release 1.0 and corrects what the hand-off said:
+
+- Power and static drop are judged over the peak window of the workload run, the run that draws the most of those measured, and the power is given by group in both accountings (runs record Power at the peak).
+- The DRC windows that the sign-off command checked are recorded, with further draws (runs record DRC coverage).
+- Clock figures are taken over the flip-flops alone, with the clock gate checks and the macros' lead beside them.
+- Liberty of the shift mode is handed off at SS, TT and FF, and the activity of the scatter peak beside the workload's.
+
+Its figures are those of the whole sign-off run of commit 2652c86 with the release bars. The commits after 2652c86 change documents and run records only. `make signoff` in a clean clone of the tagged commit, with no `build/`, rebuilds the block from committed files and gives SIGNOFF PASS with the recorded figures, and `make views` then writes and reads back the hand-off views. The runs record Release 1.0.1 gives the times and results.
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout and figures are those of the whole sign-off run of commit 7a3dafd above: the commits between change documents, run records, tool notes and a rewrite of the scan script that leaves the routed DEF the same byte for byte. `make signoff` in a clean clone of the tagged commit, with no `build/`, rebuilds the block from committed files and gives SIGNOFF PASS with every figure above, compared with those recorded. `make views` then writes the hand-off views. The runs record Release 1.0 from a clean clone gives the times and results, and the commits after the tag add run records alone.
+Release 1.0 is the commit tagged `v1.0`. Its layout and figures are those of the whole sign-off run of commit 7a3dafd (runs record Third whole sign-off), with power averaged over the whole workload run (96.7 mW as sign-off counts it): the commits between change documents, run records, tool notes and a rewrite of the scan script that leaves the routed DEF the same byte for byte. `make signoff` in a clean clone of the tagged commit, with no `build/`, rebuilds the block from committed files and gives SIGNOFF PASS with every figure of that run, compared with those recorded then. `make views` then writes the hand-off views. The runs record Release 1.0 from a clean clone gives the times and results, and the commits after the tag add run records alone.
 
 ## Building
 
@@ -52,8 +69,10 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 | `make gds`, `make route`, `make place` | The flow to a stage; a stage reruns only when its inputs' content changes. |
 | `make checks` | Scan shift simulation of the routed netlist, four-state reset simulation of the RTL and the netlist, and the targets that sign-off does not measure. |
 | `make model` | The two Murphi models of the phase protocol and the sketch pipeline (outside CI). |
-| `make views` | The hand-off views, each read back: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, standalone SDC of both modes at each corner, the bump map, and the peak-workload activity (SAIF). About 5 minutes. |
+| `make views` | The hand-off views, each read back: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF, standalone SDC of both modes at each corner, the bump map, and the activity (SAIF) of the workload and scatter peaks. About 10 minutes. |
 | `make worst-paths` | The worst path of each group in the mode of `WORST_SDC`. |
+| `make power-runs` | The sign-off command's power check on the peak window of the workload, scatter and broadcast runs, and the power of each by group. |
+| `make drc-seed-N`, `make drc-coverage` | The sign-off command's DRC on a further draw of windows (seed N), and the windows that all draws found cover together. |
 
 ## Repository
 
@@ -74,11 +93,13 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 ## Open points
 
+- DRC has run on 328 of the die's 570 windows (57.5%), over the sign-off run's draw and nine further draws, all clean. The command draws windows over the macros rarely, so the 95% asked for would take some 70 more draws, about 100 core-hours. The windows not yet checked lie mostly over the macros (runs record DRC coverage).
 - The sign-off RTL comparison proves all but 244 of 41,826 compare points, which rest on 64 random runs of 20,000 cycles (the key hash registers).
 - Three mutants survive the bench: a sketch read enable stuck at 1 and two lane-buffer conditions that no traffic reaches (entry 3 after a pop). They are within the bars and are explained in the specification's verification section.
-- 4,064 hold buffers remain, most on port paths, whose minimum delay of 0 from the mean clock arrival meets 5% derate on the tree, and some on functional paths between clock-gate branches. A tree that balances gated and free branches more closely has not been tried.
+- 4,064 hold buffers remain, most on port paths, whose minimum delay of 0 from the mean clock arrival meets 5% derate on the tree, and 816 on paths between two clock-gate branches that part at the root. A linear estimate from the routed timing puts the saving of a tree that balances its branches at about 100 buffers, and the hold repair before routing placed more than the routed slacks need (runs record Clock tree of the final layout). Neither was tried.
 - Hold inside the block is 8.1 ps at FF, on a scan hop between two clock-gate branches. No flat timing of a chip with the block inside exists.
-- The workload activity covers 1,000 core cycles at 2.33 rows a cycle, with engines ready three cycles in four, so the macros are accessed in 53% to 77% of the cycles, not in every one. Power and IR sign-off count the macros at full rate regardless.
+- Power and drop count each macro twice, at the kit's placeholder Liberty power and at the specification's full-rate figure, so both are conservative estimates. Glitch power is not counted, and power was measured at TT only.
 - The register domain relies on its 4 ns clock being longer than the core's synchronizer delay after a register-domain reset drops a transfer in flight. The `recovery` run shows it at the specified clocks; the integration notes state the assumption.
 - A decision whose status transfer is in flight when the register domain leaves reset may be delivered or not. The interface leaves that outcome free; the testbench cannot tell the two apart at the ports.
-- The hand-off models cover the functional mode only; scan shift is not modelled for the chip.
+- `scan_en` has no arc in either set of models, since each mode holds it constant. The chip must switch it with the clocks stopped, or time it flat.
+- One macro's clock lead at FF measured 52.1 ps on the routed database, outside the checks, against 47.6 ps in the clock tree step's estimate and the step's 50 ps bound.
