@@ -480,7 +480,7 @@ The rest of the cells are LVT, and the clock tree is SLVT. The project's own che
 DRC
 ~~~
 
-Sign-off runs the kit flow's KLayout deck on a draw of 114 of the die's 570 windows of about 10 um, not on the whole die, and allows no marker in the rules that it judges. The whole sign-off run's draw and nine further draws with other seeds together covered 328 of the 570 windows (57.5%), each with no marker in a judged rule. The windows not yet checked lie mostly over the macros, which the command draws rarely. The runs record DRC coverage has each draw.
+Sign-off runs the kit flow's KLayout deck on a draw of 114 of the die's 570 windows of about 10 um, not on the whole die, and allows no marker in the rules that it judges. The whole sign-off run's draw and 42 further draws with other seeds together covered 475 of the 570 windows (83.3%), each with no marker in a judged rule. The windows not yet checked lie over the macros, which the command draws less often, and over the empty keep-out, which it has never drawn. The runs record DRC coverage has each draw.
 
 Markers in 14 of the deck's rules are counted but not judged, because stock ASAP7 blocks break the same rules. The whole sign-off run's draw held 186,354 of them:
 

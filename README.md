@@ -33,7 +33,7 @@ The routed block signs off: the whole sign-off run of commit 2652c86 with the re
 | Flip-flop skew, reg_clk, setup and hold | (within slack) | 137 and -22 ps at SS, 131 and -18 ps at FF | `make check-targets`, 3bf2a27 |
 | Clock gate enable checks, worst | slack >= 0 | clk 62.2 ps setup at SS, 50.8 ps hold at FF | `make check-targets`, 3bf2a27 |
 | Macro clock lead on the registers | about 40 ps | 33 to 86 ps at SS, 16 to 48 ps at FF | clock tree step report, 7a3dafd |
-| DRC | none beyond a stock block | 0 in every window checked, 328 of the die's 570 windows (57.5%) over ten draws; 14 rule classes that stock blocks break are not judged | sign-off drc, 2652c86 and seeds 1 to 9, `make drc-coverage` |
+| DRC | none beyond a stock block | 0 in every window checked, 475 of the die's 570 windows (83.3%) over 43 draws; 14 rule classes that stock blocks break are not judged | sign-off drc, 2652c86 and seeds 1 to 42, `make drc-coverage` |
 | LVS, router violations | clean, 0 | clean, 0 | sign-off, 2652c86 |
 | Timing models | (hand-off) | func and shift at SS, TT and FF, read back; shift within 0.3 ps of func | `make views`, bf54ee8 |
 | Coverage | 90% lines and branches | 98.5% and 97.1% | sign-off, 2652c86 |
@@ -93,7 +93,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 ## Open points
 
-- DRC has run on 328 of the die's 570 windows (57.5%), over the sign-off run's draw and nine further draws, all clean. The command draws windows over the macros rarely, so the 95% asked for would take some 70 more draws, about 100 core-hours. The windows not yet checked lie mostly over the macros (runs record DRC coverage).
+- DRC has run on 475 of the die's 570 windows (83.3%), over the sign-off run's draw and 42 further draws, all clean, short of the 95% asked for. The command draws windows over the macros less often and has drawn none of the empty keep-out, and the last ten draws added 28 windows together, so 95% is out of reach by further draws in any practical time (runs record DRC coverage).
 - The sign-off RTL comparison proves all but 244 of 41,826 compare points, which rest on 64 random runs of 20,000 cycles (the key hash registers).
 - Three mutants survive the bench: a sketch read enable stuck at 1 and two lane-buffer conditions that no traffic reaches (entry 3 after a pop). They are within the bars and are explained in the specification's verification section.
 - 4,064 hold buffers remain, most on port paths, whose minimum delay of 0 from the mean clock arrival meets 5% derate on the tree, and 816 on paths between two clock-gate branches that part at the root. A linear estimate from the routed timing puts the saving of a tree that balances its branches at about 100 buffers, and the hold repair before routing placed more than the routed slacks need (runs record Clock tree of the final layout). Neither was tried.
