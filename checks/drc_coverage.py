@@ -10,15 +10,20 @@ import klayout.db as db
 # layers cut to the window; wider shapes (rails, straps, die outline) cross it whole
 CLIPPED_SPAN_UM = 20.0
 MARGIN_UM = 1.5
+# a window whose clipped layers all lie within one cell's outline holds no wiring of its own: the command
+# draws such windows over the empty keep-out, each with a single tap cell from beside it
+ONE_CELL_UM = 2.0
 
 
 def window_tile(path, columns, rows, width, height):
+    """The window (column, row) that a window file was cut from, or None for one without wiring."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     tile_width = width / columns
     tile_height = height / rows
     votes = {}
+    clipped = db.DBox()
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
@@ -26,6 +31,7 @@ def window_tile(path, columns, rows, width, height):
         box = region.bbox().to_dtype(layout.dbu)
         if box.width() > CLIPPED_SPAN_UM or box.height() > CLIPPED_SPAN_UM:
             continue
+        clipped += box
         fits = []
         for column in range(int(box.left // tile_width) - 1, int(box.right // tile_width) + 2):
             for row in range(int(box.bottom // tile_height) - 1, int(box.top // tile_height) + 2):
@@ -35,6 +41,10 @@ def window_tile(path, columns, rows, width, height):
         if len(fits) == 1:
             votes[fits[0]] = votes.get(fits[0], 0) + region.count()
 
+    if clipped.empty():
+        raise ValueError(f"{path}: no clipped layer")
+    if clipped.width() < ONE_CELL_UM and clipped.height() < ONE_CELL_UM:
+        return None
     # a tile wins with the shapes of every clipped layer that fits inside it and its margin, and no other
     ranked = sorted(votes.items(), key=lambda item: -item[1])
     if not ranked:
@@ -88,6 +98,7 @@ def main():
     covered = set()
     markers = set()
     failures = 0
+    without_wiring = 0
     for item in arguments.runs:
         label, folder = item.split("=", 1)
         status, figures, drawn = run_result(folder)
@@ -95,16 +106,20 @@ def main():
                        key=lambda path: int(re.findall(r"\d+", os.path.basename(path))[0]))
         if not files:
             raise ValueError(f"{folder}: no window files")
-        tiles = {window_tile(path, arguments.columns, arguments.rows, width, height) for path in files}
+        placed = [window_tile(path, arguments.columns, arguments.rows, width, height) for path in files]
+        tiles = {tile for tile in placed if tile is not None}
+        without = placed.count(None)
+        without_wiring += without
         new = tiles - covered
         covered |= tiles
         markers |= stock_markers(folder)
         if status != "pass":
             failures += 1
         print(f"{label}: drc {status}, {figures.get('drc_violations')} violations, {figures.get('drc_stock_markers')} stock markers;"
-              f" {len(files)} window files on {len(tiles)} tiles, {len(new)} new, {len(covered)} of {total} so far;"
+              f" {len(files)} window files on {len(tiles)} tiles, {without} without wiring, {len(new)} new, {len(covered)} of {total} so far;"
               f" {'; '.join(drawn)}")
 
+    print(f"{without_wiring} window files hold no wiring, only one cell from beside the keep-out: not placed, not counted")
     # map, north at the top; # checked, . not checked
     print(f"windows checked ({arguments.columns} x {arguments.rows}, north at the top):")
     for row in reversed(range(arguments.rows)):
