@@ -165,7 +165,7 @@ drc-coverage:
 
 # Seeds whose draws sign-off judged, besides the whole run's default draw (runs record DRC coverage).
 # 1 to 42 were taken in order; the rest were chosen by make drc-pick from the screened draws.
-DRC_SEEDS := $(shell seq 1 42) 129 152 45 136 163
+DRC_SEEDS := $(shell seq 1 42) 129 152 45 136 163 44 74 120 124 235 81 159 227 232 270 278 49 56 71 118 210
 .PHONY: drc-draws drc-screen drc-pick drc-windows
 drc-draws: $(addprefix drc-seed-,$(DRC_SEEDS))
 
