@@ -480,7 +480,7 @@ The rest of the cells are LVT, and the clock tree is SLVT. The project's own che
 DRC
 ~~~
 
-Sign-off runs the kit flow's KLayout deck on a draw of 114 of the die's 570 windows of about 10 um, not on the whole die, and allows no marker in the rules that it judges. The whole sign-off run's draw and 42 further draws with other seeds together covered 475 of the 570 windows (83.3%), each with no marker in a judged rule. The windows not yet checked lie over the macros, which the command draws less often, and over the empty keep-out, which it has never drawn. The runs record DRC coverage has each draw.
+Sign-off runs the kit flow's KLayout deck on a draw of 114 of the die's 570 windows of about 10 um, not on the whole die, and allows no marker in the rules that it judges. The whole sign-off run's draw and 63 further draws with other seeds together covered 548 of the 570 windows (96.1%), each with no marker in a judged rule. The 16 windows of the empty keep-out are not counted, since the command's files for them hold no wiring and cannot be placed, and six others were reached by no judged draw: (5,4), (6,11) and (28,11) wholly over macros, (15,17), (25,16) and (25,17), whose placed cells are decap, filler and tap cells only (column, row from the south-west corner, 9.8 x 9.68 um each). The runs record DRC coverage has each draw and how the seeds were chosen.
 
 Markers in 14 of the deck's rules are counted but not judged, because stock ASAP7 blocks break the same rules. The whole sign-off run's draw held 186,354 of them:
 

@@ -33,7 +33,7 @@ The routed block signs off: the whole sign-off run of commit 2652c86 with the re
 | Flip-flop skew, reg_clk, setup and hold | (within slack) | 137 and -22 ps at SS, 131 and -18 ps at FF | `make check-targets`, 3bf2a27 |
 | Clock gate enable checks, worst | slack >= 0 | clk 62.2 ps setup at SS, 50.8 ps hold at FF | `make check-targets`, 3bf2a27 |
 | Macro clock lead on the registers | about 40 ps | 33 to 86 ps at SS, 16 to 48 ps at FF | clock tree step report, 7a3dafd |
-| DRC | none beyond a stock block | 0 in every window checked, 475 of the die's 570 windows (83.3%) over 43 draws; 14 rule classes that stock blocks break are not judged | sign-off drc, 2652c86 and seeds 1 to 42, `make drc-coverage` |
+| DRC | none beyond a stock block | 0 in every window checked, 548 of the die's 570 windows (96.1%) over 64 draws, the keep-out's 16 not counted; 14 rule classes that stock blocks break are not judged | sign-off drc, 2652c86 and 63 seeds, `make drc-coverage`, af54f91 |
 | LVS, router violations | clean, 0 | clean, 0 | sign-off, 2652c86 |
 | Timing models | (hand-off) | func and shift at SS, TT and FF, read back; shift within 0.3 ps of func | `make views`, bf54ee8 |
 | Coverage | 90% lines and branches | 98.5% and 97.1% | sign-off, 2652c86 |
@@ -48,7 +48,7 @@ Placed standard cells: 51,324 without taps and fill, of which 4,064 are hold buf
 Release 1.0.1 is the commit tagged `v1.0.1`. It keeps the layout, RTL and limits of release 1.0 and corrects what the hand-off said:
 
 - Power and static drop are judged over the peak window of the workload run, the run that draws the most of those measured, and the power is given by group in both accountings (runs record Power at the peak).
-- The DRC windows that the sign-off command checked are recorded, with further draws (runs record DRC coverage).
+- The DRC windows that the sign-off command checked are recorded, with further draws (runs record DRC coverage). The coverage asked for was reached after the tag, on the same layout: 548 of 570 windows (96.1%) over 64 draws, recorded in commit af54f91.
 - Clock figures are taken over the flip-flops alone, with the clock gate checks and the macros' lead beside them.
 - Liberty of the shift mode is handed off at SS, TT and FF, and the activity of the scatter peak beside the workload's.
 
@@ -72,7 +72,8 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 | `make views` | The hand-off views, each read back: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF, standalone SDC of both modes at each corner, the bump map, and the activity (SAIF) of the workload and scatter peaks. About 10 minutes. |
 | `make worst-paths` | The worst path of each group in the mode of `WORST_SDC`. |
 | `make power-runs` | The sign-off command's power check on the peak window of the workload, scatter and broadcast runs, and the power of each by group. |
-| `make drc-seed-N`, `make drc-coverage` | The sign-off command's DRC on a further draw of windows (seed N), and the windows that all draws found cover together. |
+| `make drc-seed-N`, `make drc-draws`, `make drc-coverage` | The sign-off command's DRC on a further draw of windows (seed N, or every seed in `DRC_SEEDS`), and the windows that the whole run's draw and the listed seeds cover together. |
+| `make drc-screen`, `make drc-pick`, `make drc-windows` | The windows that each seed draws, from runs stopped before the deck runs; the seeds that add most; the windows of each judged draw. |
 
 ## Repository
 
@@ -93,7 +94,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 ## Open points
 
-- DRC has run on 475 of the die's 570 windows (83.3%), over the sign-off run's draw and 42 further draws, all clean, short of the 95% asked for. The command draws windows over the macros less often and has drawn none of the empty keep-out, and the last ten draws added 28 windows together, so 95% is out of reach by further draws in any practical time (runs record DRC coverage).
+- DRC has run on 548 of the die's 570 windows (96.1%, above the 95% asked for), over the sign-off run's draw and 63 further draws, all clean. The 16 windows of the empty keep-out are not counted, since the files that the command cuts there hold no wiring and cannot be placed, and six other windows, three of them wholly over macros, were reached by no judged draw. The window grid is read from the command's window files, not stated by it (runs record DRC coverage).
 - The sign-off RTL comparison proves all but 244 of 41,826 compare points, which rest on 64 random runs of 20,000 cycles (the key hash registers).
 - Three mutants survive the bench: a sketch read enable stuck at 1 and two lane-buffer conditions that no traffic reaches (entry 3 after a pop). They are within the bars and are explained in the specification's verification section.
 - 4,064 hold buffers remain, most on port paths, whose minimum delay of 0 from the mean clock arrival meets 5% derate on the tree, and 816 on paths between two clock-gate branches that part at the root. A linear estimate from the routed timing puts the saving of a tree that balances its branches at about 100 buffers, and the hold repair before routing placed more than the routed slacks need (runs record Clock tree of the final layout). Neither was tried.
