@@ -185,7 +185,7 @@ drc-windows:
 	  done; } > build/signoff/drc_windows.txt
 
 drc-pick:
-	$(KLAYOUT_PYTHON) checks/drc_draws.py pick --goal 95 \
+	set -o pipefail; $(KLAYOUT_PYTHON) checks/drc_draws.py pick --goal 95 \
 	    --judged $(wildcard build/signoff/granadilla) $(addprefix build/signoff/drc_seed,$(shell seq 1 42)) \
 	    --screened $(wildcard build/signoff/drc_screen/*.txt) | tee build/signoff/drc_pick.txt
 

@@ -16,7 +16,7 @@ Windows
 
 The command's output does not list which windows it drew, but each run keeps one GDS file a window (``drc/window*.gds``), cut from the layout with a margin of about 0.6 um. ``checks/drc_coverage.py`` (``make drc-coverage``) reads each file and finds its window on a grid of 30 by 19 windows of 9.8 x 9.68 um over the 294 x 184 um die: a layer whose shapes span 20 um or less names the window whose outline, widened by 1.5 um, holds them all and no other one, and the window with most shapes wins. A file in which the layers name several windows, or that has no such layer, stops the script. The grid is an inference from the 570 windows in the command's note and from the files' outlines; the command does not state it.
 
-Some files hold no wiring: only the keep-out's outline, the die outline and one tap cell from the row ends beside the keep-out (at x = 253.2 um, west of it, or at y = 141.2 to 141.8 um, south of it). Files with the same tap cell recur from draw to draw and were the same but for their time stamps where compared (four files of the tap cell at x = 292.8 um). They are most likely the command's windows over the empty keep-out, but a file does not tell which of the 16 it is. Until commit 7791874 the script placed such a file on the window of its tap cell, so that windows (25,16) and (25,17) were counted although only such files had reached them, and the 43 draws in order were said to cover 475 windows where they cover 473. The script now leaves a file whose small layers all lie within 2 um, one cell, unplaced and uncounted, and reports how many there were (26 over all judged draws). A window of the keep-out is therefore never counted as checked here, although the command may have checked some.
+Some files hold no wiring: only the keep-out's outline, the die outline and one tap cell from the row ends beside the keep-out (at x = 253.2 um, west of it, or at y = 141.2 to 141.8 um, south of it). Files with the same tap cell recur from draw to draw and were the same but for their time stamps where compared (four files of the tap cell at x = 292.8 um). They are most likely the command's windows over the empty keep-out, but a file does not tell which of the 16 it is. Until commit 7791874 the script placed such a file on the window of its tap cell, so that windows (25,16) and (25,17) were counted although only such files had reached them, and the 43 draws in order were said to cover 475 windows where they cover 473. The script now leaves a file whose small layers all lie within 2 um, one cell, unplaced and uncounted, and reports how many there were (26 over all judged draws). A window of the keep-out is therefore never counted as checked here, although the command may have checked some. The script's verdict was FAIL at 83.3% in this record's first revision, and after the change a file holding only the die outline still stops it (tried once on such a file).
 
 Each draw held 114 different windows. Draws overlap far more than independent uniform draws would (seed 2 shared 54 of its windows with seed 1, against 23 expected), and windows over the macros come up far less often than windows with standard cells. How the command weights its draw is not known here.
 
