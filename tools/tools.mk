@@ -39,6 +39,17 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) design.json
 	@grep -E 'FLOW-04[0-4]' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/registers_by_clock.txt
 
+# synthesis of the ECO's patched copy, with the same script and settings
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/granadilla.v
+ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+$(ECO_SYNTH_NETLIST): tools/synth.tcl build/eco/src/applied $(SYNTH_SDC)
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTHESIZER) tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-4]' $(ECO_SYNTH_DIR)/synth.log || true
+	@cat $(ECO_SYNTH_DIR)/registers_by_clock.txt
+
 # both modes' constraints on the synthesized netlist; a check_setup finding or a query that matches nothing fails
 .PHONY: check-constraints equivalence-synth equivalence-placed tool-versions
 check-constraints: $(SYNTH_NETLIST)
