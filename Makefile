@@ -47,6 +47,9 @@ ci:
 	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
 	signoff run signoff/granadilla.toml --early $(RESULTS)/4_scan_stitch.def
 	signoff run signoff/granadilla.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	$(MAKE) eco-source
+	python3 -m pytest -q $(ECO_SRC)/tests/model
+	signoff run signoff/granadilla_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
 
 # CI goes through the stitch after the first global placement, so the chains are judged too
 ci-flow: check-floorplan
@@ -136,10 +139,14 @@ power-sources: $(RESULTS)/1_floorplan.odb
 	if cmp -s signoff/power_sources.toml.new signoff/power_sources.toml; then rm signoff/power_sources.toml.new; \
 	else mv signoff/power_sources.toml.new signoff/power_sources.toml; echo "signoff/power_sources.toml changed: commit it"; exit 1; fi
 
-# the whole block from a clean checkout, the sign-off command, then the own checks
+# The whole block from a clean checkout: release 1.0.1 with the sign-off command and the own checks, then the
+# ECO layout of release 1.1 likewise. Both are run before the status is given.
 signoff: gds power-sources
-	signoff run signoff/granadilla.toml -j 8
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/granadilla.toml -j 8 || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 # sign-off power of each candidate peak run over its window, and the table by group in both accountings
 POWER_RUNS := workload scatter broadcast
@@ -193,5 +200,11 @@ drc-pick:
 doc/layout.png: $(RESULTS)/granadilla.png
 	convert $< -resize 720x -colors 64 $@
 
-# hand-off views, after the results folder is set
+# Hand-off views, after the results folder is set. They are release 1.1's, of the ECO layout; release 1.0.1's come
+# from make views VIEW_RESULTS=build/flow VIEW_DESIGN=design.json VIEWS_DIR=build/views_1_0_1.
+VIEW_RESULTS ?= build/eco
+VIEW_DESIGN ?= eco/design.json
 include flow/views.mk
+
+# the functional ECO on the routed layout
+include flow/eco.mk
