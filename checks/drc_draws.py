@@ -7,6 +7,10 @@
 
 Judged lists come from runs that were judged to the end (a run's folder serves too: its window files
 are then read), screened ones from runs stopped once their windows were cut (checks/drc_screen.sh).
+  changed --windows FILE --judged FOLDER...
+                               each window that FILE lists (checks/gds_windows.py) with the judged runs that drew
+                               it; it fails while a window is drawn by no run whose drc check passed
+
 A list that can't be read stops the script.
 """
 import argparse
@@ -53,7 +57,36 @@ def main():
     pick.add_argument("--goal", type=float, required=True)
     pick.add_argument("--judged", nargs="+", required=True)
     pick.add_argument("--screened", nargs="+", required=True)
+    changed = sub.add_parser("changed")
+    changed.add_argument("--windows", required=True)
+    changed.add_argument("--judged", nargs="+", required=True)
     arguments = parser.parse_args()
+
+    if arguments.command == "changed":
+        wanted = []
+        for line in open(arguments.windows):
+            if line[:1].isdigit():
+                column, row = (int(value) for value in line.split()[0].split(","))
+                wanted.append((column, row))
+        if not wanted:
+            raise ValueError(f"{arguments.windows}: no windows listed")
+        drawn = {}
+        for folder in arguments.judged:
+            status, figures, _ = drc_coverage.run_result(folder)
+            print(f"{folder}: drc {status}, {figures}")
+            for tile in tiles(folder)[1]:
+                drawn.setdefault(tile, []).append((os.path.basename(folder), status))
+        open_windows = []
+        for tile in wanted:
+            passed = [name for name, status in drawn.get(tile, []) if status == "pass"]
+            print(f"{tile[0]},{tile[1]} " + (" ".join(passed) if passed else "OPEN"))
+            if not passed:
+                open_windows.append(tile)
+        judged = len(wanted) - len(open_windows)
+        verdict = "PASS" if not open_windows else "FAIL"
+        print(f"{verdict} changed windows: {judged} of {len(wanted)} judged by a passing drc draw"
+              + (f"; open: {' '.join(f'{c},{r}' for c, r in open_windows)}" if open_windows else ""))
+        return 0 if not open_windows else 1
 
     if arguments.command == "tiles":
         count, found = tiles(arguments.folder)

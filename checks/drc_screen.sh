@@ -2,16 +2,17 @@
 # Which windows the sign-off drc check draws for one seed. The run is started with its own output folder
 # and stopped as soon as its window files are cut, before the deck runs on them, so it judges nothing;
 # the windows are then read from the files (checks/drc_draws.py tiles) and the folder removed.
-# usage: checks/drc_screen.sh SEED LIST_FOLDER
+# usage: checks/drc_screen.sh SEED LIST_FOLDER [CONFIGURATION]
 set -u
 seed=$1
 lists=$2
-out=build/signoff/drc_screen_run$seed
+config=${3:-signoff/granadilla.toml}
+out=build/signoff/drc_screen_$(basename "$config" .toml)_run$seed
 python=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
 mkdir -p "$lists"
 [ -s "$lists/$seed.txt" ] && exit 0
 rm -rf "$out"
-setsid signoff run signoff/granadilla.toml --only drc --seed "$seed" -j 1 --out "$out" > "$lists/$seed.log" 2>&1 &
+setsid signoff run "$config" --only drc --seed "$seed" -j 1 --out "$out" > "$lists/$seed.log" 2>&1 &
 pid=$!
 waited=0
 # the deck's command files appear once every window file is written

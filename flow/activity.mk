@@ -1,8 +1,9 @@
 # peak activity of the routed netlist, in build/views: the workload run, on which sign-off judges power and drop,
 # and the scatter run, whose standard cells draw a little more
 ACTIVITY_RUNS := workload scatter
-ACTIVITY_NETLIST ?= $(RESULTS)/granadilla_final.v
-ACTIVITY_DB ?= $(RESULTS)/9_final.odb
+ACTIVITY_NETLIST ?= $(VIEW_RESULTS)/granadilla_final.v
+ACTIVITY_DB ?= $(VIEW_RESULTS)/9_final.odb
+ACTIVITY_BENCH := $(shell python3 -c "import json; d = json.load(open('$(VIEW_DESIGN)'))['bench']; print(' '.join(d['files']))")
 
 # The workload overflows its build in cycle 652 and the first row leaves in cycle 660. Every lane takes
 # rows until its build ends, first in cycle 1936, so the window lies between.
@@ -23,10 +24,10 @@ ACTIVITY_FILES := $(foreach run,$(ACTIVITY_RUNS),$(VIEWS_DIR)/granadilla_$(run).
 # the router's power engine reads each file back, and every pin of the routed block must take activity from it
 define activity_rule
 $(VIEWS_DIR)/granadilla_$(1).saif $(VIEWS_DIR)/granadilla_$(1).txt &: $(ACTIVITY_NETLIST) $(ACTIVITY_DB) \
-        $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(wildcard tb/*.sv tb/vectors/*) design.json \
+        $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(ACTIVITY_BENCH) $(wildcard tb/vectors/*) $(VIEW_DESIGN) \
         flow/activity.py flow/activity_window.sv flow/activity_check.tcl
 	@mkdir -p $(VIEWS_DIR)/run/activity_$(1)
-	python3 flow/activity.py --test $(1) --netlist $(ACTIVITY_NETLIST) --cells $(CHECK_CELLS) \
+	python3 flow/activity.py --test $(1) --design $(VIEW_DESIGN) --netlist $(ACTIVITY_NETLIST) --cells $(CHECK_CELLS) \
 	    --macro-models $(CHECK_MACRO_MODELS) --start $(ACTIVITY_START_$(1)) --cycles $(ACTIVITY_CYCLES_$(1)) \
 	    --work $(VIEWS_DIR)/run/activity_$(1) --saif $(VIEWS_DIR)/granadilla_$(1).saif \
 	    --summary $(VIEWS_DIR)/granadilla_$(1).txt | tee $(VIEWS_DIR)/run/activity_$(1)/check.txt

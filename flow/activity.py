@@ -222,12 +222,14 @@ def main():
     parser.add_argument("--saif", type=pathlib.Path, required=True)
     parser.add_argument("--summary", type=pathlib.Path, required=True)
     parser.add_argument("--simulate", default=os.environ.get("ACTIVITY_SIMULATE", ""))
+    parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"),
+                        help="design description whose testbench runs, from the project's root")
     args = parser.parse_args()
 
     placeholders = ["{files}", "{top}", "{monitor}", "{activity}", "{start}", "{scope}"]
     if not all(placeholder in args.simulate for placeholder in placeholders):
         fail(f"the simulator command needs {' '.join(placeholders)}")
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
     if f"+test={args.test}" not in bench["plusargs"]:
         fail(f"the testbench lists no +test={args.test} run")

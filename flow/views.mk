@@ -1,4 +1,6 @@
-# hand-off views of the routed block, in build/views
+# hand-off views of a routed layout, in build/views: VIEW_RESULTS holds the layout and VIEW_DESIGN its description
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_DESIGN ?= design.json
 VIEWS_DIR := build/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_TAGS := SS FF TT
@@ -29,28 +31,28 @@ VIEW_FILES := $(VIEWS_DIR)/granadilla.gds $(VIEWS_DIR)/granadilla.v $(VIEWS_DIR)
 views: $(VIEW_FILES) views-check
 	@ls -l $(VIEWS_DIR) | grep -v '^total\|run$$'
 
-$(VIEWS_DIR)/granadilla.gds: $(RESULTS)/final.gds
+$(VIEWS_DIR)/granadilla.gds: $(VIEW_RESULTS)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/granadilla.v: $(RESULTS)/granadilla_final.v
+$(VIEWS_DIR)/granadilla.v: $(VIEW_RESULTS)/granadilla_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # one extraction serves every corner, since the kit has one set of wire rules
-$(VIEWS_DIR)/granadilla.spef: $(RESULTS)/granadilla.spef
+$(VIEWS_DIR)/granadilla.spef: $(VIEW_RESULTS)/granadilla.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Port delays in the project's constraints count from the sign-off installation's at_mean_arrival. The standalone
 # files give them as numbers, from the clock's mean arrival at that corner on the routed layout.
 define standalone_sdc_rules
-$(call view_sdc,$(1),$(2)) $(VIEWS_RUN)/sdc_$(1)_$(2).txt &: $(RESULTS)/9_final.odb $(RESULTS)/granadilla.spef \
+$(call view_sdc,$(1),$(2)) $(VIEWS_RUN)/sdc_$(1)_$(2).txt &: $(VIEW_RESULTS)/9_final.odb $(VIEW_RESULTS)/granadilla.spef \
         constraints/granadilla_$(1).sdc flow/standalone_sdc.tcl flow/settings.tcl flow/setup.tcl
 	@mkdir -p $(VIEWS_RUN)
-	FLOW_IN=$(abspath $(RESULTS)/9_final.odb) FLOW_SDC=$(abspath constraints/granadilla_$(1).sdc) \
+	FLOW_IN=$(abspath $(VIEW_RESULTS)/9_final.odb) FLOW_SDC=$(abspath constraints/granadilla_$(1).sdc) \
 	FLOW_CORNERS="$(call view_corner,$(2)) $(2)" CLOCK_TREE_BUILT=1 NUM_CORES=$(VIEW_THREADS) \
-	SDC_STEP=write SDC_MODE=$(1) SDC_SPEF=$(abspath $(RESULTS)/granadilla.spef) \
+	SDC_STEP=write SDC_MODE=$(1) SDC_SPEF=$(abspath $(VIEW_RESULTS)/granadilla.spef) \
 	SDC_OUT=$(abspath $(call view_sdc,$(1),$(2))) SDC_FIGURES=$(abspath $(VIEWS_RUN)/sdc_$(1)_$(2).txt) \
 	$(ROUTER) -exit flow/standalone_sdc.tcl 2>&1 | tee $(VIEWS_RUN)/sdc_$(1)_$(2).log
 	test -s $(call view_sdc,$(1),$(2))
@@ -75,10 +77,10 @@ $(VIEWS_RUN)/granadilla_views_%.sdc: constraints/granadilla_%.sdc
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
-VIEW_SESSION = VIEW_DIR=$(abspath $(VIEWS_DIR)) FLOW_IN=$(abspath $(RESULTS)/9_final.odb) \
+VIEW_SESSION = VIEW_DIR=$(abspath $(VIEWS_DIR)) FLOW_IN=$(abspath $(VIEW_RESULTS)/9_final.odb) \
     CLOCK_TREE_BUILT=1 NUM_CORES=$(VIEW_THREADS)
 
-$(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt &: $(RESULTS)/9_final.odb $(VIEWS_RUN)/granadilla_views_func.sdc \
+$(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt &: $(VIEW_RESULTS)/9_final.odb $(VIEWS_RUN)/granadilla_views_func.sdc \
         flow/views.tcl flow/settings.tcl flow/setup.tcl
 	$(VIEW_SESSION) FLOW_SDC=$(abspath $(VIEWS_RUN)/granadilla_views_func.sdc) VIEW_STEP=abstract FLOW_CORNERS="typical TT" \
 	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/abstract.log
@@ -86,10 +88,10 @@ $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt &: $(RESULTS)/9_fi
 
 # one corner and one mode a session
 define view_liberty_rule
-$(call view_lib,$(1),$(2)): $(RESULTS)/9_final.odb $(RESULTS)/granadilla.spef $(VIEWS_RUN)/granadilla_views_$(1).sdc \
+$(call view_lib,$(1),$(2)): $(VIEW_RESULTS)/9_final.odb $(VIEW_RESULTS)/granadilla.spef $(VIEWS_RUN)/granadilla_views_$(1).sdc \
         flow/views.tcl flow/settings.tcl flow/setup.tcl
 	$(VIEW_SESSION) FLOW_SDC=$(abspath $(VIEWS_RUN)/granadilla_views_$(1).sdc) VIEW_STEP=timing \
-	FLOW_CORNERS="$(call view_corner,$(2)) $(2)" VIEW_SPEF=$(abspath $(RESULTS)/granadilla.spef) \
+	FLOW_CORNERS="$(call view_corner,$(2)) $(2)" VIEW_SPEF=$(abspath $(VIEW_RESULTS)/granadilla.spef) \
 	VIEW_LIBRARY=$(call view_library,$(1),$(2)) VIEW_LIB=$(abspath $(call view_lib,$(1),$(2))) \
 	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/timing_$(1)_$(2).log
 	test -s $(call view_lib,$(1),$(2))
@@ -99,8 +101,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(eval $(call view_liber
 views-check: view-check-abstract view-check-liberty view-check-sdc view-check-bumps
 
 # abstract and models read back in a fresh session, against the netlist's ports and the routed layout
-view-check-abstract: $(VIEW_FILES) $(RESULTS)/9_final.odb
-	VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_STEP=check FLOW_IN=$(abspath $(RESULTS)/9_final.odb) \
+view-check-abstract: $(VIEW_FILES) $(VIEW_RESULTS)/9_final.odb
+	VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_STEP=check FLOW_IN=$(abspath $(VIEW_RESULTS)/9_final.odb) \
 	$(ROUTER) -exit flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/check.log
 	grep -q '^views agree' $(VIEWS_RUN)/check.log
 
