@@ -88,3 +88,48 @@ Second review
      - Medium
      - After every core reset the register domain sends the control word and the thresholds again, and row inputs stay closed until they have arrived.
      - ``review2`` and ``reset``, and the control unit bench.
+
+Release 1.1
+-----------
+
+The cases below concern the ``GUARD`` field that release 1.1 adds to ``CONTROL`` as an ECO on the routed layout of release 1.0.1. Each changed the specification or the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``CONTROL`` is written from 0x0000000E (``BROADCAST_EN`` 0, ``GUARD`` 7) to 0x00000003 (``BROADCAST_EN`` 1, ``GUARD`` 1) between the end of the last lane's build and the decision, with a merged estimate of 4,000 and every threshold at 4,096. The old setting scatters, and so does the new one (4,000 + 500). A decision that took the new ``BROADCAST_EN`` with the old ``GUARD`` would broadcast (4,000 + 7), which neither setting allows.
+     - High
+     - ``BROADCAST_EN``, ``GUARD`` and the thresholds share one core copy, loaded from one transfer at one edge. The margin, the sum and the four compares are combinational in the single ``COMPARE`` cycle, so a decision reads one setting.
+     - ``recovery`` (the write taken at 28 successive ``reg_clk`` edges around the decision), and the reference model test of the mixed settings.
+   * - 2
+     - The control transfer grows from 129 to 132 bits and the core copy gains ``guard``. A crossing entry that still names only ``broadcast_enable`` and ``thresholds`` as destinations leaves the three paths from the snapshot to ``guard`` outside the qualified crossing, and the crossing check reports them.
+     - Medium
+     - ``GUARD`` takes bits 131:129, so the older bits keep their places, and the core copy ``guard`` is added to the destinations of the crossing entry in the ECO's sign-off configuration, which names every bit of the transfer.
+     - The clock-domain crossing check of the ECO's sign-off.
+   * - 3
+     - With the merged estimate saturated at 4,294,967,295, ``GUARD`` 1 and every threshold at 0xFFFFFFFF, the margin is 536,870,911 and the sum 4,831,838,206. Truncated to 32 bits the sum reads 536,870,910, below every threshold, and the build is broadcast into tables that it overflows.
+     - High
+     - The sum is kept in 33 bits and compared with the thresholds widened by a zero bit, so a saturated estimate scatters at every ``GUARD`` value.
+     - ``dense`` (the saturating keys at every ``GUARD`` from 1 to 7 with thresholds of 0xFFFFFFFF), ``registers`` (the sum one under and equal to the thresholds at every ``GUARD``), and the reference model tests of the saturated sum.
+   * - 4
+     - ``GUARD`` is written from 0 to 3 after the last lane has ended its build and before the decision, with a merged estimate of 4,000 and every threshold at 4,096. ``GUARD`` 0 broadcasts and ``GUARD`` 3 scatters (4,000 + 125), and the interface gave no rule for which applies.
+     - Medium
+     - ``GUARD`` follows the crossing rules of a threshold write. A write acknowledged before the last lane ends its build is used by that decision, one acknowledged after the decision by the next, and between the two either value may be used, but never a mix.
+     - ``registers`` (a ``GUARD`` write acknowledged just before the last lane ends its build, and one just after the decision).
+   * - 5
+     - The ECO places nine flip-flops on the routed layout: three of ``control_guard`` and three snapshot bits on ``reg_clk``, and three of ``guard`` on ``clk``. As plain flip-flops outside the chains they would break full scan and escape the scan shift simulation. Once stitched, their scan hops can miss hold at FF, as hops between clock-gate branches do.
+     - Medium
+     - They are scan flip-flops stitched into the chains after the nearest flip-flop of their clock, those on ``reg_clk`` into chain 16 and those on ``clk`` into chains 0 to 15, which stay within 1% of each other. The ECO repairs hold after the stitch.
+     - The ECO's scan shift simulation (``make checks`` on the ECO layout), and setup and hold in the ECO's sign-off.
+   * - 6
+     - The core copy ``guard`` has no reset. After power-up or a core reset, a decision taken before the register domain sends its settings again would use whatever the copy held. After a register-domain reset, a resend without ``GUARD`` would leave the core at the old margin while ``CONTROL`` reads 0 in bits 3:1.
+     - Medium
+     - ``GUARD`` travels in the same transfer as ``BROADCAST_EN`` and the thresholds, which the register domain sends after a reset of either domain. After a core reset the row inputs stay closed until that transfer has arrived.
+     - ``reset`` (a ``GUARD`` write in the first register cycle after each reset), and ``registers`` (a register reset in mid-build that returns ``GUARD`` to 0).

@@ -3,6 +3,15 @@ Integration notes
 
 Granadilla-XR is delivered as one flat hard block, ``granadilla``, of 294 x 184 um in ASAP7. It is placed once in each join cluster, takes its supply from the chip's bump array on M9, and is timed at the chip level from the Liberty models described here. The ports and their behaviour are given in the interface document, and the design in the specification.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register field, ``GUARD`` in bits 3:1 of ``CONTROL``, and changes nothing else at the ports. It is made as a functional ECO on the routed layout of release 1.0.1, so the outline and the pins are those given below.
+
+``GUARD`` adds a margin to the merged estimate before it is compared with the thresholds, as the interface document gives it in its section Decision. Software sets it. The reset value 0 keeps the decision of release 1.0.1. A build whose distinct count equals an engine's table size is then broadcast about half the time, and a broadcast build larger than a table overflows it. ``GUARD`` 3 adds about 3.1%, one standard error of the 1,024-register sketch, and is a suggested starting value rather than a rule. A larger value gives up more broadcast builds near the table size, and a smaller one risks more overflowed tables. ``BROADCAST_EN`` shares the word, so a write of ``CONTROL`` sets both, for example 0x00000007 for broadcast with ``GUARD`` 3. Software written for release 1.0.1 that writes ones to bits 3:1 of ``CONTROL`` now sets a margin.
+
+The views that the ECO changes, and their figures, are listed from the runs record of the release 1.1 ECO.
+
 Views
 -----
 

@@ -247,13 +247,38 @@ For a set of registers ``M`` (one lane's, or the merged ``max`` of the four lane
 Decision
 --------
 
-When every lane has ended its build and every sketch update of the build has been written, the block merges the sketches, computes the merged estimate and each lane's estimate, and clears the sketches. The build is broadcast when all of these hold, and scattered otherwise:
+When every lane has ended its build and every sketch update of the build has been written, the block merges the sketches, computes the merged estimate and each lane's estimate, and clears the sketches. With ``E`` the merged estimate and ``g`` the value of ``CONTROL.GUARD``, the build is broadcast when all of these hold, and scattered otherwise:
 
 - ``CONTROL.BROADCAST_EN`` is 1,
 - no lane reached a 513th build row in this build,
-- the merged estimate is less than every ``THRESHOLD<N>``.
+- ``E + m`` is less than every ``THRESHOLD<N>``, where the margin ``m`` is 0 for ``g`` = 0 and ``floor(E / 2^(g+2))`` for ``g`` = 1 to 7.
 
-The merged estimate is compared before it is truncated to 32 bits, which the saturation above makes the same as comparing the saturated value. The core uses the threshold and control values that it holds when the decision is taken (see `Crossings between the clocks`_).
+``E`` is the estimate as saturated at 2^32 - 1 above. The sum ``E + m`` is formed in 33 bits and compared with each threshold without truncation, so it cannot wrap to a small value, and a saturated estimate is scattered at every value of ``g``. With ``g`` = 0 the rule is that of release 1.0.1. The margin is 12.5% of ``E`` at ``g`` = 1 and halves with each step, to about 0.2% at ``g`` = 7. The table gives the largest merged estimate that is broadcast with every threshold at its reset value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - ``GUARD``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Largest ``E`` broadcast, thresholds 4,096
+     - 4,095
+     - 3,640
+     - 3,855
+     - 3,971
+     - 4,032
+     - 4,064
+     - 4,080
+     - 4,088
+
+The decision uses ``BROADCAST_EN``, ``GUARD`` and the four thresholds as the registers held them together at one edge of ``reg_clk`` (see `Crossings between the clocks`_).
 
 Least-loaded allocation
 -----------------------
@@ -278,7 +303,7 @@ Register map
      - ``CONTROL``
      - RW
      - 0x00000001
-     - Bit 0 ``BROADCAST_EN``. Bits 31:1 read 0.
+     - Bit 0 ``BROADCAST_EN`` and bits 3:1 ``GUARD``, see the field table below. Bits 31:4 read 0.
    * - 0x01 to 0x04
      - ``THRESHOLD0`` to ``THRESHOLD3``
      - RW
@@ -305,16 +330,42 @@ Register map
      - 0x00000000
      - Build rows (codes 00 and 10) of lane 0 to 3 in the last build, saturating at 2^32 - 1.
 
+``CONTROL`` holds two fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - ``BROADCAST_EN``
+     - 1
+     - 1 allows a build to be broadcast, 0 scatters every build.
+   * - 3:1
+     - ``GUARD``
+     - 0
+     - Margin added to the merged estimate before it is compared with the thresholds, see `Decision`_. 0 adds none.
+   * - 31:4
+     -
+     - 0
+     - Read 0. Writes are ignored.
+
+``GUARD`` is new in release 1.1. In release 1.0.1 bits 31:1 of ``CONTROL`` read 0 and ignore writes, and every decision is taken as with ``GUARD`` at 0.
+
 The register port is a request and acknowledge handshake. A request is taken at a rising edge of ``reg_clk`` at which ``reg_req`` is high, ``reg_ack`` is low and the register domain is out of reset. ``reg_ack`` is high for the one cycle after that edge, and for a read ``reg_rdata`` then holds the register's value as of that edge. A write takes effect at that edge. The requester holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it sees ``reg_ack``, and then drops ``reg_req`` or presents its next request. Every request is acknowledged one cycle after it is taken, without waiting for the core clock, so a requester that keeps ``reg_req`` high is served every second cycle.
 
 Crossings between the clocks
 ----------------------------
 
-The register domain sends ``CONTROL`` and the four thresholds to the core after every change, after a reset of either domain, and whenever the core reports that it holds no valid copy. The core sends the status word, the five estimates and the four row counts to the register domain after every decision. Both transfers are held buses with a four-phase request and acknowledge through two-stage synchronizers.
+The register domain sends ``CONTROL`` (``BROADCAST_EN`` and ``GUARD``) and the four thresholds to the core after every change, after a reset of either domain, and whenever the core reports that it holds no valid copy. The core sends the status word, the five estimates and the four row counts to the register domain after every decision. Both transfers are held buses with a four-phase request and acknowledge through two-stage synchronizers.
 
 The outcome of requests that meet on one value:
 
 - A threshold or control write that is acknowledged before the last lane ends its build is used by that build's decision. One acknowledged after the decision is used by the next one. Between the two, which value the decision uses is free.
+- A decision takes ``BROADCAST_EN``, ``GUARD`` and the four thresholds from one transfer, as the registers held them at one edge of ``reg_clk``. It never combines fields from before a write with fields from after it. For example, with a merged estimate of 4,000 and every threshold at 4,096, a write that changes ``CONTROL`` from 0x0000000E to 0x00000003 between the end of the build and the decision leaves the build scattered, because both settings scatter it (``BROADCAST_EN`` 0 before, 4,000 + 500 after).
 - After a decision, ``STATUS``, the estimates and the row counts read the new values within 16 ``reg_clk`` cycles. ``STATUS.DECISIONS`` changes with them, so software can poll it.
 - A read of a value at the edge at which the new copy arrives returns the old or the new value, never a mix of the two.
 - A decision taken while the register domain is in reset, or whose transfer is still in flight when the register domain leaves reset, is either delivered whole or not delivered, and which is free. If the decision is not delivered, the registers read zero until the next decision.
@@ -329,13 +380,13 @@ Core reset (``rst_n``):
 
 - The core state is reset at edge R+2 and at every edge until X+1. The port registers behind ``row<N>_tready`` and ``engine<N>_tvalid`` take the reset one edge earlier, so no transfer completes at edge R+2. Every row inside the block is discarded. Rows transferred at the row ports at edge R or later are discarded, and rows still inside the block at edge R are delivered only if their transfer at the engine port completes at edge R+1 or earlier.
 - From edge R+2, ``row<N>_tready`` and ``engine<N>_tvalid`` are low.
-- From edge X+2 the core clears the sketches, which takes 128 cycles, and waits for the register domain to send ``CONTROL`` and the thresholds again. ``row<N>_tready`` rises only once both are done. Every lane then has an open build, as after power-up, and ``STATUS.DECISIONS`` counts from zero at the next decision.
+- From edge X+2 the core clears the sketches, which takes 128 cycles, and waits for the register domain to send its current ``CONTROL``, ``GUARD`` included, and the thresholds again. ``row<N>_tready`` rises only once both are done. Every lane then has an open build, as after power-up, and ``STATUS.DECISIONS`` counts from zero at the next decision.
 - The register domain keeps its registers and its copy of the last status, estimates and row counts, and its port works on through the core reset.
 
 Register domain reset (``reg_rst_n``):
 
 - The register domain's state is reset at edge R+2 and at every edge until X+1, counted on ``reg_clk``. ``reg_ack`` is low from edge R+2 and no request is taken until edge X+2. A request held through the reset is taken at edge X+2.
-- ``CONTROL`` and the thresholds return to their reset values and are then sent to the core, which uses them from the next decision on. Traffic goes on meanwhile.
+- ``CONTROL`` (``BROADCAST_EN`` 1, ``GUARD`` 0) and the thresholds return to their reset values and are then sent to the core, which uses them from the next decision on. Traffic goes on meanwhile.
 - The status, estimate and row count registers read zero until the next decision.
 
 No port accepts a transfer while the logic behind it is in reset or clearing.

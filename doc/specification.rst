@@ -3,6 +3,8 @@ Granadilla-XR specification
 
 Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four AXI4-Stream lanes, hashes each key twice, keeps a HyperLogLog sketch of the build keys in every lane, and sends rows to four join engines. A small build whose distinct-key estimate fits the engines' tables is replicated to all four engines (broadcast), and the probe rows that follow go to the least-loaded engine. Any other build, and its probe, is partitioned by hash (scatter). The block is one flat level, ``granadilla``, in ASAP7, with a core clock of 1.06 GHz (0.943 ns), about 50,000 standard cells and 12 SRAM macros.
 
+This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0.
+
 What is seen at the ports and registers is given in the interface document, which this specification does not repeat.
 
 Units
@@ -58,7 +60,7 @@ Rows move west to east, and every stage boundary is a register.
      - Register-wise maximum of the four sketches, with the sums that the estimates need.
    * - ``estimator``
      - 1
-     - HyperLogLog estimate with linear counting, threshold compare, decision.
+     - HyperLogLog estimate with linear counting, guard margin, threshold compare, decision.
    * - ``register_file``
      - 1
      - Register port, registers, and the two clock-domain handshakes.
@@ -251,7 +253,7 @@ Lanes and ``phase_control`` to ``control_path``:
    * - ``decision_broadcast``
      - from
      - 1
-     - The decision, valid with ``decision_valid``. It already counts ``build_overflow`` and ``CONTROL.BROADCAST_EN``.
+     - The decision, valid with ``decision_valid``. It already counts ``build_overflow``, ``CONTROL.BROADCAST_EN`` and ``CONTROL.GUARD``.
    * - ``cfg_valid``
      - from
      - 1
@@ -268,6 +270,15 @@ Sketch word layout
 ~~~~~~~~~~~~~~~~~~
 
 Sketch register ``j`` is byte ``j[2:0]`` (bits ``8 j[2:0] +: 8``) of word ``j[9:3]``. A register holds its value 0 to 23 in bits 4:0 of its byte, and bits 7:5 are written as zero. A row's update writes one byte under the bit mask.
+
+Decision
+~~~~~~~~
+
+``estimator`` works through the four lane sketches and then the merged one, and stores each estimate when it is done. In the cycle after the merged estimate is stored (``COMPARE``) it forms the margin, the 33-bit sum and the four threshold compares, and registers ``decision_broadcast`` at the end of that cycle. The margin is zero for ``GUARD`` 0 and otherwise the stored estimate shifted right by ``GUARD`` + 2 bits, and the compares take ``broadcast_enable``, ``guard`` and ``thresholds`` from the core copy, so one decision reads one setting. The margin adds no cycle, and the decision latency, the sketch clear and the throughput are those of release 1.0.1.
+
+The thresholds are the engines' table sizes. A sketch of 1,024 registers has a relative standard error of 1.04/sqrt(1024) = 3.25%, so with ``GUARD`` at 0 a build whose true distinct count equals a table size is broadcast about half the time, and a broadcast build larger than a table overflows it. ``GUARD`` g adds 2^-(g+2) of the estimate before the compare. That is 12.5% at g = 1, 3.125% at g = 3, which is about one standard error, and 0.2% at g = 7. At g = 3 a build at the table size is broadcast only when its estimate reads about one standard error low, which a normal error of 3.25% gives for about 18% of such builds. The sum is kept in 33 bits because the estimate saturates at 2^32 - 1 and a truncated sum would wrap to a small value and broadcast. The reset value 0 keeps the decision of release 1.0.1, and the value is left to software, since it trades broadcast builds lost against overflowed tables.
+
+``control_guard`` is reset to 0 with the other registers of the register domain. The snapshot and the core copy, as datapath registers, have no reset. After a reset of either domain the register domain sends its current settings, ``GUARD`` included, as it does for the thresholds.
 
 Phase control
 -------------
@@ -362,6 +373,8 @@ Crossings
 
 The two held-bus crossings of ``register_file`` carry a request and an acknowledge through ``synchronizer`` (two flip-flops), and the held data is sampled only after the synchronized request, at least two destination cycles after it settled. Each crossing path is held to one ``clk`` period (0.943 ns) by ``set_max_delay -ignore_clock_latency``, and its hold check is removed by ``set_false_path -hold``, since the handshake, not the clock relation, fixes when the data is taken. No chain of the scan stitch ends on a synchronizer's first stage.
 
+The control transfer carries a 132-bit snapshot: the four thresholds in bits 127:0, ``BROADCAST_EN`` in bit 128 and ``GUARD`` in bits 131:129. ``GUARD`` takes the top bits so that the 129 bits of release 1.0.1 keep their places. The core copy (``broadcast_enable``, ``guard`` and ``thresholds``) is loaded from the snapshot at one edge of its clock gate. The crossing entries of the sign-off configuration name every bit of the snapshot, with the core copy ``guard`` among its destinations.
+
 Memories
 --------
 
@@ -417,15 +430,17 @@ Test
 
 Every flip-flop is a scan flip-flop. Chains 0 to 15 shift on ``clk`` and are balanced within 1% of each other. Chain 16 shifts on ``reg_clk``, holds the register domain's flip-flops, and is no longer than the others. Chains are stitched by location after a first global placement, each within one clock domain, so that placement sees their wires. Once the clock tree is built they are stitched again from the same ports: the flip-flops of each tree leaf stay together, and the leaves of each clock gate's branch, so that a hop from QN to SI crosses between leaves only where a chain moves on. A hop between branches carries the nominal skew between them and the derate on the tree that the two flip-flops do not share, which the common-path credit does not remove, and needs hold buffers in functional mode, where SI is timed too. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at every stage that takes QN, and the scan shift simulation expects the pattern that the stitch records. Clock gates are the kit's integrated clock gates with their test enable on ``scan_en``. A shift simulation drives a pattern through every chain, and a four-state simulation shows that no control output is unknown after reset.
 
+Release 1.1 adds nine flip-flops: ``control_guard`` and three snapshot bits on ``reg_clk``, and the core copy ``guard`` on ``clk``. They are scan flip-flops, and the ECO stitches each after the nearest flip-flop of its clock, so the six on ``reg_clk`` join chain 16 and the three on ``clk`` join chains 0 to 15, which stay within 1% of each other. The ECO repairs hold on them as the flow does on the rest.
+
 RTL freeze
 ----------
 
-The RTL and the outline (die 294 x 184 um, 54,096 um2) are frozen as of the first passing whole sign-off run (commit 323dee6). A later change to either needs a reason from a report, a review or a failing test, named in its commit, and a functional change after freeze is made as an ECO on the routed database.
+The RTL and the outline (die 294 x 184 um, 54,096 um2) are frozen as of the first passing whole sign-off run (commit 323dee6). A later change to either needs a reason from a report, a review or a failing test, named in its commit, and a functional change after freeze is made as an ECO on the routed database. ``GUARD`` is added in this way in release 1.1. The frozen RTL stays that of release 1.0.1, and the build applies the change to a copy of it for the ECO.
 
 Verification
 ------------
 
-The reference model (``model/granadilla_model.py``) follows the interface bit for bit: both hashes, the finalizer, the sketches, the estimates and the decision, and which rows each engine port must receive. Its tests include the check values, random, dense and strided key sets of 256 to 4,096 keys (every estimate within 10%), the all-23 sketch that saturates, the empty sketch and linear counting.
+The reference model (``model/granadilla_model.py``) follows the interface bit for bit: both hashes, the finalizer, the sketches, the estimates and the decision, and which rows each engine port must receive. Its tests include the check values, random, dense and strided key sets of 256 to 4,096 keys (every estimate within 10%), the all-23 sketch that saturates, the empty sketch and linear counting, and the guard margin at its boundaries, with its sum past 32 bits and under mixed settings of ``CONTROL``.
 
 The top-level testbench was written from the interface and this specification, not from the RTL. It checks every port against the rules of the interface and the model, and has twelve runs:
 
@@ -452,13 +467,13 @@ The top-level testbench was written from the interface and this specification, n
    * - ``review2``
      - The second review's cases, builds ended by probe rows on every lane, and a probe row in the hash stage when the next build is decided.
    * - ``registers``
-     - Every register's reset value and access, unmapped addresses, back-to-back requests, a decision inside a register reset.
+     - Every register's reset value and access, unmapped addresses, back-to-back requests, a decision inside a register reset. For each ``GUARD`` value, the merged estimate plus its margin one under and equal to the thresholds, on all four and on one alone. ``GUARD`` writes just before the end of a build and just after a decision, and a register reset in mid-build that returns ``GUARD`` to 0.
    * - ``reset``
-     - Each reset alone in mid-traffic, a transfer and a request in the first cycle after each reset, the sketch clear.
+     - Each reset alone in mid-traffic, a transfer and a request in the first cycle after each reset, a ``GUARD`` write in the first register cycle after each reset, the sketch clear.
    * - ``dense``
-     - Dense and strided keys with the estimates read back, and sketch updates of one register zero to three idle cycles apart in builds of 4,096 keys.
+     - Dense and strided keys with the estimates read back, and sketch updates of one register zero to three idle cycles apart in builds of 4,096 keys. The saturating keys at every ``GUARD`` from 1 to 7 with thresholds of 0xFFFFFFFF, which must scatter.
    * - ``recovery``
-     - A register reset of one and of four ``reg_clk`` cycles landing on every edge of both held-bus transfers, at five phases between the clocks at their specified periods: reset values reach the core (the next build is broadcast), results read zero or one whole set, a request held through the reset is taken at edge X+2, and the next decision arrives in time.
+     - A register reset of one and of four ``reg_clk`` cycles landing on every edge of both held-bus transfers, at five phases between the clocks at their specified periods: reset values reach the core (the next build is broadcast), results read zero or one whole set, a request held through the reset is taken at edge X+2, and the next decision arrives in time. ``CONTROL`` written from 0x0000000E to 0x00000003 at 28 successive ``reg_clk`` edges around a decision, which must scatter each time.
 
 The bench also runs at ``STAGE_DEPTH`` 4 outside the sign-off command (``tests/bench_depth.sh``).
 
