@@ -15,3 +15,19 @@ granadilla,setup_slack_ns,0.063261
 granadilla,synth_cells,43385
 granadilla,timed_endpoints,58024
 granadilla,wire_length_um,584435
+granadilla_eco,bench_broadcast_rows_per_cycle,1
+granadilla_eco,bench_scatter_latency_cycles,6
+granadilla_eco,bench_scatter_rows_per_cycle,3.017
+granadilla_eco,cell_area_um2,8509.97
+granadilla_eco,core_area_um2,53025.9
+granadilla_eco,die_area_um2,54096
+granadilla_eco,excepted_endpoints,1772
+granadilla_eco,exceptions,10
+granadilla_eco,hold_slack_ns,0.006645
+granadilla_eco,max_delays_ns,0.943
+granadilla_eco,period_ns,0.943
+granadilla_eco,power_mw,104.303
+granadilla_eco,setup_slack_ns,0.051598
+granadilla_eco,synth_cells,43424
+granadilla_eco,timed_endpoints,58060
+granadilla_eco,wire_length_um,586602
