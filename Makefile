@@ -197,7 +197,7 @@ drc-pick:
 	    --screened $(wildcard build/signoff/drc_screen/*.txt) | tee build/signoff/drc_pick.txt
 
 # the README's picture, from the final layout's
-doc/layout.png: $(RESULTS)/granadilla.png
+doc/layout.png: build/eco/granadilla.png
 	convert $< -resize 720x -colors 64 $@
 
 # Hand-off views, after the results folder is set. They are release 1.1's, of the ECO layout; release 1.0.1's come

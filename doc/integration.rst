@@ -10,12 +10,12 @@ Release 1.1 adds one register field, ``GUARD`` in bits 3:1 of ``CONTROL``, and c
 
 ``GUARD`` adds a margin to the merged estimate before it is compared with the thresholds, as the interface document gives it in its section Decision. Software sets it. The reset value 0 keeps the decision of release 1.0.1. A build whose distinct count equals an engine's table size is then broadcast about half the time, and a broadcast build larger than a table overflows it. ``GUARD`` 3 adds about 3.1%, one standard error of the 1,024-register sketch, and is a suggested starting value rather than a rule. A larger value gives up more broadcast builds near the table size, and a smaller one risks more overflowed tables. ``BROADCAST_EN`` shares the word, so a write of ``CONTROL`` sets both, for example 0x00000007 for broadcast with ``GUARD`` 3. Software written for release 1.0.1 that writes ones to bits 3:1 of ``CONTROL`` now sets a margin.
 
-The views that the ECO changes, and their figures, are listed from the runs record of the release 1.1 ECO.
+The ECO changes the GDS, the netlist, the SPEF, the Liberty models and standalone SDC, which are written anew from the ECO layout, and the activity files. It does not change the LEF: ``make views`` compares every pin and the size of the abstract with release 1.0.1's and refuses any difference, and the bump map is compared byte for byte. Worst setup inside the block is now 51.6 ps at SS, on the new compare, and worst hold 6.6 ps at FF, on a scan hop into a new flip-flop (runs record Release 1.1), so a chip that relied on release 1.0.1's 8.1 ps of hold inside the block has 1.5 ps less.
 
 Views
 -----
 
-``make views`` writes the views below into ``build/views`` from the routed database of the flow. The layout that they describe is the one that the last full sign-off run judged. The block's own scripts and intermediate files stay in ``build/views/run``.
+``make views`` writes the views below into ``build/views`` from the ECO layout of release 1.1 (``build/eco``). Release 1.0.1's are written by ``make views VIEW_RESULTS=build/flow VIEW_DESIGN=design.json VIEWS_DIR=build/views_1_0_1``. The block's own scripts and intermediate files stay in ``build/views/run``.
 
 .. list-table::
    :header-rows: 1

@@ -33,11 +33,12 @@ $(ECO_SRC)/applied: $(ECO_SRC).sum
 	touch $@
 
 # the base must be release 1.0.1's routed layout, byte for byte
-$(ECO_DIR)/base.ok: $(ECO_BASE_DEF)
+# (the base's final.def is written beside its GDS)
+$(ECO_DIR)/base.ok: $(RESULTS)/final.gds
 	@mkdir -p $(ECO_DIR)
-	@if [ "$$(sha256sum < $< | cut -d' ' -f1)" != "$(ECO_BASE_DEF_SHA256)" ]; then \
-	    echo "eco: $< is not the routed layout of release 1.0.1 (sha256 $$(sha256sum < $< | cut -d' ' -f1))"; exit 1; fi
-	sha256sum $< > $@
+	@if [ "$$(sha256sum < $(ECO_BASE_DEF) | cut -d' ' -f1)" != "$(ECO_BASE_DEF_SHA256)" ]; then \
+	    echo "eco: $(ECO_BASE_DEF) is not the routed layout of release 1.0.1 (sha256 $$(sha256sum < $(ECO_BASE_DEF) | cut -d' ' -f1))"; exit 1; fi
+	sha256sum $(ECO_BASE_DEF) > $@
 
 # the new logic: cones of the registers whose function the change moves, from the copy's synthesis
 $(ECO_DIR)/patch.txt: $(ECO_SYNTH_NETLIST) $(ECO_DIR)/base.ok flow/eco_cones.py

@@ -4,44 +4,55 @@ Granadilla-XR is the build/probe exchange router of one join cluster. It takes r
 
 ![Routed layout, 294 x 184 um](doc/layout.png)
 
-The routed block (die 294 x 184 um) with its supply grid hidden: replication queues in the two west columns, partition buffers in the east, the keep-out at the north-east corner. The picture is made by `make doc/layout.png` from the flow's final layout.
+The routed block (die 294 x 184 um) with its supply grid hidden: replication queues in the two west columns, partition buffers in the east, the keep-out at the north-east corner. The picture is made by `make doc/layout.png` from the ECO layout of release 1.1.
 
 ## Status
 
-The routed block signs off: the whole sign-off run of commit 2652c86 with the release bars (`signoff run --release`) gave **SIGNOFF PASS** (both modes, SS, TT and FF corners, DRC, LVS, power and IR over the peak window, and the goals including the frozen outline's area), with every main figure equal to those recorded by the whole run of e8de152, and the project's own checks (`make checks`) passed on the same layout. The layout is the one that the whole run of 7a3dafd first signed off, the same DEF byte for byte. The RTL and the outline are frozen (see the specification's floorplan section). Open points are listed below.
+Release 1.1 adds the broadcast decision's guard margin (`CONTROL.GUARD`, see the interface's Decision section) to the routed layout of release 1.0.1 as a functional ECO: 527 cells added, 150 removed, none moved or resized (runs record Release 1.1). The ECO layout signs off: the whole sign-off run of the ECO configuration with the release bars (`signoff run signoff/granadilla_eco.toml --release`) on commit ac0cc94 gave **SIGNOFF PASS**: both modes at SS, TT and FF, frozen against release 1.0.1's DEF, equivalence with the resynthesized patched RTL and with the patched RTL, DRC, LVS, power and IR over the peak window, and 18 of 18 recorded figures. Every window whose geometry the ECO changed was judged clean by a sign-off DRC draw. The project's own checks (`make eco-checks`) passed on the ECO layout. Release 1.0.1's RTL, flow and configuration are unchanged, and a clean clone rebuilds its routed DEF byte for byte; its sign-off was not run again in this release. Open points are listed below.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, func | 0.943 ns, slack >= 0 | +63.3 ps | sign-off, 2652c86 |
-| Setup at SS, shift (10 ns) | slack >= 0 | +783 ps | sign-off, 2652c86 |
-| Hold at FF, func and shift | slack >= 0 | +8.1 ps and +8.1 ps | sign-off, 2652c86 |
-| Scatter throughput | >= 2.5 rows a cycle | 3.017 | sign-off bench, `+test=scatter`, 2652c86 |
-| Broadcast throughput | 1.0 row a cycle on every port | 1.000 | sign-off bench, `+test=broadcast`, 2652c86 |
-| Scatter latency | <= 10 cycles | 6 | sign-off bench, `+test=latency`, 2652c86 |
-| Peak power at TT, as the specification accounts it (cells plus 26.4 mW of macros at full rate) | (the block's budget) | 56.6 mW, over the scatter peak (30.2 mW of cells), estimate | `make power-runs`, 948af9c |
-| Power at TT as sign-off counts it (macros counted twice) | (basis of the drop) | 104.3 mW, over the workload peak, estimate | sign-off, 2652c86 |
-| Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.16% VSS, 1.81% VDD (15.1 mV at 104.3 mW), estimate | sign-off, 2652c86 |
-| SLVT share | <= 28% of cells | 2.38% | `make check-targets`, 7a3dafd |
-| Die area (frozen outline) | <= 54,096 um2 | 54,096 um2 (294 x 184 um, 1.60 to 1) | sign-off goal, 2652c86 |
-| Utilization, cells and macros over the core less the keep-out | 53% | 52.84% | `make check-targets`, 7a3dafd |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | sign-off routing, 2652c86 |
-| Pins | lanes west, engines east below the keep-out (35 um each), register and test south | as specified, spread in order of bit on M4 and M6 | `make views` abstract check, bf54ee8 |
-| Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 767, chain 16 of 609 | `make check-targets`, `make scan-sim`, 7a3dafd |
-| Clock insertion at the flip-flops, clk | (balanced by the chip) | 232 to 275 ps at SS (spread 43 ps), 144 to 176 ps at FF (spread 31 ps) | `make check-targets`, 3bf2a27 |
-| Flip-flop skew, clk, setup and hold | (within slack) | 89 and -68 ps at SS, 68 and -46 ps at FF | `make check-targets`, 3bf2a27 |
-| Clock insertion at the flip-flops, reg_clk | (balanced by the chip) | 114 to 118 ps at SS (spread 4 ps), 70 to 75 ps at FF (spread 6 ps) | `make check-targets`, 3bf2a27 |
-| Flip-flop skew, reg_clk, setup and hold | (within slack) | 137 and -22 ps at SS, 131 and -18 ps at FF | `make check-targets`, 3bf2a27 |
-| Clock gate enable checks, worst | slack >= 0 | clk 62.2 ps setup at SS, 50.8 ps hold at FF | `make check-targets`, 3bf2a27 |
-| Macro clock lead on the registers | about 40 ps | 33 to 86 ps at SS, 16 to 48 ps at FF | clock tree step report, 7a3dafd |
-| DRC | none beyond a stock block | 0 in every window checked, 548 of the die's 570 windows (96.1%) over 64 draws, the keep-out's 16 not counted; 14 rule classes that stock blocks break are not judged | sign-off drc, 2652c86 and 63 seeds, `make drc-coverage`, af54f91 |
-| LVS, router violations | clean, 0 | clean, 0 | sign-off, 2652c86 |
-| Timing models | (hand-off) | func and shift at SS, TT and FF, read back; shift within 0.3 ps of func | `make views`, bf54ee8 |
-| Coverage | 90% lines and branches | 98.5% and 97.1% | sign-off, 2652c86 |
-| Mutants | 85% and 70% | 96.7% and 90% | sign-off, 2652c86 |
+| Target | Specification | Release 1.1, ECO layout | Release 1.0.1 | Run (1.1) |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, func | 0.943 ns, slack >= 0 | +51.6 ps (the new compare) | +63.3 ps | sign-off, ac0cc94 |
+| Setup at SS, shift (10 ns) | slack >= 0 | +775 ps | +783 ps | sign-off, ac0cc94 |
+| Hold at FF, func and shift | slack >= 0 | +6.6 ps and +6.6 ps (a new scan hop) | +8.1 ps and +8.1 ps | sign-off, ac0cc94 |
+| Scatter throughput | >= 2.5 rows a cycle | 3.017 | 3.017 | sign-off bench, `+test=scatter` |
+| Broadcast throughput | 1.0 row a cycle on every port | 1.000 | 1.000 | sign-off bench, `+test=broadcast` |
+| Scatter latency | <= 10 cycles | 6 | 6 | sign-off bench, `+test=latency` |
+| Peak power at TT, as the specification accounts it (cells plus 26.4 mW of macros at full rate) | (the block's budget) | not measured on the ECO layout | 56.6 mW, over the scatter peak (30.2 mW of cells), estimate | `make power-runs`, 948af9c (1.0.1) |
+| Power at TT as sign-off counts it (macros counted twice) | (basis of the drop) | 104.3 mW over the workload peak, estimate | 104.3 mW | sign-off, ac0cc94 |
+| Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.16% VSS (15.1 mV), 1.81% VDD (12.7 mV), estimate | 2.16% VSS, 1.81% VDD | sign-off, ac0cc94 |
+| SLVT share | <= 28% of cells | 2.58% | 2.38% | `make eco-checks`, b3a60f0 |
+| Die area (frozen outline) | <= 54,096 um2 | 54,096 um2 (294 x 184 um, 1.60 to 1) | the same | sign-off goal |
+| Utilization, cells and macros over the core less the keep-out | 53% | 52.92% | 52.84% | `make eco-checks`, b3a60f0 |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off routing |
+| Pins | lanes west, engines east below the keep-out (35 um each), register and test south | release 1.0.1's, compared pin by pin | as specified, spread in order of bit on M4 and M6 | `make views` |
+| Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 768, chain 16 of 615 | 766 to 767, chain 16 of 609 | `make eco-checks` |
+| Clock insertion at the flip-flops, clk | (balanced by the chip) | 232 to 275 ps at SS, 145 to 176 ps at FF | 232 to 275 ps at SS, 144 to 176 ps at FF | `make eco-checks` |
+| Flip-flop skew, clk, setup and hold | (within slack) | 89 and -68 ps at SS, 68 and -46 ps at FF | the same | `make eco-checks` |
+| Clock insertion at the flip-flops, reg_clk | (balanced by the chip) | 114 to 119 ps at SS, 70 to 75 ps at FF | 114 to 118 ps at SS, 70 to 75 ps at FF | `make eco-checks` |
+| Flip-flop skew, reg_clk, setup and hold | (within slack) | 137 and -23 ps at SS, 131 and -18 ps at FF | 137 and -22 ps at SS, 131 and -18 ps at FF | `make eco-checks` |
+| Clock gate enable checks, worst | slack >= 0 | clk 62.2 ps setup at SS, 50.8 ps hold at FF | the same | `make eco-checks` |
+| Macro clock lead on the registers | about 40 ps | 33 to 86 ps at SS, 16 to 48 ps at FF (tree unchanged) | the same | clock tree step report, 7a3dafd |
+| DRC | none beyond a stock block | 0 in the draws of the ECO layout; all 33 windows whose geometry the ECO changed are judged | 0 in 548 of 570 windows (96.1%) | sign-off drc and `make eco-drc-changed` |
+| LVS, router violations | clean, 0 | clean, 0 | clean, 0 | sign-off, ac0cc94 |
+| Frozen layout (ECO) | no base cell moved | cells_moved 0, cells_resized 0, 150 replaced cells named | (none) | sign-off frozen, ac0cc94 |
+| Timing models | (hand-off) | func and shift at SS, TT and FF, read back | the same | `make views` |
+| Coverage | 90% lines and branches | 98.6% and 97.2% | 98.5% and 97.1% | sign-off |
+| Mutants | 85% and 70% | 96.7% and 90% | 96.7% and 90% | sign-off |
 
-Clock insertion is the late arrival, with 5% derate, at the flip-flop clock pins alone, and skew the largest between two flip-flops joined by a path, with the clock uncertainty (28 ps setup on clk, 120 ps on reg_clk) and the common-path credit included. Clock gates and macros are left out of both, and the runs record Clock tree of the final layout says where the spread comes from. Power and IR figures are estimates: the SRAMs have a typical timing view only, and sign-off counts each macro at the kit's placeholder Liberty power plus the specification's full-rate figure (see the runs record Power at the peak). The sign-off figures are recorded in `runs/signoff.csv`.
+Clock insertion is the late arrival, with 5% derate, at the flip-flop clock pins alone, and skew the largest between two flip-flops joined by a path, with the clock uncertainty (28 ps setup on clk, 120 ps on reg_clk) and the common-path credit included. Clock gates and macros are left out of both, and the runs record Clock tree of the final layout says where the spread comes from. Power and IR figures are estimates: the SRAMs have a typical timing view only, and sign-off counts each macro at the kit's placeholder Liberty power plus the specification's full-rate figure (see the runs record Power at the peak). The sign-off figures are recorded in `runs/signoff.csv` (`granadilla` for release 1.0.1, `granadilla_eco` for the ECO layout).
 
-Placed standard cells: 51,324 without taps and fill, of which 4,064 are hold buffers and 134 sit on scan-input nets (see the runs record Scan-input hold and port pins). Synthesis gives 43,385 cells against the specification's estimate of about 50,000.
+Placed standard cells on the ECO layout: 51,701 without taps and fill (release 1.0.1: 51,324, of which 4,064 are hold buffers and 134 sit on scan-input nets, see the runs record Scan-input hold and port pins). Synthesis gives 43,424 cells for release 1.1 and 43,385 for release 1.0.1, against the specification's estimate of about 50,000.
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. It adds `CONTROL.GUARD`: with g from 1 to 7 a build is broadcast only if the merged estimate plus its 2^-(g+2) share is below every threshold, so that software can keep a margin of one standard error or more (interface, Decision). The change was made as a functional ECO on the routed layout of release 1.0.1, so that layout, timing and sign-off carry over:
+
+- `eco/broadcast_guard.patch` holds the RTL, testbench, reference model and model test changes. `make eco-source` applies it to a copy in `build/eco/src`, described by `eco/design.json`. `rtl/`, `tb/`, `design.json` and the release 1.0.1 flow and configuration are unchanged.
+- `make eco` checks that the base routed DEF is release 1.0.1's (sha256 91c80d2c...), synthesizes the copy with the project's settings, finds the changed cones (`flow/eco_cones.py`), and runs `flow/eco.tcl`: patch, placement beside the logic with every base cell locked, scan stitch, repair of the new logic, fill, incremental routing, then the flow's finishing step and GDS.
+- `signoff/granadilla_eco.toml` is the ECO's sign-off configuration, with the specification's limits, a `[frozen]` table against release 1.0.1's DEF (`signoff/granadilla_eco.frozen.toml`, written by `make eco-frozen`) and goals of its own (no cell moved, at most 700 cells added).
+
+Its figures are those of the whole sign-off run of the ECO configuration with the release bars on commit ac0cc94 (runs record Release 1.1).
 
 ## Release 1.0.1
 
@@ -64,12 +75,14 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: model tests, synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist, the early sign-off run, and the sign-off command's lock, design, bench, coverage and mutant checks. About 8 minutes. |
-| `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run, and the own checks. About 30 minutes. |
+| `make ci` | The test command of every landing: model tests, synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist, the early sign-off run, and the sign-off command's lock, design, bench, coverage and mutant checks, for release 1.0.1 and for the ECO's patched copy. About 11 minutes. |
+| `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run and the own checks, for release 1.0.1 and then for the ECO layout of release 1.1. About an hour. |
+| `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-paths` | The ECO layout of release 1.1 from release 1.0.1's routed layout; its sign-off run and own checks; the worst paths through the cells it added. |
+| `make eco-drc-windows`, `make eco-drc-draws`, `make eco-drc-changed` | The DRC windows whose geometry differs from release 1.0.1's, the seeds' draws on the ECO layout, and the changed windows that passing draws judged. |
 | `make gds`, `make route`, `make place` | The flow to a stage; a stage reruns only when its inputs' content changes. |
 | `make checks` | Scan shift simulation of the routed netlist, four-state reset simulation of the RTL and the netlist, and the targets that sign-off does not measure. |
 | `make model` | The two Murphi models of the phase protocol and the sketch pipeline (outside CI). |
-| `make views` | The hand-off views, each read back: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF, standalone SDC of both modes at each corner, the bump map, and the activity (SAIF) of the workload and scatter peaks. About 10 minutes. |
+| `make views` | The hand-off views of the ECO layout, each read back, with its pins and bump map compared with release 1.0.1's: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF, standalone SDC of both modes at each corner, the bump map, and the activity (SAIF) of the workload and scatter peaks. About 10 minutes. |
 | `make worst-paths` | The worst path of each group in the mode of `WORST_SDC`. |
 | `make power-runs` | The sign-off command's power check on the peak window of the workload, scatter and broadcast runs, and the power of each by group. |
 | `make drc-seed-N`, `make drc-draws`, `make drc-coverage` | The sign-off command's DRC on a further draw of windows (seed N, or every seed in `DRC_SEEDS`), and the windows that the whole run's draw and the listed seeds cover together. |
@@ -88,11 +101,16 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 | `flow/` | The Tcl flow: settings, floorplan, grid, scan, placement, clock tree, routing, finishing, views |
 | `tools/` | Everything that names the four team tools: make include, synthesis script, equivalence job |
 | `checks/` | The project's own checks |
-| `signoff/` | Sign-off configuration and the specification's locked limits |
+| `signoff/` | Sign-off configurations (release 1.0.1 and the ECO) and the specification's locked limits |
+| `eco/` | The ECO's patch and the design description of its patched copy |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | The runs table and records |
 
 ## Open points
+
+- Release 1.1: `make signoff` and `make views` have not been run from a clean clone of the release commit. A clean clone rebuilt both routed DEFs byte for byte (`make eco`), and the sign-off and views runs were made in the working tree on that layout (runs record Release 1.1).
+- Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare. The scatter and broadcast power peaks were not measured again on the ECO layout.
+- Release 1.1: a mutant of the register file's settings synchronizer (`u_config_sync.q[1]` stuck at 1, seed 2 of the mutant draw) survives; no test at the ports was found for it.
 
 - DRC has run on 548 of the die's 570 windows (96.1%, above the 95% asked for), over the sign-off run's draw and 63 further draws, all clean. The 16 windows of the empty keep-out are not counted, since the files that the command cuts there hold no wiring and cannot be placed, and six other windows, three of them wholly over macros, were reached by no judged draw. The window grid is read from the command's window files, not stated by it (runs record DRC coverage).
 - The sign-off RTL comparison proves all but 244 of 41,826 compare points, which rest on 64 random runs of 20,000 cycles (the key hash registers).
