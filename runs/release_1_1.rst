@@ -43,7 +43,7 @@ The goal on ``cells_added`` is at most 700, the change's 522 synthesized cells a
 Sign-off
 --------
 
-The whole run of the ECO configuration with ``--record`` on commit b3a60f0 gave SIGNOFF PASS, 29 passed, with ``frozen`` judged, ``equiv`` against the resynthesized patched RTL and ``rtl`` against the patched RTL (24 minutes on 8 threads). Its figures are in ``runs/signoff.csv`` under ``granadilla_eco``. The release run follows below.
+The whole run of the ECO configuration with ``--record`` on commit b3a60f0 gave SIGNOFF PASS, 29 passed, with ``frozen`` judged, ``equiv`` against the resynthesized patched RTL and ``rtl`` against the patched RTL (19 minutes on 8 threads). As for release 1.0.1, the rtl check proves all but 252 of 41,853 compare points, the key hash registers, which rest on random runs. Its figures are in ``runs/signoff.csv`` under ``granadilla_eco``. The release run follows below.
 
 The whole run with the release bars then judged commit ac0cc94, which holds that record (``signoff run signoff/granadilla_eco.toml --release -j 8``, 20 minutes on 8 threads):
 

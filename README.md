@@ -113,7 +113,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 - Release 1.1: a mutant of the register file's settings synchronizer (`u_config_sync.q[1]` stuck at 1, seed 2 of the mutant draw) survives; no test at the ports was found for it.
 
 - DRC has run on 548 of the die's 570 windows (96.1%, above the 95% asked for), over the sign-off run's draw and 63 further draws, all clean. The 16 windows of the empty keep-out are not counted, since the files that the command cuts there hold no wiring and cannot be placed, and six other windows, three of them wholly over macros, were reached by no judged draw. The window grid is read from the command's window files, not stated by it (runs record DRC coverage).
-- The sign-off RTL comparison proves all but 244 of 41,826 compare points, which rest on 64 random runs of 20,000 cycles (the key hash registers).
+- The sign-off RTL comparison proves all but 252 of 41,853 compare points on the ECO layout (244 of 41,826 on release 1.0.1), which rest on random runs of 20,000 cycles (the key hash registers).
 - Three mutants survive the bench: a sketch read enable stuck at 1 and two lane-buffer conditions that no traffic reaches (entry 3 after a pop). They are within the bars and are explained in the specification's verification section.
 - 4,064 hold buffers remain, most on port paths, whose minimum delay of 0 from the mean clock arrival meets 5% derate on the tree, and 816 on paths between two clock-gate branches that part at the root. A linear estimate from the routed timing puts the saving of a tree that balances its branches at about 100 buffers, and the hold repair before routing placed more than the routed slacks need (runs record Clock tree of the final layout). Neither was tried.
 - Hold inside the block is 8.1 ps at FF, on a scan hop between two clock-gate branches. No flat timing of a chip with the block inside exists.
