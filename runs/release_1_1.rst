@@ -186,7 +186,7 @@ Stock markers in the whole run's draw rose from 186,354 on release 1.0.1 to 186,
 Not run
 -------
 
-- ``make signoff`` and ``make views`` from a clean clone of the release commit. A clean clone of ac0cc94, with ``build/`` empty and the base check's dependency fixed as in the later commit, ran ``make eco``. It rebuilt release 1.0.1's routed DEF with sha256 91c80d2cc4f336ffbe2586505cc4c7c14d4ffa7f9196a748122d28aa76e15236, and the ECO's DEF with the same hash as the working tree's (0efaf8c82b12a0ba702b9939c9e8aeee8b9e1f67a80d0b6537fab9e0ee418414), in under 3 minutes of flow. With one line added to the base DEF, ``make build/eco/base.ok`` refused it. The sign-off and views runs were made in the working tree: ``make views`` passed in 7 min 36 s on the ECO layout, with every view read back, the abstract's 1,170 pins and size equal to release 1.0.1's, the bump map equal byte for byte, and the moved-pin case refused.
+- ``make signoff`` from a clean clone of the release commit. A clean clone of 6c2616f (tag ``v1.1``), with ``build/`` empty, ran ``make eco`` in 2 min 43 s. It rebuilt release 1.0.1's routed DEF with sha256 91c80d2cc4f336ffbe2586505cc4c7c14d4ffa7f9196a748122d28aa76e15236, and the ECO's DEF with the working tree's hash, 0efaf8c82b12a0ba702b9939c9e8aeee8b9e1f67a80d0b6537fab9e0ee418414. ``make views`` then passed there in 6 min 48 s: 56 PASS lines, the abstract's 1,170 pins and size equal to release 1.0.1's, the bump map equal byte for byte, the moved-pin case and both broken bump maps refused. Its LEF, bump map, Liberty, standalone SDC, netlist and SPEF equal the working tree's. ``make eco-signoff`` was started beside it and failed at once, because the two make runs wrote the same stage checksum file; it was not run again. An earlier clone of ac0cc94 showed that ``make eco`` wanted a rule for the base DEF, which the next commit gave, and that ``make build/eco/base.ok`` refuses a base DEF with one line added. The sign-off runs above were made in the working tree on the same DEF.
 - ``make power-runs`` on the ECO layout, so there is no scatter or broadcast peak for release 1.1.
 - Flat timing of a chip with the block inside, and ``make model``.
 - Further mutant draws in CI. The seeds 2 and 3 were drawn by hand during the bench work.

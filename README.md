@@ -108,7 +108,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 ## Open points
 
-- Release 1.1: `make signoff` and `make views` have not been run from a clean clone of the release commit. A clean clone rebuilt both routed DEFs byte for byte (`make eco`), and the sign-off and views runs were made in the working tree on that layout (runs record Release 1.1).
+- Release 1.1: `make signoff` has not been run from a clean clone of the release commit. A clean clone of the tag rebuilt both routed DEFs byte for byte (`make eco`) and passed `make views` with the working tree's views; the sign-off runs were made in the working tree on that layout (runs record Release 1.1). `make eco-signoff` and `make views` must not run side by side in one checkout, since both remake the flow's stage checksums.
 - Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare. The scatter and broadcast power peaks were not measured again on the ECO layout.
 - Release 1.1: a mutant of the register file's settings synchronizer (`u_config_sync.q[1]` stuck at 1, seed 2 of the mutant draw) survives; no test at the ports was found for it.
 
