@@ -48,7 +48,7 @@ Placed standard cells on the ECO layout: 51,701 without taps and fill (release 1
 
 Release 1.1 is the commit tagged `v1.1`. It adds `CONTROL.GUARD`: with g from 1 to 7 a build is broadcast only if the merged estimate plus its 2^-(g+2) share is below every threshold, so that software can keep a margin of one standard error or more (interface, Decision). The change was made as a functional ECO on the routed layout of release 1.0.1, so that layout, timing and sign-off carry over:
 
-- `eco/broadcast_guard.patch` holds the RTL, testbench, reference model and model test changes. `make eco-source` applies it to a copy in `build/eco/src`, described by `eco/design.json`. `rtl/`, `tb/`, `design.json` and the release 1.0.1 flow and configuration are unchanged.
+- `eco/broadcast_guard.patch` holds the RTL, testbench, reference model and model test changes. `make eco-source` applies it to a copy in `build/eco/src`, described by `eco/design.json`. `rtl/`, `tb/`, `design.json`, `signoff/granadilla.toml` and the flow scripts that build release 1.0.1's layout are unchanged; the view rules take the layout and design description as variables.
 - `make eco` checks that the base routed DEF is release 1.0.1's (sha256 91c80d2c...), synthesizes the copy with the project's settings, finds the changed cones (`flow/eco_cones.py`), and runs `flow/eco.tcl`: patch, placement beside the logic with every base cell locked, scan stitch, repair of the new logic, fill, incremental routing, then the flow's finishing step and GDS.
 - `signoff/granadilla_eco.toml` is the ECO's sign-off configuration, with the specification's limits, a `[frozen]` table against release 1.0.1's DEF (`signoff/granadilla_eco.frozen.toml`, written by `make eco-frozen`) and goals of its own (no cell moved, at most 700 cells added).
 
