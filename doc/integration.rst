@@ -449,7 +449,7 @@ Sign-off counts power differently. It adds the specification's figure to every m
      - 56.64
      - 42.66
 
-The windows are cycles 800 to 1,800 of ``workload``, 1,800 to 3,400 of ``scatter`` and 2,200 to 3,700 of ``broadcast``, measured by ``make power-runs``. Over whole runs, which include setup and drain, the ``workload`` run averages 96.7 mW as sign-off counts it (22.7 mW of standard cells) and ``scatter`` 94.8 mW. The runs record Power at the peak has every run measured. Glitch power is not counted, and leakage is at TT only (1.65 mW over the whole ``workload`` run).
+The windows are cycles 800 to 1,800 of ``workload``, 1,800 to 3,400 of ``scatter`` and 2,200 to 3,700 of ``broadcast``, measured by ``make power-runs`` on release 1.0.1's layout. ``make eco-power-runs`` measured the same windows on the release 1.1 ECO layout: every group within 0.01 mW of the figures above (runs record Release 1.1), so the table holds for both releases. Over whole runs, which include setup and drain, the ``workload`` run averages 96.7 mW as sign-off counts it (22.7 mW of standard cells) and ``scatter`` 94.8 mW. The runs record Power at the peak has every run measured. Glitch power is not counted, and leakage is at TT only (1.65 mW over the whole ``workload`` run).
 
 Estimates
 ---------

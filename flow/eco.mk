@@ -167,3 +167,13 @@ eco-drc-changed: $(ECO_DIR)/drc_windows_changed.txt
 	set -o pipefail; $(KLAYOUT_PYTHON) checks/drc_draws.py changed --windows $< \
 	    --judged $(wildcard build/signoff/granadilla_eco) $(addprefix build/signoff/eco_drc_seed,$(ECO_DRC_SEEDS)) \
 	    | tee build/signoff/eco_drc_changed.txt
+
+# sign-off power of the ECO layout over each candidate peak window of release 1.0.1, with the table by group in
+# both accountings, to compare with make power-runs
+.PHONY: eco-power-runs $(addprefix eco-power-run-,$(POWER_RUNS))
+eco-power-runs: $(addprefix eco-power-run-,$(POWER_RUNS))
+	python3 checks/power_table.py --limits signoff/granadilla.limits.toml \
+	    $(foreach run,$(POWER_RUNS),$(run)=build/signoff/eco_power_$(run)) | tee build/signoff/eco_power_runs.txt
+
+$(addprefix eco-power-run-,$(POWER_RUNS)): eco-power-run-%: $(ECO_DIR)/final.gds
+	signoff run signoff/power/eco_$*.toml --only power -j 2 --out build/signoff/eco_power_$*

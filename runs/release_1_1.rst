@@ -138,7 +138,50 @@ The worst setup and hold paths now run through the new logic. Setup at SS in fun
      - 96.7% and 90%
      - 96.7% and 90%
 
-The power figures of the ECO are from the same window of the workload run, which the new cases leave unchanged. The new logic adds 0.003 mW there, since ``GUARD`` stays 0 in that run. ``make power-runs`` was not run on the ECO layout, so the scatter and broadcast peaks of release 1.0.1 (runs record Power at the peak) have no ECO counterpart.
+The power figures of the ECO are from the same window of the workload run, which the new cases leave unchanged. The new logic adds 0.01 mW there, since ``GUARD`` stays 0 in that run.
+
+Power at the peak runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-power-runs`` ran the sign-off command's power check alone on the ECO layout (DEF 0efaf8c8...) over the three peak windows of release 1.0.1 (runs record Power at the peak), each with its own output folder and configuration (``signoff/power/eco_*.toml``), and ``checks/power_table.py`` tabulated them, on the working tree of commit da4116a with those configurations added. Power in mW at TT; release 1.0.1's figures (``make power-runs``, commit 948af9c) in brackets. "Specification" is the standard cells plus 26.40 mW of macros at full rate; "signed off" counts each macro twice, as the sign-off command does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Clock
+     - Sequential
+     - Combinational
+     - Standard cells
+     - Macros, Liberty
+     - Signed off
+     - Specification
+   * - ``workload``, cycles 800 to 1,800
+     - 5.26 (5.26)
+     - 12.21 (12.21)
+     - 12.25 (12.25)
+     - 29.72 (29.71)
+     - 48.19 (48.19)
+     - 104.30 (104.30)
+     - 56.12 (56.11)
+   * - ``scatter``, cycles 1,800 to 3,400
+     - 5.14 (5.14)
+     - 11.60 (11.60)
+     - 13.50 (13.50)
+     - 30.24 (30.24)
+     - 47.19 (47.19)
+     - 103.83 (103.82)
+     - 56.64 (56.64)
+   * - ``broadcast``, cycles 2,200 to 3,700
+     - 3.75 (3.75)
+     - 6.84 (6.84)
+     - 5.67 (5.67)
+     - 16.26 (16.26)
+     - 47.48 (47.48)
+     - 90.15 (90.14)
+     - 42.66 (42.66)
+
+The order of the peaks is release 1.0.1's: as sign-off counts it, the workload window is highest (scatter 0.48 mW below, broadcast 14.16 below); in standard cells and in the specification's accounting the scatter window is highest, 56.64 mW, 0.52 mW above workload. The block's budget figure in the integration notes, 56.6 mW, therefore stands for release 1.1. The three runs took 5 min 44 s together at two threads each.
 
 Testbench
 ---------
@@ -187,6 +230,5 @@ Not run
 -------
 
 - ``make signoff`` from a clean clone of the release commit. A clean clone of 6c2616f (tag ``v1.1``), with ``build/`` empty, ran ``make eco`` in 2 min 43 s. It rebuilt release 1.0.1's routed DEF with sha256 91c80d2cc4f336ffbe2586505cc4c7c14d4ffa7f9196a748122d28aa76e15236, and the ECO's DEF with the working tree's hash, 0efaf8c82b12a0ba702b9939c9e8aeee8b9e1f67a80d0b6537fab9e0ee418414. ``make views`` then passed there in 6 min 48 s: 56 PASS lines, the abstract's 1,170 pins and size equal to release 1.0.1's, the bump map equal byte for byte, the moved-pin case and both broken bump maps refused. Its LEF, bump map, Liberty, standalone SDC, netlist and SPEF equal the working tree's. ``make eco-signoff`` was started beside it and failed at once, because the two make runs wrote the same stage checksum file; it was not run again. An earlier clone of ac0cc94 showed that ``make eco`` wanted a rule for the base DEF, which the next commit gave, and that ``make build/eco/base.ok`` refuses a base DEF with one line added. The sign-off runs above were made in the working tree on the same DEF.
-- ``make power-runs`` on the ECO layout, so there is no scatter or broadcast peak for release 1.1.
 - Flat timing of a chip with the block inside, and ``make model``.
 - Further mutant draws in CI. The seeds 2 and 3 were drawn by hand during the bench work.

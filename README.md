@@ -18,7 +18,7 @@ Release 1.1 adds the broadcast decision's guard margin (`CONTROL.GUARD`, see the
 | Scatter throughput | >= 2.5 rows a cycle | 3.017 | 3.017 | sign-off bench, `+test=scatter` |
 | Broadcast throughput | 1.0 row a cycle on every port | 1.000 | 1.000 | sign-off bench, `+test=broadcast` |
 | Scatter latency | <= 10 cycles | 6 | 6 | sign-off bench, `+test=latency` |
-| Peak power at TT, as the specification accounts it (cells plus 26.4 mW of macros at full rate) | (the block's budget) | not measured on the ECO layout | 56.6 mW, over the scatter peak (30.2 mW of cells), estimate | `make power-runs`, 948af9c (1.0.1) |
+| Peak power at TT, as the specification accounts it (cells plus 26.4 mW of macros at full rate) | (the block's budget) | 56.6 mW, over the scatter peak (30.2 mW of cells), estimate | 56.6 mW, over the scatter peak (30.2 mW of cells) | `make eco-power-runs` on da4116a's layout (1.1), `make power-runs`, 948af9c (1.0.1) |
 | Power at TT as sign-off counts it (macros counted twice) | (basis of the drop) | 104.3 mW over the workload peak, estimate | 104.3 mW | sign-off, ac0cc94 |
 | Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.16% VSS (15.1 mV), 1.81% VDD (12.7 mV), estimate | 2.16% VSS, 1.81% VDD | sign-off, ac0cc94 |
 | SLVT share | <= 28% of cells | 2.58% | 2.38% | `make eco-checks`, b3a60f0 |
@@ -84,7 +84,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 | `make model` | The two Murphi models of the phase protocol and the sketch pipeline (outside CI). |
 | `make views` | The hand-off views of the ECO layout, each read back, with its pins and bump map compared with release 1.0.1's: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF, standalone SDC of both modes at each corner, the bump map, and the activity (SAIF) of the workload and scatter peaks. About 10 minutes. |
 | `make worst-paths` | The worst path of each group in the mode of `WORST_SDC`. |
-| `make power-runs` | The sign-off command's power check on the peak window of the workload, scatter and broadcast runs, and the power of each by group. |
+| `make power-runs`, `make eco-power-runs` | The sign-off command's power check on the peak window of the workload, scatter and broadcast runs, and the power of each by group, on release 1.0.1's layout and on the ECO layout. |
 | `make drc-seed-N`, `make drc-draws`, `make drc-coverage` | The sign-off command's DRC on a further draw of windows (seed N, or every seed in `DRC_SEEDS`), and the windows that the whole run's draw and the listed seeds cover together. |
 | `make drc-screen`, `make drc-pick`, `make drc-windows` | The windows that each seed draws, from runs stopped before the deck runs; the seeds that add most; the windows of each judged draw. |
 
@@ -109,7 +109,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 ## Open points
 
 - Release 1.1: `make signoff` has not been run from a clean clone of the release commit. A clean clone of the tag rebuilt both routed DEFs byte for byte (`make eco`) and passed `make views` with the working tree's views; the sign-off runs were made in the working tree on that layout (runs record Release 1.1). `make eco-signoff` and `make views` must not run side by side in one checkout, since both remake the flow's stage checksums.
-- Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare. The scatter and broadcast power peaks were not measured again on the ECO layout.
+- Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare.
 - Release 1.1: a mutant of the register file's settings synchronizer (`u_config_sync.q[1]` stuck at 1, seed 2 of the mutant draw) survives; no test at the ports was found for it.
 
 - DRC has run on 548 of the die's 570 windows (96.1%, above the 95% asked for), over the sign-off run's draw and 63 further draws, all clean. The 16 windows of the empty keep-out are not counted, since the files that the command cuts there hold no wiring and cannot be placed, and six other windows, three of them wholly over macros, were reached by no judged draw. The window grid is read from the command's window files, not stated by it (runs record DRC coverage).
