@@ -6,7 +6,7 @@ Release 1.1 adds ``CONTROL.GUARD`` (interface, Decision and Register map) to the
 Base layout
 -----------
 
-``make eco`` refuses a base whose routed DEF differs from release 1.0.1's, sha256 ``91c80d2cc4f336ffbe2586505cc4c7c14d4ffa7f9196a748122d28aa76e15236``. The working tree's flow, built from release 1.0.1's flow scripts and RTL, gave that hash, as did earlier clean clones of v1.0.1 (runs record Release 1.0.1). A clean clone of this release's commit is listed under Not run below.
+``make eco`` refuses a base whose routed DEF differs from release 1.0.1's, sha256 ``91c80d2cc4f336ffbe2586505cc4c7c14d4ffa7f9196a748122d28aa76e15236``. The working tree's flow, built from release 1.0.1's flow scripts and RTL, gave that hash, as did earlier clean clones of v1.0.1 (runs record Release 1.0.1). A clean clone of da4116a gave it too (section From a clean clone below).
 
 The ECO stage
 -------------
@@ -226,9 +226,20 @@ DRC of the change
 
 Stock markers in the whole run's draw rose from 186,354 on release 1.0.1 to 186,648 on the ECO layout, in the 14 rule classes that stock blocks break and sign-off does not judge. The list of changed windows is kept in ``runs/eco_drc_windows.txt``. The check was seen to fail once, while the three seeds had not yet been run and only the whole run's draw was given.
 
+From a clean clone
+------------------
+
+A clean clone of main at commit da4116a (the release 1.1 state: its commits after the tagged 6c2616f change documents and run records only) was made outside the project's folder, with ``build/`` empty, and ``make signoff`` ran there at its pinned thread counts (flow 8, sign-off ``-j 8``), beside ``make eco-power-runs`` in the working tree for its first six minutes. It ended with exit status 0 in 56 min 6 s and gave:
+
+- release 1.0.1: routed DEF sha256 ``91c80d2cc4f336ffbe2586505cc4c7c14d4ffa7f9196a748122d28aa76e15236``; ``signoff run signoff/granadilla.toml``: SIGNOFF PASS, 28 passed, record 18 of 18; not applicable lock (the clone lies outside the folder that holds the locked limits), frozen, antenna, rebuilt, levels, faults. Setup func SS/TT/FF +63.3/+226.5/+286.8 ps, shift +782.7/+835.6/+864.2 ps, hold SS/TT/FF +27.8/+15.9/+8.1 ps in both modes, 51,324 placed cells, 104.30 mW, IR 2.16%. ``make checks``: 0 of 17 chains failed, 0 of 13 control outputs unknown after reset on RTL and netlist, SLVT 2.38%, utilization 52.84%, 0 failed.
+- release 1.1: ECO DEF sha256 ``0efaf8c82b12a0ba702b9939c9e8aeee8b9e1f67a80d0b6537fab9e0ee418414``, the working tree's; ``signoff run signoff/granadilla_eco.toml``: SIGNOFF PASS, 29 passed with frozen, equiv and rtl judged, record 18 of 18; not applicable lock, antenna, rebuilt, levels, faults. cells_added 527, cells_removed 150, cells_resized 0, cells_moved 0, nets_rerouted 984; setup func SS/TT/FF +51.6/+226.7/+286.3 ps, shift +775.4/+830.8/+860.8 ps, hold +26.9/+13.6/+6.6 ps in both modes, 51,701 placed cells, 104.30 mW, IR 2.16%. ``make eco-checks``: 0 of 17 chains failed, 0 of 13 control outputs unknown, SLVT 2.58%, utilization 52.92%, 0 failed.
+
+Every figure equals the release run's (ac0cc94, section Sign-off) and the README's. The run was not made with ``--release``; the release bars were judged by the working tree's run of ac0cc94 on the same DEF.
+
+A second clean clone of da4116a ran ``make views`` alone, with ``build/`` empty, beside the sign-off clone: exit status 0 in 10 min 47 s (6 min 48 s on the tag's clone, without a run beside it), 56 PASS lines, the abstract's size and 1,170 pins equal to release 1.0.1's, the bump map equal, the moved-pin case and both broken bump maps refused. Its LEF, bump map, functional Liberty at SS, TT and FF, shift Liberty at SS, functional SDC, netlist and SPEF are byte for byte the working tree's. Earlier, a clone of the tag showed that ``make eco-signoff`` and ``make views`` must not run side by side in one checkout, since both remake the flow's stage checksums; an earlier clone of ac0cc94 showed that ``make eco`` wanted a rule for the base DEF, which the next commit gave, and that ``make build/eco/base.ok`` refuses a base DEF with one line added.
+
 Not run
 -------
 
-- ``make signoff`` from a clean clone of the release commit. A clean clone of 6c2616f (tag ``v1.1``), with ``build/`` empty, ran ``make eco`` in 2 min 43 s. It rebuilt release 1.0.1's routed DEF with sha256 91c80d2cc4f336ffbe2586505cc4c7c14d4ffa7f9196a748122d28aa76e15236, and the ECO's DEF with the working tree's hash, 0efaf8c82b12a0ba702b9939c9e8aeee8b9e1f67a80d0b6537fab9e0ee418414. ``make views`` then passed there in 6 min 48 s: 56 PASS lines, the abstract's 1,170 pins and size equal to release 1.0.1's, the bump map equal byte for byte, the moved-pin case and both broken bump maps refused. Its LEF, bump map, Liberty, standalone SDC, netlist and SPEF equal the working tree's. ``make eco-signoff`` was started beside it and failed at once, because the two make runs wrote the same stage checksum file; it was not run again. An earlier clone of ac0cc94 showed that ``make eco`` wanted a rule for the base DEF, which the next commit gave, and that ``make build/eco/base.ok`` refuses a base DEF with one line added. The sign-off runs above were made in the working tree on the same DEF.
 - Flat timing of a chip with the block inside, and ``make model``.
 - Further mutant draws in CI. The seeds 2 and 3 were drawn by hand during the bench work.

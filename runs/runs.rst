@@ -124,5 +124,23 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0
      - 27,030
+   * - Release 1.1 from a clean clone (make signoff), release 1.0.1's layout
+     - da4116a
+     - whole sign-off, SIGNOFF PASS, record compared
+     - +63.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 26,990
+   * - Release 1.1 from a clean clone (make signoff), ECO layout
+     - da4116a
+     - whole sign-off of the ECO configuration, SIGNOFF PASS, record compared
+     - +51.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 27,030
 
 The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, and Release 1.1.

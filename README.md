@@ -8,7 +8,7 @@ The routed block (die 294 x 184 um) with its supply grid hidden: replication que
 
 ## Status
 
-Release 1.1 adds the broadcast decision's guard margin (`CONTROL.GUARD`, see the interface's Decision section) to the routed layout of release 1.0.1 as a functional ECO: 527 cells added, 150 removed, none moved or resized (runs record Release 1.1). The ECO layout signs off: the whole sign-off run of the ECO configuration with the release bars (`signoff run signoff/granadilla_eco.toml --release`) on commit ac0cc94 gave **SIGNOFF PASS**: both modes at SS, TT and FF, frozen against release 1.0.1's DEF, equivalence with the resynthesized patched RTL and with the patched RTL, DRC, LVS, power and IR over the peak window, and 18 of 18 recorded figures. Every window whose geometry the ECO changed was judged clean by a sign-off DRC draw. The project's own checks (`make eco-checks`) passed on the ECO layout. Release 1.0.1's RTL, flow and configuration are unchanged, and a clean clone rebuilds its routed DEF byte for byte; its sign-off was not run again in this release. Open points are listed below.
+Release 1.1 adds the broadcast decision's guard margin (`CONTROL.GUARD`, see the interface's Decision section) to the routed layout of release 1.0.1 as a functional ECO: 527 cells added, 150 removed, none moved or resized (runs record Release 1.1). The ECO layout signs off: the whole sign-off run of the ECO configuration with the release bars (`signoff run signoff/granadilla_eco.toml --release`) on commit ac0cc94 gave **SIGNOFF PASS**: both modes at SS, TT and FF, frozen against release 1.0.1's DEF, equivalence with the resynthesized patched RTL and with the patched RTL, DRC, LVS, power and IR over the peak window, and 18 of 18 recorded figures. Every window whose geometry the ECO changed was judged clean by a sign-off DRC draw. The project's own checks (`make eco-checks`) passed on the ECO layout. Release 1.0.1's RTL, flow and configuration are unchanged. `make signoff` in a clean clone of da4116a with `build/` empty rebuilt both routed DEFs byte for byte and signed off both: release 1.0.1 SIGNOFF PASS (28 passed) and the ECO layout SIGNOFF PASS (29 passed, frozen judged), each with 18 of 18 recorded figures and its own checks passed, every figure equal to the tables below, in 56 min; `make views` in another clean clone passed in 11 min with views byte for byte the working tree's (runs record Release 1.1, section From a clean clone). Open points are listed below.
 
 | Target | Specification | Release 1.1, ECO layout | Release 1.0.1 | Run (1.1) |
 |---|---|---|---|---|
@@ -108,7 +108,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 ## Open points
 
-- Release 1.1: `make signoff` has not been run from a clean clone of the release commit. A clean clone of the tag rebuilt both routed DEFs byte for byte (`make eco`) and passed `make views` with the working tree's views; the sign-off runs were made in the working tree on that layout (runs record Release 1.1). `make eco-signoff` and `make views` must not run side by side in one checkout, since both remake the flow's stage checksums.
+- Release 1.1: `make eco-signoff` and `make views` must not run side by side in one checkout, since both remake the flow's stage checksums; in separate clones they may.
 - Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare.
 - Release 1.1: a mutant of the register file's settings synchronizer (`u_config_sync.q[1]` stuck at 1, seed 2 of the mutant draw) survives; no test at the ports was found for it.
 
