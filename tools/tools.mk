@@ -7,11 +7,11 @@ EQUIVALENCE := eqcheck
 # synthesis and equivalence keep to four threads
 TOOL_THREADS := 4
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_DIR := build/synth
+# the grade's design description, folders and constraints (flow/grades.mk)
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+RTL_FILES := $(call design_files,$(DESIGN))
 SYNTH_NETLIST := $(SYNTH_DIR)/granadilla.v
-SYNTH_SDC := constraints/granadilla_func.sdc
-SHIFT_SDC := constraints/granadilla_shift.sdc
+SYNTH_SDC := $(FUNC_SDC)
 
 # LVT alone; SL or R may be added, as in SYNTH_FLAVOURS="L SL"
 SYNTH_FLAVOURS ?= L
@@ -31,31 +31,31 @@ CHECK_LEF_FILES = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,$(SYNTH_FLAVOURS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(foreach macro,$(MACRO_MASTERS),$(KIT_DIR)/lef/$(macro).lef)
 
-# synthesis
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) design.json
-	@mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZER) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-4]' $(SYNTH_DIR)/synth.log || true
-	@cat $(SYNTH_DIR)/registers_by_clock.txt
+# synthesis into a folder, from constraints, a file list and the prerequisites that stand for the files
+define synthesis_rule
+$(1)/granadilla.v: tools/synth.tcl $(2) $(4)
+	@mkdir -p $(1)
+	$(SYNTHESIZER) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-4]' $(1)/synth.log || true
+	@cat $(1)/registers_by_clock.txt
+endef
 
-# synthesis of the ECO's patched copy, with the same script and settings
+# the grade's synthesis; a patched copy of the sources stands for its files
+$(eval $(call synthesis_rule,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL_FILES),$(DESIGN) $(if $(SOURCE_DIR),$(SOURCE_DIR)/applied,$(RTL_FILES))))
+
+# synthesis of the ECO's patched copy, with the same script and the constraints of release 1.0.1
 ECO_SYNTH_DIR := build/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/granadilla.v
-ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
-$(ECO_SYNTH_NETLIST): tools/synth.tcl build/eco/src/applied $(SYNTH_SDC)
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTHESIZER) tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-4]' $(ECO_SYNTH_DIR)/synth.log || true
-	@cat $(ECO_SYNTH_DIR)/registers_by_clock.txt
+ECO_RTL_FILES := $(call design_files,eco/design.json)
+$(eval $(call synthesis_rule,$(ECO_SYNTH_DIR),constraints/granadilla_func.sdc,$(ECO_RTL_FILES),build/eco/src/applied))
 
 # both modes' constraints on the synthesized netlist; a check_setup finding or a query that matches nothing fails
 .PHONY: check-constraints equivalence-synth equivalence-placed tool-versions
 check-constraints: $(SYNTH_NETLIST)
 	@for mode in func shift; do \
 	    report=$(SYNTH_DIR)/check_$$mode; \
-	    NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/granadilla_$$mode.sdc REPORT_DIR=$$report \
+	    NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(CONSTRAINTS)_$$mode.sdc REPORT_DIR=$$report \
 	    LIB_FILES="$(strip $(CHECK_LIB_FILES))" LEF_FILES="$(strip $(CHECK_LEF_FILES))" \
 	    $(ROUTER) -exit -threads $(TOOL_THREADS) -log $$report.log constraints/check_netlist.tcl > /dev/null 2>&1 \
 	        || { echo "$$mode: check failed, see $$report.log"; exit 1; }; \
@@ -63,17 +63,20 @@ check-constraints: $(SYNTH_NETLIST)
 	    echo "$$mode: check_setup clean, $$(head -1 $$report/worst_slack.txt)"; \
 	done
 
-# equivalence of the synthesized netlist, and of the last placed one with its chains, with the RTL
-EQCHECK_DIR := build/eqcheck
-equivalence-synth: $(SYNTH_NETLIST)
-	tools/eqcheck.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth $(RTL_FILES)
+# the equivalence script, for the rules here and the ECO's
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 
-PLACED_DB ?= build/flow/4_scan_stitch.odb
+# equivalence of the synthesized netlist, and of the last placed one with its chains, with the RTL
+EQCHECK_DIR := $(GRADE_DIR)/eqcheck
+equivalence-synth: $(SYNTH_NETLIST)
+	$(EQUIVALENCE_SCRIPT) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth $(RTL_FILES)
+
+PLACED_DB ?= $(RESULTS)/4_scan_stitch.odb
 equivalence-placed: $(PLACED_DB)
 	@mkdir -p $(EQCHECK_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(PLACED_DB)) $(abspath $(EQCHECK_DIR)/placed.v) > $(EQCHECK_DIR)/export.tcl
 	$(ROUTER) -exit $(EQCHECK_DIR)/export.tcl > $(EQCHECK_DIR)/export.log 2>&1
-	tools/eqcheck.sh $(EQCHECK_DIR)/placed.v $(SYNTH_DIR)/stages $(EQCHECK_DIR)/placed $(RTL_FILES)
+	$(EQUIVALENCE_SCRIPT) $(EQCHECK_DIR)/placed.v $(SYNTH_DIR)/stages $(EQCHECK_DIR)/placed $(RTL_FILES)
 
 tool-versions:
 	@for tool in $(SYNTHESIZER) laypnr $(SIMULATOR) $(EQUIVALENCE); do $$tool --version | head -1; done
