@@ -2,6 +2,10 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# the grade's description, constraints and folders, then the patched sources that a grade or the ECO builds from
+include flow/grades.mk
+include flow/sources.mk
+
 # the router's command, the synthesis rule and the netlist come from the tool include
 include tools/tools.mk
 
@@ -10,8 +14,7 @@ include checks/checks.mk
 include protocol/model.mk
 
 NETLIST ?= $(SYNTH_NETLIST)
-SDC ?= constraints/granadilla_func.sdc
-RESULTS ?= build/flow
+SDC ?= $(FUNC_SDC)
 LOGS := $(RESULTS)/logs
 
 # the router runs on 8 threads, one run at a time
@@ -45,11 +48,22 @@ ci:
 	$(MAKE) synth check-constraints
 	$(MAKE) ci-flow
 	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
-	signoff run signoff/granadilla.toml --early $(RESULTS)/4_scan_stitch.def
-	signoff run signoff/granadilla.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	$(MAKE) eco-source
 	python3 -m pytest -q $(ECO_SRC)/tests/model
 	signoff run signoff/granadilla_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
+	$(MAKE) GRADE=1200 ci-grade
+
+# the 1.2 GHz grade on every landing: synthesis and constraints at its clock, the flow through the stitch,
+# equivalence, the early run, and the sign-off command's lock, design and bench checks at 0.833 ns
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) synth check-constraints
+	$(MAKE) ci-flow
+	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1200
 
 # CI goes through the stitch after the first global placement, so the chains are judged too
 ci-flow: check-floorplan
@@ -62,7 +76,7 @@ clean-flow:
 
 # A stage reruns when the checksum of its inputs changes. The checksum file is rewritten only
 # when its content differs, so its date moves only then.
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS)
 
 define inputs_rule
 $(RESULTS)/$(1).sum: FORCE
@@ -140,13 +154,16 @@ power-sources: $(RESULTS)/1_floorplan.odb
 	else mv signoff/power_sources.toml.new signoff/power_sources.toml; echo "signoff/power_sources.toml changed: commit it"; exit 1; fi
 
 # The whole block from a clean checkout: release 1.0.1 with the sign-off command and the own checks, then the
-# ECO layout of release 1.1 likewise. Both are run before the status is given.
+# ECO layout of release 1.1 likewise, then the 1.2 GHz grade. All are run before the status is given.
+ifeq ($(GRADE),1060)
 signoff: gds power-sources
 	@status=0; \
-	signoff run signoff/granadilla.toml -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) GRADE=1200 grade-signoff || status=1; \
 	exit $$status
+endif
 
 # sign-off power of each candidate peak run over its window, and the table by group in both accountings
 POWER_RUNS := workload scatter broadcast
@@ -206,5 +223,10 @@ VIEW_RESULTS ?= build/eco
 VIEW_DESIGN ?= eco/design.json
 include flow/views.mk
 
-# the functional ECO on the routed layout
+# the functional ECO on the routed layout of release 1.0.1
+ifeq ($(GRADE),1060)
 include flow/eco.mk
+endif
+
+# the 1.2 GHz grade, by the same rules under GRADE=1200
+include flow/grade.mk

@@ -1,9 +1,8 @@
-CHECKS_DIR ?= build/checks
-CHECK_DB ?= build/flow/9_final.odb
-CHECK_SPEF ?= build/flow/granadilla.spef
-CHECK_NETLIST ?= build/flow/granadilla_final.v
-CHECK_CHAINS ?= build/flow/scan_chains.txt
-CHECK_MACRO_LEAD ?= build/flow/reports/macro_clock_lead.txt
+CHECK_DB ?= $(RESULTS)/9_final.odb
+CHECK_SPEF ?= $(RESULTS)/granadilla.spef
+CHECK_NETLIST ?= $(RESULTS)/granadilla_final.v
+CHECK_CHAINS ?= $(RESULTS)/scan_chains.txt
+CHECK_MACRO_LEAD ?= $(RESULTS)/reports/macro_clock_lead.txt
 CHECK_THREADS ?= 4
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_MACRO_MODELS := $(wildcard models/*.v)
@@ -51,7 +50,7 @@ check-targets:
 	exit $$status
 
 # worst setup path of each group at SS and the worst hold path at FF, in the mode of WORST_SDC
-WORST_SDC ?= constraints/granadilla_func.sdc
+WORST_SDC ?= $(FUNC_SDC)
 worst-paths:
 	@mkdir -p $(CHECKS_DIR)
 	FLOW_IN=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) FLOW_RESULTS=$(abspath $(CHECKS_DIR)) \

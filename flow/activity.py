@@ -171,7 +171,7 @@ def start_run(args, label, activity_from, window, files, scope):
     activity.unlink(missing_ok=True)
     command = shlex.split(args.simulate.format(files=files, top=args.top, monitor="activity_window",
                                                activity=activity.resolve(), start=activity_from, scope=scope))
-    command += [f"+test={args.test}", f"+activity_start={window[0]}", f"+activity_cycles={window[1]}",
+    command += [f"+test={args.test}", f"+period_ns={args.period_ns}", f"+activity_start={window[0]}", f"+activity_cycles={window[1]}",
                 f"+activity_from={window[2] / 1000:.3f}", f"+activity_until={window[3] / 1000:.3f}"]
     (work / "command.txt").write_text(shlex.join(command) + "\n")
     log = work / "run.log"
@@ -238,6 +238,7 @@ def main():
     if len(period) != 1 or args.start < 1 or args.cycles < 1:
         fail("no core clock in design.json, or an empty window")
     period_ps = round(period[0] * 1000)
+    args.period_ns = period[0]
     macros = design["macros"]
 
     # a copy, so the netlist that is read is the one simulated even if the flow writes a new one meanwhile

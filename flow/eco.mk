@@ -1,40 +1,26 @@
 # Functional ECO on the routed layout of release 1.0.1. The release's RTL, testbench and flow stay as they
 # are; the change is a patch applied to a copy under build/eco/src, whose synthesis gives the new cells.
 ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/broadcast_guard.patch
-ECO_COPIED := rtl tb model tests/model tests/cases
-ECO_BASE := $(RESULTS)/9_final.odb
-ECO_BASE_DEF := $(RESULTS)/final.def
-ECO_BASE_CHAINS := $(RESULTS)/scan_chains.txt
+ECO_BASE_RESULTS := build/flow
+ECO_BASE := $(ECO_BASE_RESULTS)/9_final.odb
+ECO_BASE_DEF := $(ECO_BASE_RESULTS)/final.def
+ECO_BASE_CHAINS := $(ECO_BASE_RESULTS)/scan_chains.txt
 ECO_LOGS := $(ECO_DIR)/logs
 
-# the routed DEF of release 1.0.1, as a clean checkout of it rebuilds
+# the routed DEFs of release 1.0.1 and of the release 1.1 ECO, as a clean checkout rebuilds them
 ECO_BASE_DEF_SHA256 := 91c80d2cc4f336ffbe2586505cc4c7c14d4ffa7f9196a748122d28aa76e15236
+ECO_DEF_SHA256 := 0efaf8c82b12a0ba702b9939c9e8aeee8b9e1f67a80d0b6537fab9e0ee418414
 
 ECO_LIBERTY = $(foreach flavour,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA, \
     $(firstword $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz))))
 
 .PHONY: eco eco-source eco-frozen eco-equivalence
-eco: $(ECO_DIR)/final.gds
+eco: $(ECO_DIR)/final.ok
 eco-source: $(ECO_SRC)/applied
-
-# the patched copy is made again when the patch or a copied file changes in content
-$(ECO_SRC).sum: FORCE
-	@mkdir -p $(ECO_DIR)
-	@sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_SRC)/applied: $(ECO_SRC).sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
 
 # the base must be release 1.0.1's routed layout, byte for byte
 # (the base's final.def is written beside its GDS)
-$(ECO_DIR)/base.ok: $(RESULTS)/final.gds
+$(ECO_DIR)/base.ok: $(ECO_BASE_RESULTS)/final.gds
 	@mkdir -p $(ECO_DIR)
 	@if [ "$$(sha256sum < $(ECO_BASE_DEF) | cut -d' ' -f1)" != "$(ECO_BASE_DEF_SHA256)" ]; then \
 	    echo "eco: $(ECO_BASE_DEF) is not the routed layout of release 1.0.1 (sha256 $$(sha256sum < $(ECO_BASE_DEF) | cut -d' ' -f1))"; exit 1; fi
@@ -42,7 +28,7 @@ $(ECO_DIR)/base.ok: $(RESULTS)/final.gds
 
 # the new logic: cones of the registers whose function the change moves, from the copy's synthesis
 $(ECO_DIR)/patch.txt: $(ECO_SYNTH_NETLIST) $(ECO_DIR)/base.ok flow/eco_cones.py
-	python3 flow/eco_cones.py $(RESULTS)/granadilla_final.v $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	python3 flow/eco_cones.py $(ECO_BASE_RESULTS)/granadilla_final.v $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
 	    --inserted-ports 'scan_out*' --out $@ | tee $(ECO_DIR)/patch_summary.txt
 
 $(ECO_DIR)/eco.sum: FORCE
@@ -74,9 +60,15 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/9_final.odb flow/gds.py
 	klayout -zz -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ -r flow/gds.py 2>&1 | tee $(ECO_LOGS)/gds.log
 	test -s $@
 
+# the ECO's result must be release 1.1's routed layout, byte for byte
+$(ECO_DIR)/final.ok: $(ECO_DIR)/final.gds
+	@if [ "$$(sha256sum < $(ECO_DIR)/final.def | cut -d' ' -f1)" != "$(ECO_DEF_SHA256)" ]; then \
+	    echo "eco: $(ECO_DIR)/final.def is not the routed layout of release 1.1 (sha256 $$(sha256sum < $(ECO_DIR)/final.def | cut -d' ' -f1))"; exit 1; fi
+	sha256sum $(ECO_DIR)/final.def > $@
+
 # the ECO layout's netlist against the patched RTL, before sign-off proves it again
 eco-equivalence: $(ECO_DIR)/9_final.odb
-	tools/eqcheck.sh $(ECO_DIR)/granadilla_final.v $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/eqcheck $(ECO_RTL_FILES)
+	$(EQUIVALENCE_SCRIPT) $(ECO_DIR)/granadilla_final.v $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/eqcheck $(ECO_RTL_FILES)
 
 # The frozen comparison's exceptions are the base cells that the ECO took out, as its script lists them.
 eco-frozen: $(ECO_DIR)/eco_3_global_route.odb
@@ -123,37 +115,14 @@ eco-paths: $(ECO_DIR)/9_final.odb
 	    echo "$$mode: $$(grep -A1 '^== ' $(ECO_DIR)/checks/eco_paths_$$mode.txt | grep -v '^--' | paste - - | sed 's/FIGURE/slack/')"; \
 	done
 
-# Release 1.0.1's abstract and bump map, written by the same rules from its own layout. The ECO must leave
-# the pins and the bump map as they were; a moved pin is refused, to show that the comparison can fail.
-VIEWS_BASE_DIR := build/views_1_0_1
-.PHONY: view-check-release
-ifneq ($(VIEWS_DIR),$(VIEWS_BASE_DIR))
-views-check: view-check-release
-
-$(VIEWS_BASE_DIR)/granadilla.lef $(VIEWS_BASE_DIR)/granadilla_bumps.txt &: $(RESULTS)/9_final.odb
-	$(MAKE) VIEW_RESULTS=$(RESULTS) VIEW_DESIGN=design.json VIEWS_DIR=$(VIEWS_BASE_DIR) $(VIEWS_BASE_DIR)/granadilla.lef
-
-view-check-release: $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt \
-        $(VIEWS_BASE_DIR)/granadilla.lef $(VIEWS_BASE_DIR)/granadilla_bumps.txt
-	python3 checks/lef_pins.py --base $(VIEWS_BASE_DIR)/granadilla.lef --changed $(VIEWS_DIR)/granadilla.lef \
-	    | tee $(VIEWS_RUN)/lef_pins.txt
-	cmp $(VIEWS_BASE_DIR)/granadilla_bumps.txt $(VIEWS_DIR)/granadilla_bumps.txt
-	@echo "bump map equal to release 1.0.1's" | tee -a $(VIEWS_RUN)/lef_pins.txt
-	@sed -f tests/cases/lef_pin_moved.sed $(VIEWS_DIR)/granadilla.lef > $(VIEWS_RUN)/lef_pin_moved.lef
-	@if python3 checks/lef_pins.py --base $(VIEWS_BASE_DIR)/granadilla.lef --changed $(VIEWS_RUN)/lef_pin_moved.lef \
-	    > $(VIEWS_RUN)/lef_pin_moved.log; then echo "the pin comparison passed tests/cases/lef_pin_moved.sed"; exit 1; fi
-	@grep -q '^FAIL lef pins' $(VIEWS_RUN)/lef_pin_moved.log
-	@echo "tests/cases/lef_pin_moved.sed refused: $$(cat $(VIEWS_RUN)/lef_pin_moved.log)"
-endif
-
 # DRC of the change: the windows whose geometry differs from release 1.0.1's GDS, each judged by a sign-off
 # drc draw with its own folder. The whole run's draw counts where the ECO's sign-off has run; the seeds
 # were chosen from the draws that seeds 1 to 326 were seen to make (runs record DRC coverage).
 ECO_DRC_SEEDS := 114 61 29
 .PHONY: eco-drc-windows eco-drc-draws eco-drc-changed
 eco-drc-windows: $(ECO_DIR)/drc_windows_changed.txt
-$(ECO_DIR)/drc_windows_changed.txt: $(ECO_DIR)/final.gds $(RESULTS)/final.gds checks/gds_windows.py
-	$(KLAYOUT_PYTHON) checks/gds_windows.py --base $(RESULTS)/final.gds --changed $(ECO_DIR)/final.gds \
+$(ECO_DIR)/drc_windows_changed.txt: $(ECO_DIR)/final.gds $(ECO_BASE_RESULTS)/final.gds checks/gds_windows.py
+	$(KLAYOUT_PYTHON) checks/gds_windows.py --base $(ECO_BASE_RESULTS)/final.gds --changed $(ECO_DIR)/final.gds \
 	    --die 294 184 --columns 30 --rows 19 > $@.new
 	mv $@.new $@
 	tail -1 $@

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# a speed grade's own settings, over the release's
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
+
 set results $::env(FLOW_RESULTS)
 set_thread_count $::env(NUM_CORES)
 

@@ -1,7 +1,7 @@
 # hand-off views of a routed layout, in build/views: VIEW_RESULTS holds the layout and VIEW_DESIGN its description
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_DESIGN ?= design.json
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_TAGS := SS FF TT
 VIEW_MODES := func shift
@@ -25,7 +25,7 @@ VIEW_FILES := $(VIEWS_DIR)/granadilla.gds $(VIEWS_DIR)/granadilla.v $(VIEWS_DIR)
     $(VIEW_LIB_FILES) $(VIEW_SDC_FILES) \
     $(ACTIVITY_FILES)
 
-.PHONY: views views-check view-check-abstract view-check-liberty view-check-sdc view-check-bumps
+.PHONY: views views-check view-check-abstract view-check-liberty view-check-sdc view-check-bumps view-check-clocks
 .NOTPARALLEL: views
 
 views: $(VIEW_FILES) views-check
@@ -48,9 +48,9 @@ $(VIEWS_DIR)/granadilla.spef: $(VIEW_RESULTS)/granadilla.spef
 # files give them as numbers, from the clock's mean arrival at that corner on the routed layout.
 define standalone_sdc_rules
 $(call view_sdc,$(1),$(2)) $(VIEWS_RUN)/sdc_$(1)_$(2).txt &: $(VIEW_RESULTS)/9_final.odb $(VIEW_RESULTS)/granadilla.spef \
-        constraints/granadilla_$(1).sdc flow/standalone_sdc.tcl flow/settings.tcl flow/setup.tcl
+        $(CONSTRAINTS)_$(1).sdc flow/standalone_sdc.tcl flow/settings.tcl flow/setup.tcl
 	@mkdir -p $(VIEWS_RUN)
-	FLOW_IN=$(abspath $(VIEW_RESULTS)/9_final.odb) FLOW_SDC=$(abspath constraints/granadilla_$(1).sdc) \
+	FLOW_IN=$(abspath $(VIEW_RESULTS)/9_final.odb) FLOW_SDC=$(abspath $(CONSTRAINTS)_$(1).sdc) \
 	FLOW_CORNERS="$(call view_corner,$(2)) $(2)" CLOCK_TREE_BUILT=1 NUM_CORES=$(VIEW_THREADS) \
 	SDC_STEP=write SDC_MODE=$(1) SDC_SPEF=$(abspath $(VIEW_RESULTS)/granadilla.spef) \
 	SDC_OUT=$(abspath $(call view_sdc,$(1),$(2))) SDC_FIGURES=$(abspath $(VIEWS_RUN)/sdc_$(1)_$(2).txt) \
@@ -72,7 +72,7 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(eval $(call standalone_sdc_rules,$(mode),$(tag)))))
 
 # a driving cell on the clock port would be counted into every arc of the timing models
-$(VIEWS_RUN)/granadilla_views_%.sdc: constraints/granadilla_%.sdc
+$(VIEWS_RUN)/granadilla_views_%.sdc: $(CONSTRAINTS)_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
@@ -98,7 +98,18 @@ $(call view_lib,$(1),$(2)): $(VIEW_RESULTS)/9_final.odb $(VIEW_RESULTS)/granadil
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),$(eval $(call view_liberty_rule,$(mode),$(tag)))))
 
-views-check: view-check-abstract view-check-liberty view-check-sdc view-check-bumps
+views-check: view-check-abstract view-check-liberty view-check-sdc view-check-bumps view-check-clocks
+
+# the handed-off core period and crossing bounds are the design description's, and a copy with the period cut is refused
+view-check-clocks: $(VIEW_SDC_FILES) $(VIEW_DESIGN)
+	python3 checks/view_clocks.py --design $(VIEW_DESIGN) --func $(filter $(VIEWS_DIR)/granadilla_func%,$(VIEW_SDC_FILES)) \
+	    --other $(filter-out $(VIEWS_DIR)/granadilla_func%,$(VIEW_SDC_FILES)) | tee $(VIEWS_RUN)/view_clocks.txt
+	@sed -f tests/cases/view_period_cut.sed $(call view_sdc,func,SS) > $(VIEWS_RUN)/view_period_cut.sdc
+	@if cmp -s $(call view_sdc,func,SS) $(VIEWS_RUN)/view_period_cut.sdc; then echo "tests/cases/view_period_cut.sed changes nothing"; exit 1; fi
+	@if python3 checks/view_clocks.py --design $(VIEW_DESIGN) --func $(VIEWS_RUN)/view_period_cut.sdc \
+	    > $(VIEWS_RUN)/view_period_cut.log; then echo "the clock check passed tests/cases/view_period_cut.sed"; exit 1; fi
+	@grep -q '^FAIL view clocks' $(VIEWS_RUN)/view_period_cut.log
+	@echo "tests/cases/view_period_cut.sed refused: $$(head -1 $(VIEWS_RUN)/view_period_cut.log)"
 
 # abstract and models read back in a fresh session, against the netlist's ports and the routed layout
 view-check-abstract: $(VIEW_FILES) $(VIEW_RESULTS)/9_final.odb
@@ -133,3 +144,27 @@ view-check-bumps: $(VIEWS_DIR)/granadilla_bumps.txt $(VIEWS_DIR)/granadilla.gds 
 	    grep -q '^FAIL bump map' $$broken.log || { echo "the bump map check did not run on $$case"; tail -3 $$broken.log; exit 1; }; \
 	    echo "$$case refused: $$(grep -m1 '^FAIL' $$broken.log)"; \
 	done
+
+# Release 1.0.1's abstract and bump map, written by the same rules from its own layout. The ECO and the 1.2 GHz
+# grade must leave the pins and the bump map as they were; a moved pin is refused, to show that the comparison
+# can fail.
+VIEWS_BASE_DIR := build/views_1_0_1
+.PHONY: view-check-release
+ifneq ($(VIEWS_DIR),$(VIEWS_BASE_DIR))
+views-check: view-check-release
+
+$(VIEWS_BASE_DIR)/granadilla.lef $(VIEWS_BASE_DIR)/granadilla_bumps.txt &: FORCE
+	$(MAKE) GRADE=1060 VIEW_RESULTS=build/flow VIEW_DESIGN=design.json VIEWS_DIR=$(VIEWS_BASE_DIR) $(VIEWS_BASE_DIR)/granadilla.lef
+
+view-check-release: $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt \
+        $(VIEWS_BASE_DIR)/granadilla.lef $(VIEWS_BASE_DIR)/granadilla_bumps.txt
+	python3 checks/lef_pins.py --base $(VIEWS_BASE_DIR)/granadilla.lef --changed $(VIEWS_DIR)/granadilla.lef \
+	    | tee $(VIEWS_RUN)/lef_pins.txt
+	cmp $(VIEWS_BASE_DIR)/granadilla_bumps.txt $(VIEWS_DIR)/granadilla_bumps.txt
+	@echo "bump map equal to release 1.0.1's" | tee -a $(VIEWS_RUN)/lef_pins.txt
+	@sed -f tests/cases/lef_pin_moved.sed $(VIEWS_DIR)/granadilla.lef > $(VIEWS_RUN)/lef_pin_moved.lef
+	@if python3 checks/lef_pins.py --base $(VIEWS_BASE_DIR)/granadilla.lef --changed $(VIEWS_RUN)/lef_pin_moved.lef \
+	    > $(VIEWS_RUN)/lef_pin_moved.log; then echo "the pin comparison passed tests/cases/lef_pin_moved.sed"; exit 1; fi
+	@grep -q '^FAIL lef pins' $(VIEWS_RUN)/lef_pin_moved.log
+	@echo "tests/cases/lef_pin_moved.sed refused: $$(cat $(VIEWS_RUN)/lef_pin_moved.log)"
+endif

@@ -1,0 +1,37 @@
+# Speed grades. GRADE=1060 (the default) builds release 1.0.1's layout, on which the release 1.1 ECO is made,
+# and GRADE=1200 the 1.2 GHz grade of release 1.1's function. The grade chooses the design description, the
+# constraint files of both modes, the flow settings added to flow/settings.tcl, and every build folder.
+GRADE ?= 1060
+
+ifeq ($(GRADE),1060)
+DESIGN ?= design.json
+CONSTRAINTS ?= constraints/granadilla
+GRADE_SETTINGS ?=
+GRADE_DIR ?= build
+RESULTS ?= build/flow
+SYNTH_DIR ?= build/synth
+CHECKS_DIR ?= build/checks
+SIGNOFF_CONFIG ?= signoff/granadilla.toml
+else ifeq ($(GRADE),1200)
+DESIGN ?= eco/design_1200.json
+CONSTRAINTS ?= constraints/granadilla_1200
+GRADE_SETTINGS ?= flow/grade_1200.tcl
+GRADE_DIR ?= build/grade_1200
+SOURCE_DIR ?= $(GRADE_DIR)/src
+SOURCE_PATCHES ?= eco/broadcast_guard.patch
+RESULTS ?= $(GRADE_DIR)/flow
+SYNTH_DIR ?= $(GRADE_DIR)/synth
+CHECKS_DIR ?= $(GRADE_DIR)/checks
+SIGNOFF_CONFIG ?= signoff/granadilla_1200.toml
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_DESIGN ?= $(DESIGN)
+VIEWS_DIR ?= $(GRADE_DIR)/views
+else
+$(error GRADE is 1060 or 1200, not $(GRADE))
+endif
+
+FUNC_SDC := $(CONSTRAINTS)_func.sdc
+SHIFT_SDC := $(CONSTRAINTS)_shift.sdc
+
+# the grade's settings reach every router session, and their content is an input of every stage
+export FLOW_GRADE_SETTINGS = $(if $(GRADE_SETTINGS),$(abspath $(GRADE_SETTINGS)))
