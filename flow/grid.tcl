@@ -25,18 +25,24 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M5 and M7 north-south, wider apart over the crossbar and closer on the east side near the keep-out
-vertical_straps M5 0.12 0.072 $m5_pitch $core_x0 $crossbar_west
-vertical_straps M5 0.12 0.072 [expr {$m5_pitch * $crossbar_spread}] $crossbar_west $crossbar_east
-vertical_straps M5 0.12 0.072 [expr {$m5_pitch / $east_density}] $crossbar_east $die_width
-vertical_straps M7 0.544 0.16 $m7_pitch $core_x0 $crossbar_west
-vertical_straps M7 0.544 0.16 [expr {$m7_pitch * $crossbar_spread}] $crossbar_west $crossbar_east
-vertical_straps M7 0.544 0.16 [expr {$m7_pitch / $east_density}] $crossbar_east $die_width
+# M5 and M7 north-south, wider apart over the crossbar and closer on the east side near the keep-out.
+# A west zone, where one is set, takes them closer still, since the row inputs and sketches there lie
+# farthest from the bumps of their nets.
+set west_zone_east [expr {$core_x0 + $west_zone_width}]
+foreach {layer width spacing pitch} [list M5 0.12 0.072 $m5_pitch M7 0.544 0.16 $m7_pitch] {
+    if {$west_zone_width > 0} {
+        vertical_straps $layer $width $spacing [expr {$pitch / [dict get $west_density $layer]}] $core_x0 $west_zone_east
+    }
+    vertical_straps $layer $width $spacing $pitch $west_zone_east $crossbar_west
+    vertical_straps $layer $width $spacing [expr {$pitch * $crossbar_spread}] $crossbar_west $crossbar_east
+    vertical_straps $layer $width $spacing [expr {$pitch / $east_density}] $crossbar_east $die_width
+}
 
 # M6 and M8 east-west; every other M6 strap stops at the crossbar column
 set m6_offset 0.5
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 1.0 \
+    -extend_to_boundary
 
 # M9 beneath each bump column, pairs of straps centred on the bumps
 set m9_pitch [expr {2 * ($m9_width + $m9_gap)}]

@@ -41,6 +41,8 @@ set m6_pitch 5.4
 set m6_width 0.288
 set m7_pitch 7.2
 set m8_pitch 5.2
+set m8_width 1.6
+set m8_spacing 1.0
 set m9_width 1.6
 set m9_gap 1.0
 set m9_pairs 7
@@ -48,6 +50,8 @@ set crossbar_spread 2
 set staging_width 30.0
 set east_density 2
 set macro_m5_pitch 1.35
+set west_zone_width 0.0
+set west_density {M5 1 M7 1}
 
 # placement
 set place_density 0.62

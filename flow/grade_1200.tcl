@@ -1,0 +1,6 @@
+# power grid
+# At the grade's power, the drop of release 1.1's grid reaches 2.44% on VSS beside lane 3's sketch, and the
+# whole west strip runs highest on both nets, far from the bumps of its net. M7 straps there are doubled, up to
+# the first queue column; M5 and M6 stay as they are, because the row inputs and the lanes' first stages route on them.
+set west_zone_width 38.0
+set west_density {M5 1 M7 2}
