@@ -52,12 +52,17 @@ set_output_delay {*}$register_arrival -min 0 [get_ports {scan_out[16]}]
 
 # clk to reg_clk crossings
 # the held buses are sampled after a two-stage synchronized request, so the handshake orders them and one core period bounds their skew
+# Derived again for the 833 ps grade: a held bus is launched no later than its request, and the destination
+# takes it only once the request has passed both synchronizer stages, at least one destination period after
+# the first stage could sample it. That period is reg_clk's 4 ns here and the core's 833 ps the other way;
+# the shorter, one core period of 833 ps, bounds both directions (943 ps in the 1.06 GHz constraints)
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # the hold check has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # reg_clk to clk crossings
 # thresholds and control are held while their request crosses a synchronizer, so one core period bounds their skew
+# (833 ps: one period of the destination clock, derived as for the other direction above)
 set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # the hold check has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

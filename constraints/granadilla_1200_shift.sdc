@@ -48,6 +48,7 @@ set_output_delay {*}$register_arrival -min 0 $register_outputs
 
 # clk to reg_clk crossings
 # no chain crosses, and the functional paths between the clocks keep their functional bound, because the clocks stay asynchronous in shift
+# (833 ps, one core period, derived for the grade in the functional constraints)
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # the hold check has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

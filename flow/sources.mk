@@ -23,4 +23,8 @@ $(eval $(call source_copy_rule,$(ECO_SRC),$(ECO_PATCHES)))
 
 ifneq ($(SOURCE_DIR),)
 $(eval $(call source_copy_rule,$(SOURCE_DIR),$(SOURCE_PATCHES)))
+# The ECO's patch names the bench's vector folder as the ECO's copy (tb/vectors under build/eco/src), so a bench run
+# on another patched copy reads its vectors there: that copy is made whenever this one is. A grade sign-off from an
+# empty build/ without it failed coverage and the bench on 'hash_checks.hex not read'.
+$(SOURCE_DIR)/applied: $(ECO_SRC)/applied
 endif
