@@ -21,8 +21,9 @@ grade-cell-classes: cell-classes
 
 # sign-off power over each candidate peak window at the grade's clock, with the table by group
 grade-power-runs: $(addprefix grade-power-run-,$(POWER_RUNS))
-	python3 checks/power_table.py --limits signoff/granadilla_1200.limits.toml \
+	set -o pipefail; python3 checks/power_table.py --limits signoff/granadilla_1200.limits.toml \
 	    $(foreach run,$(POWER_RUNS),$(run)=build/signoff/grade_1200_power_$(run)) | tee build/signoff/grade_1200_power_runs.txt
+	set -o pipefail; python3 checks/vt_power.py build/signoff/grade_1200_power_workload | tee build/signoff/grade_1200_vt_power.txt
 
 $(addprefix grade-power-run-,$(POWER_RUNS)): grade-power-run-%: gds
 	signoff run signoff/power/grade_1200_$*.toml --only power -j 2 --out build/signoff/grade_1200_power_$*
@@ -60,13 +61,17 @@ grade-drc-windows:
 
 # Setup paths by class at a stage: the failing and near endpoints, worst slack and total negative slack of each.
 # CLASS_STAGE names the database; placement and global route take the stage's estimate, the final one its extraction.
+# CLASS_RESULTS reads another layout's folder (for example build/eco with GRADE=1200, release 1.1's layout at the grade's
+# clock). Overriding RESULTS instead would point the grade's own flow rules at that folder, and make would rebuild
+# the grade's layout there: seen once, when it overwrote the ECO's databases, which make eco then rebuilt.
 CLASS_STAGE ?= 9_final
 CLASS_MARGIN ?= 25
+CLASS_RESULTS ?= $(RESULTS)
 class_wires = $(if $(filter 9_final,$(1)),spef,$(if $(filter 7_global_route 8_route,$(1)),global_routing,placement))
 .PHONY: path-classes
-path-classes: $(RESULTS)/$(CLASS_STAGE).odb
+path-classes: $(CLASS_RESULTS)/$(CLASS_STAGE).odb
 	@mkdir -p $(CHECKS_DIR)
-	FLOW_IN=$(abspath $<) CHECK_SPEF=$(abspath $(RESULTS)/granadilla.spef) FLOW_RESULTS=$(abspath $(CHECKS_DIR)) \
+	FLOW_IN=$(abspath $<) CHECK_SPEF=$(abspath $(CLASS_RESULTS)/granadilla.spef) FLOW_RESULTS=$(abspath $(CHECKS_DIR)) \
 	NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=$(if $(filter 1_% 2_% 3_% 4_% 5_%,$(CLASS_STAGE)),0,1) \
 	PATH_CLASS_WIRES=$(call class_wires,$(CLASS_STAGE)) PATH_CLASS_MARGIN=$(CLASS_MARGIN) \
 	$(ROUTER) -exit checks/path_classes.tcl > $(CHECKS_DIR)/path_classes_$(CLASS_STAGE).log 2>&1
@@ -76,9 +81,9 @@ path-classes: $(RESULTS)/$(CLASS_STAGE).odb
 
 # Hold buffers and SLVT cells of the final layout by the class of path that each serves
 .PHONY: cell-classes
-cell-classes: $(RESULTS)/9_final.odb
+cell-classes: $(CLASS_RESULTS)/9_final.odb
 	@mkdir -p $(CHECKS_DIR)
-	FLOW_IN=$(abspath $<) CHECK_SPEF=$(abspath $(RESULTS)/granadilla.spef) FLOW_RESULTS=$(abspath $(CHECKS_DIR)) \
+	FLOW_IN=$(abspath $<) CHECK_SPEF=$(abspath $(CLASS_RESULTS)/granadilla.spef) FLOW_RESULTS=$(abspath $(CHECKS_DIR)) \
 	NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
 	$(ROUTER) -exit checks/cell_classes.tcl > $(CHECKS_DIR)/cell_classes.log 2>&1
 	@grep -q '^cell classes reported' $(CHECKS_DIR)/cell_classes.log
