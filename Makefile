@@ -76,7 +76,7 @@ clean-flow:
 
 # A stage reruns when the checksum of its inputs changes. The checksum file is rewritten only
 # when its content differs, so its date moves only then.
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS)
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
 
 define inputs_rule
 $(RESULTS)/$(1).sum: FORCE

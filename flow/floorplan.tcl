@@ -150,10 +150,30 @@ for {set engine 0} {$engine < 4} {incr engine} {
     spread_pins engine$engine east $top $bottom
 }
 
-# clock, reset, register and test pins on the south edge
-set_io_pin_constraint -pin_names [get_ports {clk rst_n reg_* scan_*}] -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance $pin_corner_gap \
-    -exclude left:* -exclude right:* -exclude top:*
+# clock, reset, register and test pins on the south edge: placed by the pin placer, or, where the settings name a
+# list of an earlier layout's pins (flow/south_pins.py), each where that layout has it
+if {$south_pin_file eq ""} {
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n reg_* scan_*}] -region bottom:*
+    place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance $pin_corner_gap \
+        -exclude left:* -exclude right:* -exclude top:*
+} else {
+    set listed 0
+    set pin_list [open $south_pin_file]
+    while {[gets $pin_list line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+            -force_to_die_boundary
+        incr listed
+    }
+    close $pin_list
+    set south_ports [get_ports {clk rst_n reg_* scan_*}]
+    if {$listed != [llength $south_ports]} {
+        error "$south_pin_file lists $listed pins, the design has [llength $south_ports] south ports"
+    }
+}
 
 source [file join [file dirname [info script]] grid.tcl]
 

@@ -16,6 +16,8 @@ else ifeq ($(GRADE),1200)
 DESIGN ?= eco/design_1200.json
 CONSTRAINTS ?= constraints/granadilla_1200
 GRADE_SETTINGS ?= flow/grade_1200.tcl
+# files that the grade's settings read, inputs of every stage as the settings are
+GRADE_INPUTS ?= flow/south_pins_1_0_1.txt
 GRADE_DIR ?= build/grade_1200
 SOURCE_DIR ?= $(GRADE_DIR)/src
 SOURCE_PATCHES ?= eco/broadcast_guard.patch

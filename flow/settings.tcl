@@ -21,6 +21,8 @@ set keepout_size 40.0
 set lane_pin_span [expr {$die_height / 4}]
 set engine_pin_span 35.0
 set pin_corner_gap 1.0
+# a list of south pins to place as listed (flow/south_pins.py); empty: the pin placer places them
+set south_pin_file ""
 set macro_row_halo 2.0
 set tap_distance 25.0
 set channel_blockage_gap 18.0
