@@ -18,19 +18,19 @@ granadilla,wire_length_um,584435
 granadilla_1200,bench_broadcast_rows_per_cycle,1
 granadilla_1200,bench_scatter_latency_cycles,6
 granadilla_1200,bench_scatter_rows_per_cycle,3.017
-granadilla_1200,cell_area_um2,8642.38
+granadilla_1200,cell_area_um2,8517.08
 granadilla_1200,core_area_um2,53025.9
 granadilla_1200,die_area_um2,54096
 granadilla_1200,excepted_endpoints,1772
 granadilla_1200,exceptions,10
-granadilla_1200,hold_slack_ns,0.008303
+granadilla_1200,hold_slack_ns,0.005393
 granadilla_1200,max_delays_ns,0.833
 granadilla_1200,period_ns,0.833
-granadilla_1200,power_mw,118.13
-granadilla_1200,setup_slack_ns,0.069172
+granadilla_1200,power_mw,117.979
+granadilla_1200,setup_slack_ns,0.043773
 granadilla_1200,synth_cells,43740
 granadilla_1200,timed_endpoints,58060
-granadilla_1200,wire_length_um,583268
+granadilla_1200,wire_length_um,591915
 granadilla_eco,bench_broadcast_rows_per_cycle,1
 granadilla_eco,bench_scatter_latency_cycles,6
 granadilla_eco,bench_scatter_rows_per_cycle,3.017
