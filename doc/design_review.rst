@@ -133,3 +133,48 @@ The cases below concern the ``GUARD`` field that release 1.1 adds to ``CONTROL``
      - Medium
      - ``GUARD`` travels in the same transfer as ``BROADCAST_EN`` and the thresholds, which the register domain sends after a reset of either domain. After a core reset the row inputs stay closed until that transfer has arrived.
      - ``reset`` (a ``GUARD`` write in the first register cycle after each reset), and ``registers`` (a register reset in mid-build that returns ``GUARD`` to 0).
+
+Release 1.2
+-----------
+
+The cases below concern the 1.2 GHz grade of release 1.2, release 1.1's function laid out afresh for a 0.833 ns core clock in the same outline and pins. Each was found by reading the build and the requirements or by a failing run, and each changed the build, the constraints or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The grade builds from the same patched RTL as the release 1.1 ECO. Built in the ECO's source copy and synthesis folder, a grade build overwrites release 1.1's netlist, and the next ``make eco`` patches the 1.06 GHz layout with a netlist synthesized for 0.833 ns. Separately, the locked patch names the bench's vector folder as the ECO's copy, so a grade sign-off from an empty ``build/`` failed coverage and the bench on ``hash_checks.hex not read``.
+     - High
+     - ``GRADE`` chooses the design description, constraints, flow settings and every build folder (``build/grade_1200``); the ECO's copy, folders and patch list are pinned. The grade's copy is made only with the ECO's beside it. ``make eco`` refuses an ECO DEF other than release 1.1's.
+     - ``make signoff`` from an empty ``build/``: both earlier DEFs checked by hash after the grade is built, and the grade's sign-off bench and coverage; ``make eco`` with a wrong expected hash refused.
+   * - 2
+     - The hand-off views are written from the project's constraints. Written from the 1.06 GHz files, the grade's Liberty and standalone SDC carry a 0.943 ns core clock and 943 ps crossing bounds, and a chip timed from them passes paths that fail at 0.833 ns.
+     - High
+     - One make variable chooses each grade's constraint files for synthesis, every flow stage, the constraint check, the own checks, the worst-path report and the views. The views check that the handed-off ``clk`` period and both crossing bounds are the design description's.
+     - ``make GRADE=1200 grade-views`` (view clock check), seen to refuse a copy with the period cut to 750 ps.
+   * - 3
+     - The activity script runs the bench at its default clock. For the grade it would choose the peak window and hand off activity at 0.943 ns, and every power figure would be about 12% low, with the drop judged at that lower current.
+     - Medium
+     - ``flow/activity.py`` passes ``+period_ns`` from the design description, as the sign-off command does, and the window bounds follow the grade's period.
+     - ``make GRADE=1200 grade-power-runs`` and the grade's views (activity read back with every pin annotated). The 1.06 GHz part's activity files were not compared with release 1.1's after the change (runs record Release 1.2, Not run).
+   * - 4
+     - The grade draws about 1.13 times the power at the same activity, so release 1.1's 2.16% of static drop becomes about 2.44%, above the 2.4% limit. The bumps and M9 are fixed by the bump map. The first whole sign-off of the grade failed ir at 2.44% on VSS beside lane 3's sketch macro.
+     - High
+     - M7 straps are doubled over the west 38 um of the core, where the drop map was highest on both nets. Doubling M5 as well lowered the drop further but cost 35 ps of setup; wider M8 straps lowered VSS about as much and VDD less.
+     - The grade's sign-off ir check at the peak window of the workload run: 2.18% on VSS and 1.79% on VDD in the release run of the final layout.
+   * - 5
+     - At 0.833 ns on release 1.1's layout the port paths keep only +4.6 ps (input to register) and +1.6 ps (register to output) of setup, since the outside delays of 400 and 470 ps do not shrink with the period. Any skew or wire added at the chip consumes it.
+     - Medium
+     - The grade is synthesized and repaired at its own clock, so the port paths get cells and placement for 0.833 ns: on the grade's final layout the worst input port path keeps +88.2 ps and the worst output port path +82.0 ps (flow extraction, SS), with 24 and 45 SLVT cells on them.
+     - The grade's sign-off slack in both modes at SS, and ``make GRADE=1200 grade-classes`` (input and output port classes).
+   * - 6
+     - The south edge's clock, reset, register and test pins are placed by the pin placer, which places them by the netlist. For the grade's own netlist it moved 94 of release 1.0.1's 112 south pins (``clk`` from x = 139.788 to 147.084 um), so the grade would not drop into the 1.06 GHz part's place.
+     - High
+     - The grade places each south pin from a list of release 1.0.1's routed DEF (``flow/south_pins.py``, ``flow/south_pins_1_0_1.txt``), and the floorplan stops if the list and the design's south ports differ in number. The row and engine pins were already placed by rule.
+     - ``make GRADE=1200 grade-views``: every pin of the grade's LEF and the abstract's size compared with release 1.0.1's, which refused the first grade layout with 94 differences.

@@ -12,6 +12,29 @@ Release 1.1 adds one register field, ``GUARD`` in bits 3:1 of ``CONTROL``, and c
 
 The ECO changes the GDS, the netlist, the SPEF, the Liberty models and standalone SDC, which are written anew from the ECO layout, and the activity files. It does not change the LEF: ``make views`` compares every pin and the size of the abstract with release 1.0.1's and refuses any difference, and the bump map is compared byte for byte. Worst setup inside the block is now 51.6 ps at SS, on the new compare, and worst hold 6.6 ps at FF, on a scan hop into a new flip-flop (runs record Release 1.1), so a chip that relied on release 1.0.1's 8.1 ps of hold inside the block has 1.5 ps less.
 
+Release 1.2: the 1.2 GHz grade
+------------------------------
+
+Release 1.2 adds a second grade of the block for a core clock of 0.833 ns (1.2 GHz). It drops into the 1.06 GHz part's place: the grade is built from release 1.1's RTL and laid out afresh, and keeps the same outline, pins and bump map.
+
+The two grades share:
+
+- the outline, 294 x 184 um, the keep-out and the monitor bump at (275, 175) um;
+- every pin, on the same layer, place and size: ``make GRADE=1200 grade-views`` compares each pin of the grade's LEF and the abstract's size with release 1.0.1's and refuses any difference;
+- the bump map, compared byte for byte, and M9 with its straps under each bump column;
+- the function, ports and registers of release 1.1, ``GUARD`` included, and the same testbench, which the grade's sign-off runs at 0.833 ns;
+- the scan architecture: 16 chains on ``clk`` within 1% (766 to 767 flip-flops) and chain 16 of 615 on ``reg_clk`` alone, with the same scan ports.
+
+They differ in:
+
+- Timing models and standalone SDC: the grade's are written from its own layout at ``clk`` 0.833 ns, and the views check that the handed-off period and both crossing bounds (833 ps) are the grade's. Port delays outside the block are the same 400 and 470 ps, so the block leaves 405 and 335 ps inside (specification, Speed grades). Worst setup inside the grade is +43.8 ps at SS and worst hold +5.4 ps at FF (sign-off, release run of the grade), 1.2 ps less hold than release 1.1's +6.6 ps.
+- The netlist, SPEF, GDS and placement: every cell is placed afresh, with 3,407 SLVT cells (6.69%) and 3,378 hold buffers.
+- Clock figures: the grade's insertion at the flip-flops is 239 to 272 ps at SS and 158 to 179 ps at FF on ``clk``, against 232 to 275 and 145 to 176 ps on the 1.06 GHz part, so a chip built for one grade must balance ``clk`` again for the other.
+- Power: the grade draws 64.5 mW at TT as the specification accounts it over the scatter peak (34.55 mW of standard cells and 29.96 mW of macros at the grade's full-rate figures: 3.40, 2.27 and 1.82 mW a macro), against 56.6 mW for the 1.06 GHz part; sign-off counts 118.0 mW over the workload peak, the basis of its drop, against 104.3 mW.
+- Drop: the grid's M7 straps are doubled over the west 38 um of the core, where the drop was highest; M8 and M9 are unchanged. Sign-off reads 2.18% (15.3 mV) on VSS beside lane 3's sketch macro and 1.79% (12.6 mV) on VDD, against 2.4%, at the grade's power.
+
+``make GRADE=1200 grade-views`` writes the grade's views into ``build/grade_1200/views``, with the same files and names as the list below.
+
 Views
 -----
 

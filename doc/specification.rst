@@ -3,7 +3,7 @@ Granadilla-XR specification
 
 Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four AXI4-Stream lanes, hashes each key twice, keeps a HyperLogLog sketch of the build keys in every lane, and sends rows to four join engines. A small build whose distinct-key estimate fits the engines' tables is replicated to all four engines (broadcast), and the probe rows that follow go to the least-loaded engine. Any other build, and its probe, is partitioned by hash (scatter). The block is one flat level, ``granadilla``, in ASAP7, with a core clock of 1.06 GHz (0.943 ns), about 50,000 standard cells and 12 SRAM macros.
 
-This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0.
+This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0. Release 1.2 adds a 1.2 GHz grade of release 1.1 in the same outline and pins (see `Speed grades`_).
 
 What is seen at the ports and registers is given in the interface document, which this specification does not repeat.
 
@@ -375,6 +375,51 @@ The two held-bus crossings of ``register_file`` carry a request and an acknowled
 
 The control transfer carries a 132-bit snapshot: the four thresholds in bits 127:0, ``BROADCAST_EN`` in bit 128 and ``GUARD`` in bits 131:129. ``GUARD`` takes the top bits so that the 129 bits of release 1.0.1 keep their places. The core copy (``broadcast_enable``, ``guard`` and ``thresholds``) is loaded from the snapshot at one edge of its clock gate. The crossing entries of the sign-off configuration name every bit of the snapshot, with the core copy ``guard`` among its destinations.
 
+Speed grades
+~~~~~~~~~~~~
+
+Release 1.2 adds a second grade of the block at a core clock of 1.2 GHz. It has release 1.1's RTL (the ``GUARD`` patch applied to a copy), function, bench, outline, pins and bump map, and is synthesized, placed and routed afresh for its clock. The 1.06 GHz part is release 1.0.1's layout with the release 1.1 ECO on it, and is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - 
+     - 1.06 GHz (releases 1.0.1 and 1.1)
+     - 1.2 GHz (release 1.2)
+   * - ``clk`` in ``func``
+     - 0.943 ns
+     - 0.833 ns
+   * - ``reg_clk`` in ``func``, both clocks in ``shift``
+     - 4.0 ns, 10 ns
+     - 4.0 ns, 10 ns
+   * - Uncertainty, setup and hold
+     - 28 and 8 ps on ``clk``, 120 and 8 ps on ``reg_clk``
+     - the same
+   * - Row and engine port delays outside the block
+     - 400 and 470 ps
+     - 400 and 470 ps (not scaled with the period)
+   * - Left inside for row inputs and ``engine<N>_tready``, for engine outputs
+     - 515 and 445 ps
+     - 405 and 335 ps
+   * - Crossing bound (``set_max_delay -ignore_clock_latency``)
+     - 943 ps
+     - 833 ps
+   * - Macro full-rate figures: 256x256, 64x256, 128x64
+     - 3.0, 2.0 and 1.6 mW (26.4 mW for the twelve)
+     - 3.40, 2.27 and 1.82 mW (29.96 mW for the twelve)
+   * - Peak power at TT, cells plus the macros' full-rate figures (scatter peak)
+     - 56.6 mW
+     - 64.5 mW
+   * - Power at TT as sign-off counts it (workload peak, macros counted twice), static drop
+     - 104.3 mW, 2.16% VSS
+     - 118.0 mW, 2.18% VSS
+   * - Constraints, sign-off configuration
+     - ``constraints/granadilla_*.sdc``, ``signoff/granadilla.toml`` and ``signoff/granadilla_eco.toml``
+     - ``constraints/granadilla_1200_*.sdc``, ``signoff/granadilla_1200.toml``
+
+The grade's macro figures are the full-rate figures scaled by 0.943 / 0.833 and rounded up, since a macro accessed every cycle draws the same energy per access. The crossing bound is derived as for the 1.06 GHz part: a held bus is launched with its request and taken at least one destination period after the request's first synchronizer stage could sample it, and the shorter destination period is the core's. The static drop limit, 2.4% at peak, is the same, and the grade's peak is taken from its own runs at 0.833 ns, cycles 800 to 1,800 of the workload run as for the 1.06 GHz part. The power figures are those of the runs record Release 1.2; the grade's grid doubles the M7 straps over the west 38 um of the core (see Power grid).
+
 Memories
 --------
 
@@ -422,6 +467,8 @@ Power grid
 ----------
 
 M1 and M2 rails follow the rows. M5 and M7 straps run north-south and M6 and M8 east-west, and M9 runs north-south under the bump columns. Bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um, VDD and VSS alternating in a checkerboard, and each lands on M9. The bump at (275, 175) um lies over the keep-out and carries the monitor's own supply, so it is not connected, and the grid near the north-east corner is made denser to carry that current from farther bumps. The M6 and M7 straps over the crossbar column are spaced wider, because the crossbar needs those tracks, and M8 and M9 carry the current across it.
+
+The 1.2 GHz grade of release 1.2 doubles the M7 straps over the west 38 um of the core, from the core's west edge to the first queue column, since its drop map at the grade's power was highest there; the rest of its grid is the same.
 
 The limit is 3% static drop on each rail at 1.25 times peak power. Static drop scales with current, so sign-off holds it to 2.4% at peak, with the peak taken from cycles 800 to 1,800 of the workload run, which draws the most of the runs measured, and the macros counted as above. Every IR figure is an estimate, since the macro currents are not modelled.
 

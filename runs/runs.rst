@@ -142,5 +142,77 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0
      - 27,030
+   * - 1.2 GHz grade: release 1.1's ECO layout timed at 0.833 ns (path classes)
+     - b4737c3's constraints, ECO DEF 0efaf8c8
+     - timing only, 1,114 endpoints failing
+     - -82.5
+     - -17,688
+     - not timed
+     - -
+     - -
+     - 27,030
+   * - 1.2 GHz grade trial: synthesis and flow at 0.833 ns, release 1.1's grid
+     - 546caa0 with the grade's files of 62dcb55, no grid setting
+     - GDS (flow's own reports)
+     - +58.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - not kept
+   * - 1.2 GHz grade pass 1: the trial's whole sign-off
+     - as above
+     - whole sign-off, FAIL ir (VSS 2.44%)
+     - passed, figure not kept
+     - 0
+     - passed, figure not kept
+     - 0
+     - 0 in its draw
+     - not kept
+   * - 1.2 GHz grade, M5 and M7 straps doubled in the west (E1)
+     - not committed
+     - GDS (flow's own reports), drop by the router's solver
+     - +29.9
+     - 0
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - 1.2 GHz grade, M7 straps doubled in the west (E3), pin placer's south pins
+     - 62dcb55
+     - GDS (flow's own reports)
+     - +64.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - not kept
+   * - 1.2 GHz grade, first layout, record and release runs
+     - 5e9247a, c4509a2
+     - whole sign-off, SIGNOFF PASS (pins then refused by the views)
+     - +69.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 27,162
+   * - 1.2 GHz grade with release 1.0.1's south pins, record run
+     - 1f59ec1
+     - whole sign-off, SIGNOFF PASS, record written
+     - +43.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 27,037
+   * - 1.2 GHz grade, release run (``--release``)
+     - b4737c3
+     - whole sign-off, SIGNOFF PASS, record compared
+     - +43.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 27,037
 
-The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, and Release 1.1.
+The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, and Release 1.2.

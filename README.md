@@ -1,6 +1,6 @@
 # Granadilla-XR
 
-Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four 128-bit AXI4-Stream lanes, hashes every key twice (CRC-32 and CRC-32C), keeps a 1,024-register HyperLogLog sketch of the build keys in each lane, and sends rows to four join engines. A build whose distinct-key estimate fits every engine's table is replicated to all four engines and its probe rows go to the least-loaded engine; any other build, and its probe, is partitioned by hash. The block is one flat level, `granadilla`, in ASAP7: 12 SRAM macros, about 51,000 placed cells, a 0.943 ns core clock and a 4 ns register clock.
+Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four 128-bit AXI4-Stream lanes, hashes every key twice (CRC-32 and CRC-32C), keeps a 1,024-register HyperLogLog sketch of the build keys in each lane, and sends rows to four join engines. A build whose distinct-key estimate fits every engine's table is replicated to all four engines and its probe rows go to the least-loaded engine; any other build, and its probe, is partitioned by hash. The block is one flat level, `granadilla`, in ASAP7: 12 SRAM macros, about 51,000 placed cells, a 0.943 ns core clock and a 4 ns register clock. Release 1.2 adds a 1.2 GHz grade of the same function, outline and pins, laid out afresh for a 0.833 ns core clock.
 
 ![Routed layout, 294 x 184 um](doc/layout.png)
 
@@ -8,45 +8,57 @@ The routed block (die 294 x 184 um) with its supply grid hidden: replication que
 
 ## Status
 
+Release 1.2 adds the 1.2 GHz grade: release 1.1's RTL and function, synthesized, placed and routed afresh for a core clock of 0.833 ns in the same outline, pins and bump map (`make GRADE=1200 grade`, runs record Release 1.2). It signs off: the whole sign-off run of the grade's configuration with the release bars (`signoff run signoff/granadilla_1200.toml --release`) on commit b4737c3 gave **SIGNOFF PASS**, 29 passed: both modes at SS, TT and FF (setup +43.8 ps at SS, hold +5.4 ps at FF), equivalence with the synthesized netlist and with the RTL, DRC of its draw, LVS, power and IR over the grade's workload peak (2.18% against 2.4%), and 18 of 18 recorded figures. Its own checks pass (`make GRADE=1200 grade-checks`). Its views keep every pin: the grade's LEF has the size and all 1,170 pins of release 1.0.1's; the whole views run (`make GRADE=1200 grade-views`) had not ended its activity runs when this was written (see Open points). The grade's DRC coverage is open: one draw of 114 of the die's 570 windows (20.0%), clean, against the 95% asked for. The 1.06 GHz part is unchanged: release 1.0.1's routed DEF and the ECO's rebuild byte for byte. In a clean clone of b4737c3 with `build/` empty, `make signoff` rebuilt release 1.0.1's and the ECO's routed DEFs byte for byte and signed off both (SIGNOFF PASS, 28 and 29 passed), release 1.0.1's own checks passed; the ECO's checks and the grade part had not ended when this was written.
+
 Release 1.1 adds the broadcast decision's guard margin (`CONTROL.GUARD`, see the interface's Decision section) to the routed layout of release 1.0.1 as a functional ECO: 527 cells added, 150 removed, none moved or resized (runs record Release 1.1). The ECO layout signs off: the whole sign-off run of the ECO configuration with the release bars (`signoff run signoff/granadilla_eco.toml --release`) on commit ac0cc94 gave **SIGNOFF PASS**: both modes at SS, TT and FF, frozen against release 1.0.1's DEF, equivalence with the resynthesized patched RTL and with the patched RTL, DRC, LVS, power and IR over the peak window, and 18 of 18 recorded figures. Every window whose geometry the ECO changed was judged clean by a sign-off DRC draw. The project's own checks (`make eco-checks`) passed on the ECO layout. Release 1.0.1's RTL, flow and configuration are unchanged. `make signoff` in a clean clone of da4116a with `build/` empty rebuilt both routed DEFs byte for byte and signed off both: release 1.0.1 SIGNOFF PASS (28 passed) and the ECO layout SIGNOFF PASS (29 passed, frozen judged), each with 18 of 18 recorded figures and its own checks passed, every figure equal to the tables below, in 56 min; `make views` in another clean clone passed in 11 min with views byte for byte the working tree's (runs record Release 1.1, section From a clean clone). Open points are listed below.
 
-| Target | Specification | Release 1.1, ECO layout | Release 1.0.1 | Run (1.1) |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, func | 0.943 ns, slack >= 0 | +51.6 ps (the new compare) | +63.3 ps | sign-off, ac0cc94 |
-| Setup at SS, shift (10 ns) | slack >= 0 | +775 ps | +783 ps | sign-off, ac0cc94 |
-| Hold at FF, func and shift | slack >= 0 | +6.6 ps and +6.6 ps (a new scan hop) | +8.1 ps and +8.1 ps | sign-off, ac0cc94 |
-| Scatter throughput | >= 2.5 rows a cycle | 3.017 | 3.017 | sign-off bench, `+test=scatter` |
-| Broadcast throughput | 1.0 row a cycle on every port | 1.000 | 1.000 | sign-off bench, `+test=broadcast` |
-| Scatter latency | <= 10 cycles | 6 | 6 | sign-off bench, `+test=latency` |
-| Peak power at TT, as the specification accounts it (cells plus 26.4 mW of macros at full rate) | (the block's budget) | 56.6 mW, over the scatter peak (30.2 mW of cells), estimate | 56.6 mW, over the scatter peak (30.2 mW of cells) | `make eco-power-runs` on da4116a's layout (1.1), `make power-runs`, 948af9c (1.0.1) |
-| Power at TT as sign-off counts it (macros counted twice) | (basis of the drop) | 104.3 mW over the workload peak, estimate | 104.3 mW | sign-off, ac0cc94 |
-| Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.16% VSS (15.1 mV), 1.81% VDD (12.7 mV), estimate | 2.16% VSS, 1.81% VDD | sign-off, ac0cc94 |
-| SLVT share | <= 28% of cells | 2.58% | 2.38% | `make eco-checks`, b3a60f0 |
-| Die area (frozen outline) | <= 54,096 um2 | 54,096 um2 (294 x 184 um, 1.60 to 1) | the same | sign-off goal |
-| Utilization, cells and macros over the core less the keep-out | 53% | 52.92% | 52.84% | `make eco-checks`, b3a60f0 |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off routing |
-| Pins | lanes west, engines east below the keep-out (35 um each), register and test south | release 1.0.1's, compared pin by pin | as specified, spread in order of bit on M4 and M6 | `make views` |
-| Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 768, chain 16 of 615 | 766 to 767, chain 16 of 609 | `make eco-checks` |
-| Clock insertion at the flip-flops, clk | (balanced by the chip) | 232 to 275 ps at SS, 145 to 176 ps at FF | 232 to 275 ps at SS, 144 to 176 ps at FF | `make eco-checks` |
-| Flip-flop skew, clk, setup and hold | (within slack) | 89 and -68 ps at SS, 68 and -46 ps at FF | the same | `make eco-checks` |
-| Clock insertion at the flip-flops, reg_clk | (balanced by the chip) | 114 to 119 ps at SS, 70 to 75 ps at FF | 114 to 118 ps at SS, 70 to 75 ps at FF | `make eco-checks` |
-| Flip-flop skew, reg_clk, setup and hold | (within slack) | 137 and -23 ps at SS, 131 and -18 ps at FF | 137 and -22 ps at SS, 131 and -18 ps at FF | `make eco-checks` |
-| Clock gate enable checks, worst | slack >= 0 | clk 62.2 ps setup at SS, 50.8 ps hold at FF | the same | `make eco-checks` |
-| Macro clock lead on the registers | about 40 ps | 33 to 86 ps at SS, 16 to 48 ps at FF (tree unchanged) | the same | clock tree step report, 7a3dafd |
-| DRC | none beyond a stock block | 0 in the draws of the ECO layout; all 33 windows whose geometry the ECO changed are judged | 0 in 548 of 570 windows (96.1%) | sign-off drc and `make eco-drc-changed` |
-| LVS, router violations | clean, 0 | clean, 0 | clean, 0 | sign-off, ac0cc94 |
-| Frozen layout (ECO) | no base cell moved | cells_moved 0, cells_resized 0, 150 replaced cells named | (none) | sign-off frozen, ac0cc94 |
-| Timing models | (hand-off) | func and shift at SS, TT and FF, read back | the same | `make views` |
-| Coverage | 90% lines and branches | 98.6% and 97.2% | 98.5% and 97.1% | sign-off |
-| Mutants | 85% and 70% | 96.7% and 90% | 96.7% and 90% | sign-off |
+| Target | Specification | Release 1.2, 1.2 GHz grade | Release 1.1, ECO layout | Release 1.0.1 | Run (1.1) | Run (1.2) |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, func | 0.943 ns, slack >= 0 | 0.833 ns: +43.8 ps (a lane's hash stage) | +51.6 ps (the new compare) | +63.3 ps | sign-off, ac0cc94 | sign-off --release, b4737c3 |
+| Setup at SS, shift (10 ns) | slack >= 0 | +714 ps (a crossing bound) | +775 ps | +783 ps | sign-off, ac0cc94 | sign-off, b4737c3 |
+| Hold at FF, func and shift | slack >= 0 | +5.4 ps and +5.4 ps | +6.6 ps and +6.6 ps (a new scan hop) | +8.1 ps and +8.1 ps | sign-off, ac0cc94 | sign-off, b4737c3 |
+| Scatter throughput | >= 2.5 rows a cycle | 3.017 | 3.017 | 3.017 | sign-off bench, `+test=scatter` | sign-off bench at 0.833 ns |
+| Broadcast throughput | 1.0 row a cycle on every port | 1.000 | 1.000 | 1.000 | sign-off bench, `+test=broadcast` | sign-off bench at 0.833 ns |
+| Scatter latency | <= 10 cycles | 6 | 6 | 6 | sign-off bench, `+test=latency` | sign-off bench at 0.833 ns |
+| Peak power at TT, as the specification accounts it (cells plus 26.4 mW of macros at full rate) | (the block's budget) | 64.5 mW, over the scatter peak (34.6 mW of cells, 29.96 mW of macros at the grade's figures), estimate | 56.6 mW, over the scatter peak (30.2 mW of cells), estimate | 56.6 mW, over the scatter peak (30.2 mW of cells) | `make eco-power-runs` on da4116a's layout (1.1), `make power-runs`, 948af9c (1.0.1) | `make GRADE=1200 grade-power-runs`, b4737c3's layout |
+| Power at TT as sign-off counts it (macros counted twice) | (basis of the drop) | 118.0 mW over the workload peak, estimate | 104.3 mW over the workload peak, estimate | 104.3 mW | sign-off, ac0cc94 | sign-off, b4737c3 |
+| Static IR drop at peak (3% at 1.25 times peak) | <= 2.4% | 2.18% VSS (15.3 mV), 1.79% VDD (12.6 mV), estimate | 2.16% VSS (15.1 mV), 1.81% VDD (12.7 mV), estimate | 2.16% VSS, 1.81% VDD | sign-off, ac0cc94 | sign-off, b4737c3 |
+| SLVT share | <= 28% of cells | 6.69% | 2.58% | 2.38% | `make eco-checks`, b3a60f0 | `make GRADE=1200 grade-checks` |
+| Die area (frozen outline) | <= 54,096 um2 | the same outline | 54,096 um2 (294 x 184 um, 1.60 to 1) | the same | sign-off goal | sign-off goal |
+| Utilization, cells and macros over the core less the keep-out | 53% | 52.93% | 52.92% | 52.84% | `make eco-checks`, b3a60f0 | `make GRADE=1200 grade-checks` |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing | sign-off routing |
+| Pins | lanes west, engines east below the keep-out (35 um each), register and test south | release 1.0.1's, compared pin by pin | release 1.0.1's, compared pin by pin | as specified, spread in order of bit on M4 and M6 | `make views` | `make GRADE=1200 grade-views` |
+| Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 767, chain 16 of 615 | 766 to 768, chain 16 of 615 | 766 to 767, chain 16 of 609 | `make eco-checks` | `make GRADE=1200 grade-checks` |
+| Clock insertion at the flip-flops, clk | (balanced by the chip) | 239 to 272 ps at SS, 158 to 179 ps at FF | 232 to 275 ps at SS, 145 to 176 ps at FF | 232 to 275 ps at SS, 144 to 176 ps at FF | `make eco-checks` | `make GRADE=1200 grade-checks` |
+| Flip-flop skew, clk, setup and hold | (within slack) | 75 and -53 ps at SS, 59 and -37 ps at FF | 89 and -68 ps at SS, 68 and -46 ps at FF | the same | `make eco-checks` | `make GRADE=1200 grade-checks` |
+| Clock insertion at the flip-flops, reg_clk | (balanced by the chip) | 118 to 123 ps at SS, 74 to 79 ps at FF | 114 to 119 ps at SS, 70 to 75 ps at FF | 114 to 118 ps at SS, 70 to 75 ps at FF | `make eco-checks` | `make GRADE=1200 grade-checks` |
+| Flip-flop skew, reg_clk, setup and hold | (within slack) | 136 and -23 ps at SS, 131 and -18 ps at FF | 137 and -23 ps at SS, 131 and -18 ps at FF | 137 and -22 ps at SS, 131 and -18 ps at FF | `make eco-checks` | `make GRADE=1200 grade-checks` |
+| Clock gate enable checks, worst | slack >= 0 | clk 83.8 ps setup at SS, 45.2 ps hold at FF | clk 62.2 ps setup at SS, 50.8 ps hold at FF | the same | `make eco-checks` | `make GRADE=1200 grade-checks` |
+| Macro clock lead on the registers | about 40 ps | 50 to 78 ps at SS, 28 to 50 ps at FF | 33 to 86 ps at SS, 16 to 48 ps at FF (tree unchanged) | the same | clock tree step report, 7a3dafd | clock tree step report |
+| DRC | none beyond a stock block | 0 in the whole run's draw: 114 of 570 windows (20.0%), goal of 95% not reached | 0 in the draws of the ECO layout; all 33 windows whose geometry the ECO changed are judged | 0 in 548 of 570 windows (96.1%) | sign-off drc and `make eco-drc-changed` | sign-off drc, `make GRADE=1200 grade-drc-coverage` |
+| LVS, router violations | clean, 0 | clean, 0 | clean, 0 | clean, 0 | sign-off, ac0cc94 | sign-off, b4737c3 |
+| Frozen layout (ECO) | no base cell moved | (none: laid out afresh) | cells_moved 0, cells_resized 0, 150 replaced cells named | (none) | sign-off frozen, ac0cc94 | - |
+| Timing models | (hand-off) | func and shift at SS, TT and FF at 0.833 ns, read back, period checked | func and shift at SS, TT and FF, read back | the same | `make views` | `make GRADE=1200 grade-views` |
+| Coverage | 90% lines and branches | 98.6% and 97.2% | 98.6% and 97.2% | 98.5% and 97.1% | sign-off | sign-off, b4737c3 |
+| Mutants | 85% and 70% | 96.7% and 90% | 96.7% and 90% | 96.7% and 90% | sign-off | sign-off, b4737c3 |
 
-Clock insertion is the late arrival, with 5% derate, at the flip-flop clock pins alone, and skew the largest between two flip-flops joined by a path, with the clock uncertainty (28 ps setup on clk, 120 ps on reg_clk) and the common-path credit included. Clock gates and macros are left out of both, and the runs record Clock tree of the final layout says where the spread comes from. Power and IR figures are estimates: the SRAMs have a typical timing view only, and sign-off counts each macro at the kit's placeholder Liberty power plus the specification's full-rate figure (see the runs record Power at the peak). The sign-off figures are recorded in `runs/signoff.csv` (`granadilla` for release 1.0.1, `granadilla_eco` for the ECO layout).
+Clock insertion is the late arrival, with 5% derate, at the flip-flop clock pins alone, and skew the largest between two flip-flops joined by a path, with the clock uncertainty (28 ps setup on clk, 120 ps on reg_clk) and the common-path credit included. Clock gates and macros are left out of both, and the runs record Clock tree of the final layout says where the spread comes from. Power and IR figures are estimates: the SRAMs have a typical timing view only, and sign-off counts each macro at the kit's placeholder Liberty power plus the specification's full-rate figure (see the runs record Power at the peak). The sign-off figures are recorded in `runs/signoff.csv` (`granadilla` for release 1.0.1, `granadilla_eco` for the ECO layout, `granadilla_1200` for the grade). The grade's column is from its release run of b4737c3 and the runs named; its power figures use the grade's macro figures, the specification's scaled by 0.943 / 0.833 (specification, Speed grades).
 
-Placed standard cells on the ECO layout: 51,701 without taps and fill (release 1.0.1: 51,324, of which 4,064 are hold buffers and 134 sit on scan-input nets, see the runs record Scan-input hold and port pins). Synthesis gives 43,424 cells for release 1.1 and 43,385 for release 1.0.1, against the specification's estimate of about 50,000.
+Placed standard cells on the ECO layout: 51,701 without taps and fill (release 1.0.1: 51,324, of which 4,064 are hold buffers and 134 sit on scan-input nets, see the runs record Scan-input hold and port pins). Synthesis gives 43,424 cells for release 1.1 and 43,385 for release 1.0.1, against the specification's estimate of about 50,000. The grade has 50,962 placed standard cells, of which 3,378 are hold buffers and 3,407 SLVT, from 43,740 synthesized.
+
+## Release 1.2
+
+Release 1.2 is the commit tagged `v1.2`. It adds the 1.2 GHz grade and changes nothing of the 1.06 GHz part's layouts:
+
+- `GRADE=1200` chooses the grade's design description (`eco/design_1200.json`), constraints (`constraints/granadilla_1200_func.sdc` and `_shift.sdc`, `clk` at 833 ps and both crossing bounds at 833 ps, with their derivation), flow settings (`flow/grade_1200.tcl`), sign-off configuration (`signoff/granadilla_1200.toml` with the locked `signoff/granadilla_1200.limits.toml`) and build folders (`build/grade_1200`). The grade is built by the same rules as release 1.0.1, from release 1.1's patched copy; the grade has no RTL patch of its own.
+- Every class of path that failed on release 1.1's layout at 0.833 ns (1,114 endpoints, worst -82.5 ps) was closed by the grade's own synthesis and repair at its clock, with SLVT where a path needed it (6.69% of cells, 28% allowed). The grid doubles the M7 straps over the west 38 um, which brought the drop at the grade's power from 2.44% to 2.18%. The south pins are placed from a list of release 1.0.1's DEF, since the pin placer moved them for the grade's netlist.
+- The grade's hold repair placed 3,378 buffers (release 1.0.1: 4,064), most on port paths, 380 between clock-gate branches (831) and 353 into macros (256).
+
+Its figures are those of the whole sign-off run of commit b4737c3 with the release bars (runs record Release 1.2). The commits after b4737c3 change documents and run records only.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It adds `CONTROL.GUARD`: with g from 1 to 7 a build is broadcast only if the merged estimate plus its 2^-(g+2) share is below every threshold, so that software can keep a margin of one standard error or more (interface, Decision). The change was made as a functional ECO on the routed layout of release 1.0.1, so that layout, timing and sign-off carry over:
+Release 1.1 is the commit tagged `v1.1`, commit 6c2616f. It adds `CONTROL.GUARD`: with g from 1 to 7 a build is broadcast only if the merged estimate plus its 2^-(g+2) share is below every threshold, so that software can keep a margin of one standard error or more (interface, Decision). The change was made as a functional ECO on the routed layout of release 1.0.1, so that layout, timing and sign-off carry over:
 
 - `eco/broadcast_guard.patch` holds the RTL, testbench, reference model and model test changes. `make eco-source` applies it to a copy in `build/eco/src`, described by `eco/design.json`. `rtl/`, `tb/`, `design.json`, `signoff/granadilla.toml` and the flow scripts that build release 1.0.1's layout are unchanged; the view rules take the layout and design description as variables.
 - `make eco` checks that the base routed DEF is release 1.0.1's (sha256 91c80d2c...), synthesizes the copy with the project's settings, finds the changed cones (`flow/eco_cones.py`), and runs `flow/eco.tcl`: patch, placement beside the logic with every base cell locked, scan stitch, repair of the new logic, fill, incremental routing, then the flow's finishing step and GDS.
@@ -56,7 +68,7 @@ Its figures are those of the whole sign-off run of the ECO configuration with th
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit tagged `v1.0.1`. It keeps the layout, RTL and limits of release 1.0 and corrects what the hand-off said:
+Release 1.0.1 is the commit tagged `v1.0.1`, commit b79f9dc. It keeps the layout, RTL and limits of release 1.0 and corrects what the hand-off said:
 
 - Power and static drop are judged over the peak window of the workload run, the run that draws the most of those measured, and the power is given by group in both accountings (runs record Power at the peak).
 - The DRC windows that the sign-off command checked are recorded, with further draws (runs record DRC coverage). The coverage asked for was reached after the tag, on the same layout: 548 of 570 windows (96.1%) over 64 draws, recorded in commit af54f91.
@@ -67,7 +79,7 @@ Its figures are those of the whole sign-off run of commit 2652c86 with the relea
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout and figures are those of the whole sign-off run of commit 7a3dafd (runs record Third whole sign-off), with power averaged over the whole workload run (96.7 mW as sign-off counts it): the commits between change documents, run records, tool notes and a rewrite of the scan script that leaves the routed DEF the same byte for byte. `make signoff` in a clean clone of the tagged commit, with no `build/`, rebuilds the block from committed files and gives SIGNOFF PASS with every figure of that run, compared with those recorded then. `make views` then writes the hand-off views. The runs record Release 1.0 from a clean clone gives the times and results, and the commits after the tag add run records alone.
+Release 1.0 is the commit tagged `v1.0`, commit dacbd43. Its layout and figures are those of the whole sign-off run of commit 7a3dafd (runs record Third whole sign-off), with power averaged over the whole workload run (96.7 mW as sign-off counts it): the commits between change documents, run records, tool notes and a rewrite of the scan script that leaves the routed DEF the same byte for byte. `make signoff` in a clean clone of the tagged commit, with no `build/`, rebuilds the block from committed files and gives SIGNOFF PASS with every figure of that run, compared with those recorded then. `make views` then writes the hand-off views. The runs record Release 1.0 from a clean clone gives the times and results, and the commits after the tag add run records alone.
 
 ## Building
 
@@ -75,8 +87,11 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: model tests, synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist, the early sign-off run, and the sign-off command's lock, design, bench, coverage and mutant checks, for release 1.0.1 and for the ECO's patched copy. About 11 minutes. |
-| `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run and the own checks, for release 1.0.1 and then for the ECO layout of release 1.1. About an hour. |
+| `make ci` | The test command of every landing: model tests, synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist, the early sign-off run, and the sign-off command's lock, design, bench, coverage and mutant checks, for release 1.0.1 and for the ECO's patched copy, then for the grade (`make GRADE=1200 ci-grade`: synthesis at 0.833 ns, the constraint check, the flow through global placement with the early run, equivalence of the stitched netlist, and the lock, design and bench checks at 0.833 ns). About 11 minutes for release 1.0.1 and the ECO alone; with the grade, 40.5 minutes in a clean clone beside a sign-off run on the same cores, the grade's part about 9 of them. |
+| `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run and the own checks, for release 1.0.1, then for the ECO layout of release 1.1, then for the 1.2 GHz grade; both earlier routed DEFs are checked by hash. Release 1.0.1 and the ECO took 56 minutes from a clean clone on an otherwise idle machine (release 1.1); with the grade it has not yet been timed to the end. |
+| `make GRADE=1200 grade`, `make grade-signoff`, `make grade-checks`, `make grade-views` | The 1.2 GHz grade to GDS; its whole sign-off run and own checks; its own checks alone; its hand-off views in `build/grade_1200/views`, with pins and bump map compared with release 1.0.1's and the handed-off period checked. Any make target takes `GRADE=1200` for the grade's folders and files. |
+| `make grade-power-runs`, `make grade-paths`, `make grade-classes`, `make grade-cell-classes` | The grade's power at the three candidate peak windows, with the SLVT cells' share (`checks/vt_power.py`); its worst paths; its setup paths by class at `CLASS_STAGE`; its hold buffers and SLVT cells by the class of path they serve. |
+| `make grade-drc-seed-N`, `make grade-drc-draws`, `make grade-drc-coverage`, `make grade-drc-windows` | Further sign-off DRC draws on the grade, each in its own folder; the windows that the grade's whole run and its draws cover together. |
 | `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-paths` | The ECO layout of release 1.1 from release 1.0.1's routed layout; its sign-off run and own checks; the worst paths through the cells it added. |
 | `make eco-drc-windows`, `make eco-drc-draws`, `make eco-drc-changed` | The DRC windows whose geometry differs from release 1.0.1's, the seeds' draws on the ECO layout, and the changed windows that passing draws judged. |
 | `make gds`, `make route`, `make place` | The flow to a stage; a stage reruns only when its inputs' content changes. |
@@ -97,17 +112,21 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 | `tb/` | The self-checking top-level testbench and its vectors |
 | `model/`, `tests/` | The Python reference model, its tests, test cases and own bench runs |
 | `protocol/` | The Murphi models |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | The Tcl flow: settings, floorplan, grid, scan, placement, clock tree, routing, finishing, views |
+| `constraints/` | SDC of the `func` and `shift` modes, for each grade (`granadilla_*` at 1.06 GHz, `granadilla_1200_*` at 1.2 GHz) |
+| `flow/` | The Tcl flow: settings, floorplan, grid, scan, placement, clock tree, routing, finishing, views; the grades' make variables (`grades.mk`, `grade.mk`) and the 1.2 GHz grade's settings (`grade_1200.tcl`) |
 | `tools/` | Everything that names the four team tools: make include, synthesis script, equivalence job |
 | `checks/` | The project's own checks |
-| `signoff/` | Sign-off configurations (release 1.0.1 and the ECO) and the specification's locked limits |
-| `eco/` | The ECO's patch and the design description of its patched copy |
+| `signoff/` | Sign-off configurations of release 1.0.1, the ECO and the 1.2 GHz grade, the peak-window power runs of each in `signoff/power/`, and the specification's locked limits of both grades |
+| `eco/` | The ECO's patch and the design descriptions of the patched copies: the ECO's and the 1.2 GHz grade's (`design_1200.json`) |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | The runs table and records |
 
 ## Open points
 
+- Release 1.2: DRC coverage of the grade is 114 of the die's 570 windows (20.0%), from the release run's draw alone, against the 95% asked for; the further draws (`make GRADE=1200 grade-drc-draws`, about 46 by release 1.0.1's lists) were not run. The four further draws of the first grade layout, all clean, do not count for the final one, whose placement changed with the pins.
+- Release 1.2: the grade's worst hold is +5.4 ps at FF, 1.2 ps below release 1.1's, and worst setup +43.8 ps at SS, on a lane's hash stage.
+- Release 1.2: `.ci/run` with the grade's part passed in a clean clone in 40.5 minutes beside a sign-off run on the same cores; its time alone was not measured.
+- Release 1.2: `make signoff` in a clean clone with `build/` empty has passed release 1.0.1 and the ECO layout; its grade part, and `make views` and `make GRADE=1200 grade-views` to the end (the LEF pin compare passed), had not ended when these documents were written, so the grade's figures rest on the working tree's runs of b4737c3.
 - Release 1.1: `make eco-signoff` and `make views` must not run side by side in one checkout, since both remake the flow's stage checksums; in separate clones they may.
 - Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare.
 - Release 1.1: a mutant of the register file's settings synchronizer (`u_config_sync.q[1]` stuck at 1, seed 2 of the mutant draw) survives; no test at the ports was found for it.
