@@ -470,12 +470,12 @@ The seeds are taken in the order in which release 1.0.1's judged draws added mos
 Views
 -----
 
-``make GRADE=1200 grade-views`` writes the grade's views into ``build/grade_1200/views`` by the same rules as release 1.1's: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF (one corner a session), standalone SDC of both modes at each corner, the bump map, and the activity of the workload and scatter peaks at 0.833 ns. On the first grade layout it refused the LEF (``checks/lef_pins.py``: 94 pin differences, section Pins). On the final layout the LEF compare read ``PASS lef pins: size 294 BY 184 and all 1170 pins equal`` to release 1.0.1's. The views were written in full, and their checks (Liberty, standalone SDC, bump map, clock periods) run at the end of the rule, after the two activity runs; the workload peak's run from the window's start was still simulating after 26 minutes under load (its limit is an hour) when this record was written, so the views' whole check is not recorded here.
+``make GRADE=1200 grade-views`` writes the grade's views into ``build/grade_1200/views`` by the same rules as release 1.1's: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF (one corner a session), standalone SDC of both modes at each corner, the bump map, and the activity of the workload and scatter peaks at 0.833 ns. On the first grade layout it refused the LEF (``checks/lef_pins.py``: 94 pin differences, section Pins). On the final layout the LEF compare read ``PASS lef pins: size 294 BY 184 and all 1170 pins equal`` to release 1.0.1's. The views were written in full, and their checks (Liberty, standalone SDC, bump map, clock periods) run at the end of the rule, after the two activity runs; the workload peak's activity run ended and was read back with all 214,466 pins annotated after about 30 minutes under load, and the scatter peak's run was still simulating when this record was written, so the views' whole check is not recorded here.
 
 From a clean clone
 ------------------
 
-A clean clone of b4737c3 (the release state: the commits after it change documents and run records only) was made outside the project's folder, with ``build/`` empty, and ``make signoff`` ran there at its pinned thread counts, beside the grade's release run, checks, views and power runs in the working tree. It rebuilt release 1.0.1's routed DEF (``91c80d2c...``) and the ECO's (``0efaf8c8...``) byte for byte; ``signoff run signoff/granadilla.toml`` gave SIGNOFF PASS, 28 passed, with ``make checks`` passed (0 of 17 chains failed, 0 of 13 control outputs unknown on RTL and netlist, SLVT 2.38%, utilization 52.84%, 0 failed), and ``signoff run signoff/granadilla_eco.toml`` SIGNOFF PASS, 29 passed; the ECO's own checks were still running. The grade's part (synthesis, flow, whole sign-off and checks) had not ended when this record was written, so its time and result from a clean clone are not recorded.
+A clean clone of b4737c3 (the release state: the commits after it change documents and run records only) was made outside the project's folder, with ``build/`` empty, and ``make signoff`` ran there at its pinned thread counts, beside the grade's release run, checks, views and power runs in the working tree. It rebuilt release 1.0.1's routed DEF (``91c80d2c...``) and the ECO's (``0efaf8c8...``) byte for byte; ``signoff run signoff/granadilla.toml`` gave SIGNOFF PASS, 28 passed, with ``make checks`` passed (0 of 17 chains failed, 0 of 13 control outputs unknown on RTL and netlist, SLVT 2.38%, utilization 52.84%, 0 failed), and ``signoff run signoff/granadilla_eco.toml`` SIGNOFF PASS, 29 passed, with ``make eco-checks`` passed (0 of 17 chains failed, 0 failed). The grade's part (synthesis, flow, whole sign-off and checks) had not ended when this record was written, so its time and result from a clean clone are not recorded.
 
 Not run
 -------

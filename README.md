@@ -8,7 +8,7 @@ The routed block (die 294 x 184 um) with its supply grid hidden: replication que
 
 ## Status
 
-Release 1.2 adds the 1.2 GHz grade: release 1.1's RTL and function, synthesized, placed and routed afresh for a core clock of 0.833 ns in the same outline, pins and bump map (`make GRADE=1200 grade`, runs record Release 1.2). It signs off: the whole sign-off run of the grade's configuration with the release bars (`signoff run signoff/granadilla_1200.toml --release`) on commit b4737c3 gave **SIGNOFF PASS**, 29 passed: both modes at SS, TT and FF (setup +43.8 ps at SS, hold +5.4 ps at FF), equivalence with the synthesized netlist and with the RTL, DRC of its draw, LVS, power and IR over the grade's workload peak (2.18% against 2.4%), and 18 of 18 recorded figures. Its own checks pass (`make GRADE=1200 grade-checks`). Its views keep every pin: the grade's LEF has the size and all 1,170 pins of release 1.0.1's; the whole views run (`make GRADE=1200 grade-views`) had not ended its activity runs when this was written (see Open points). The grade's DRC coverage is open: one draw of 114 of the die's 570 windows (20.0%), clean, against the 95% asked for. The 1.06 GHz part is unchanged: release 1.0.1's routed DEF and the ECO's rebuild byte for byte. In a clean clone of b4737c3 with `build/` empty, `make signoff` rebuilt release 1.0.1's and the ECO's routed DEFs byte for byte and signed off both (SIGNOFF PASS, 28 and 29 passed), release 1.0.1's own checks passed; the ECO's checks and the grade part had not ended when this was written.
+Release 1.2 adds the 1.2 GHz grade: release 1.1's RTL and function, synthesized, placed and routed afresh for a core clock of 0.833 ns in the same outline, pins and bump map (`make GRADE=1200 grade`, runs record Release 1.2). It signs off: the whole sign-off run of the grade's configuration with the release bars (`signoff run signoff/granadilla_1200.toml --release`) on commit b4737c3 gave **SIGNOFF PASS**, 29 passed: both modes at SS, TT and FF (setup +43.8 ps at SS, hold +5.4 ps at FF), equivalence with the synthesized netlist and with the RTL, DRC of its draw, LVS, power and IR over the grade's workload peak (2.18% against 2.4%), and 18 of 18 recorded figures. Its own checks pass (`make GRADE=1200 grade-checks`). Its views keep every pin: the grade's LEF has the size and all 1,170 pins of release 1.0.1's; the whole views run (`make GRADE=1200 grade-views`) had not ended its activity runs when this was written (see Open points). The grade's DRC coverage is open: one draw of 114 of the die's 570 windows (20.0%), clean, against the 95% asked for. The 1.06 GHz part is unchanged: release 1.0.1's routed DEF and the ECO's rebuild byte for byte. In a clean clone of b4737c3 with `build/` empty, `make signoff` rebuilt release 1.0.1's and the ECO's routed DEFs byte for byte and signed off both (SIGNOFF PASS, 28 and 29 passed), and both sets of own checks passed; the grade part had not ended when this was written.
 
 Release 1.1 adds the broadcast decision's guard margin (`CONTROL.GUARD`, see the interface's Decision section) to the routed layout of release 1.0.1 as a functional ECO: 527 cells added, 150 removed, none moved or resized (runs record Release 1.1). The ECO layout signs off: the whole sign-off run of the ECO configuration with the release bars (`signoff run signoff/granadilla_eco.toml --release`) on commit ac0cc94 gave **SIGNOFF PASS**: both modes at SS, TT and FF, frozen against release 1.0.1's DEF, equivalence with the resynthesized patched RTL and with the patched RTL, DRC, LVS, power and IR over the peak window, and 18 of 18 recorded figures. Every window whose geometry the ECO changed was judged clean by a sign-off DRC draw. The project's own checks (`make eco-checks`) passed on the ECO layout. Release 1.0.1's RTL, flow and configuration are unchanged. `make signoff` in a clean clone of da4116a with `build/` empty rebuilt both routed DEFs byte for byte and signed off both: release 1.0.1 SIGNOFF PASS (28 passed) and the ECO layout SIGNOFF PASS (29 passed, frozen judged), each with 18 of 18 recorded figures and its own checks passed, every figure equal to the tables below, in 56 min; `make views` in another clean clone passed in 11 min with views byte for byte the working tree's (runs record Release 1.1, section From a clean clone). Open points are listed below.
 
@@ -48,7 +48,7 @@ Placed standard cells on the ECO layout: 51,701 without taps and fill (release 1
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`. It adds the 1.2 GHz grade and changes nothing of the 1.06 GHz part's layouts:
+Release 1.2 is the commit tagged `v1.2`, commit f118509. It adds the 1.2 GHz grade and changes nothing of the 1.06 GHz part's layouts:
 
 - `GRADE=1200` chooses the grade's design description (`eco/design_1200.json`), constraints (`constraints/granadilla_1200_func.sdc` and `_shift.sdc`, `clk` at 833 ps and both crossing bounds at 833 ps, with their derivation), flow settings (`flow/grade_1200.tcl`), sign-off configuration (`signoff/granadilla_1200.toml` with the locked `signoff/granadilla_1200.limits.toml`) and build folders (`build/grade_1200`). The grade is built by the same rules as release 1.0.1, from release 1.1's patched copy; the grade has no RTL patch of its own.
 - Every class of path that failed on release 1.1's layout at 0.833 ns (1,114 endpoints, worst -82.5 ps) was closed by the grade's own synthesis and repair at its clock, with SLVT where a path needed it (6.69% of cells, 28% allowed). The grid doubles the M7 straps over the west 38 um, which brought the drop at the grade's power from 2.44% to 2.18%. The south pins are placed from a list of release 1.0.1's DEF, since the pin placer moved them for the grade's netlist.
@@ -126,7 +126,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 - Release 1.2: DRC coverage of the grade is 114 of the die's 570 windows (20.0%), from the release run's draw alone, against the 95% asked for; the further draws (`make GRADE=1200 grade-drc-draws`, about 46 by release 1.0.1's lists) were not run. The four further draws of the first grade layout, all clean, do not count for the final one, whose placement changed with the pins.
 - Release 1.2: the grade's worst hold is +5.4 ps at FF, 1.2 ps below release 1.1's, and worst setup +43.8 ps at SS, on a lane's hash stage.
 - Release 1.2: `.ci/run` with the grade's part passed in a clean clone in 40.5 minutes beside a sign-off run on the same cores; its time alone was not measured.
-- Release 1.2: `make signoff` in a clean clone with `build/` empty has passed release 1.0.1 and the ECO layout; its grade part, and `make views` and `make GRADE=1200 grade-views` to the end (the LEF pin compare passed), had not ended when these documents were written, so the grade's figures rest on the working tree's runs of b4737c3.
+- Release 1.2: `make signoff` in a clean clone with `build/` empty has passed release 1.0.1 and the ECO layout, each with its own checks; its grade part, and `make views` and `make GRADE=1200 grade-views` to the end (the LEF pin compare passed), had not ended when these documents were written, so the grade's figures rest on the working tree's runs of b4737c3.
 - Release 1.1: `make eco-signoff` and `make views` must not run side by side in one checkout, since both remake the flow's stage checksums; in separate clones they may.
 - Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare.
 - Release 1.1: a mutant of the register file's settings synchronizer (`u_config_sync.q[1]` stuck at 1, seed 2 of the mutant draw) survives; no test at the ports was found for it.
