@@ -470,7 +470,7 @@ The seeds are taken in the order in which release 1.0.1's judged draws added mos
 Views
 -----
 
-``make GRADE=1200 grade-views`` writes the grade's views into ``build/grade_1200/views`` by the same rules as release 1.1's: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF (one corner a session), standalone SDC of both modes at each corner, the bump map, and the activity of the workload and scatter peaks at 0.833 ns. On the first grade layout it refused the LEF (``checks/lef_pins.py``: 94 pin differences, section Pins). On the final layout the LEF compare read ``PASS lef pins: size 294 BY 184 and all 1170 pins equal`` to release 1.0.1's. The views were written in full, and their checks (Liberty, standalone SDC, bump map, clock periods) run at the end of the rule, after the two activity runs; the workload peak's activity run ended and was read back with all 214,466 pins annotated after about 30 minutes under load, and the scatter peak's run was still simulating when this record was written, so the views' whole check is not recorded here.
+``make GRADE=1200 grade-views`` writes the grade's views into ``build/grade_1200/views`` by the same rules as release 1.1's: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF (one corner a session), standalone SDC of both modes at each corner, the bump map, and the activity of the workload and scatter peaks at 0.833 ns. On the first grade layout it refused the LEF (``checks/lef_pins.py``: 94 pin differences, section Pins). On the final layout the LEF compare read ``PASS lef pins: size 294 BY 184 and all 1170 pins equal`` to release 1.0.1's. The views were written in full, and their checks (Liberty, standalone SDC, bump map, clock periods) run at the end of the rule, after the two activity runs; the workload peak's activity run ended and was read back with all 211,686 pins annotated (none unannotated) after about 30 minutes under load, and the scatter peak's run was still simulating when this record was written, so the views' whole check is not recorded here.
 
 From a clean clone
 ------------------
