@@ -42,18 +42,37 @@ picture: $(RESULTS)/granadilla.png
 ir: $(RESULTS)/reports/ir_drop.txt
 
 # every landing: model tests, synthesis and its constraints, the flow through the stitch with the
-# floorplan check, equivalence of the stitched netlist, and the sign-off command's early and bench runs
+# floorplan check, equivalence of the stitched netlist, and the sign-off command's early and bench runs.
+# Four chains run side by side, each line of their output marked with its chain: release 1.0.1's flow, the
+# sign-off command's RTL checks of release 1.0.1, those of the ECO, and the 1.2 GHz grade. The ECO's source copy,
+# which the grade's copy needs, is made first. CI fails when any chain fails, and says which.
+.PHONY: ci ci-1060 ci-rtl ci-rtl-eco
 ci:
 	python3 -m pytest -q tests/model
+	$(MAKE) eco-source
+	@status=0; \
+	( $(MAKE) ci-1060 2>&1 | sed -u 's/^/[flow 1.06] /' ) & flow=$$!; \
+	( $(MAKE) ci-rtl 2>&1 | sed -u 's/^/[rtl 1.0.1] /' ) & rtl=$$!; \
+	( $(MAKE) ci-rtl-eco 2>&1 | sed -u 's/^/[rtl eco] /' ) & eco=$$!; \
+	( $(MAKE) GRADE=1200 ci-grade 2>&1 | sed -u 's/^/[grade 1.2] /' ) & grade=$$!; \
+	wait $$flow || { echo "ci: release 1.0.1's flow chain failed"; status=1; }; \
+	wait $$rtl || { echo "ci: release 1.0.1's RTL checks failed"; status=1; }; \
+	wait $$eco || { echo "ci: the ECO's RTL checks failed"; status=1; }; \
+	wait $$grade || { echo "ci: the 1.2 GHz grade's chain failed"; status=1; }; \
+	exit $$status
+
+ci-1060:
 	$(MAKE) synth check-constraints
 	$(MAKE) ci-flow
 	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
+
+ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-	$(MAKE) eco-source
+
+ci-rtl-eco:
 	python3 -m pytest -q $(ECO_SRC)/tests/model
 	signoff run signoff/granadilla_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
-	$(MAKE) GRADE=1200 ci-grade
 
 # the 1.2 GHz grade on every landing: synthesis and constraints at its clock, the flow through the stitch,
 # equivalence, the early run, and the sign-off command's lock, design and bench checks at 0.833 ns
@@ -75,14 +94,15 @@ clean-flow:
 	rm -rf $(RESULTS)
 
 # A stage reruns when the checksum of its inputs changes. The checksum file is rewritten only
-# when its content differs, so its date moves only then.
+# when its content differs, so its date moves only then. Each make writes the new checksum to a file of its own,
+# so that makes that read one layout side by side (sign-off DRC draws, views) never remove each other's.
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
 
 define inputs_rule
 $(RESULTS)/$(1).sum: FORCE
 	@mkdir -p $(LOGS)
-	@{ sha256sum $(2) $(FLOW_SCRIPTS); echo "$(ROUTER) $(NUM_CORES) $(CTS_ARGS) $(FLOW_SETUP_HOOK)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2) $(FLOW_SCRIPTS); echo "$(ROUTER) $(NUM_CORES) $(CTS_ARGS) $(FLOW_SETUP_HOOK)"; } > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 define stage_rule

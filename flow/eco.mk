@@ -33,9 +33,9 @@ $(ECO_DIR)/patch.txt: $(ECO_SYNTH_NETLIST) $(ECO_DIR)/base.ok flow/eco_cones.py
 
 $(ECO_DIR)/eco.sum: FORCE
 	@mkdir -p $(ECO_LOGS)
-	@{ sha256sum $(ECO_DIR)/patch.txt $(ECO_BASE_DEF) $(ECO_BASE_CHAINS) flow/eco.tcl $(FLOW_SCRIPTS) $(SDC); \
-	   echo "$(ROUTER) $(NUM_CORES)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(ECO_DIR)/patch.txt $(ECO_BASE_DEF) $(ECO_BASE_CHAINS) flow/eco.tcl $(FLOW_SCRIPTS) $(SDC); \
+	   echo "$(ROUTER) $(NUM_CORES)"; } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 $(ECO_DIR)/eco.sum: $(ECO_DIR)/patch.txt $(ECO_BASE)
 
 # patch, placement, repair, fill and global route in one session, since the router's incremental

@@ -1,12 +1,13 @@
 # A patched copy of the release's sources, made again when a patch or a copied file changes in content.
-# The patches are applied in the order listed.
+# The patches are applied in the order listed. The checksum is written to a file of the make process's own, so that
+# two makes that read the same copy side by side (CI's chains, or views beside a sign-off) never remove each other's.
 SOURCE_COPIED := rtl tb model tests/model tests/cases
 
 define source_copy_rule
 $(1).sum: FORCE
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) $$$$(find $(SOURCE_COPIED) -type f | sort) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) $$$$(find $(SOURCE_COPIED) -type f | sort) > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(1)/applied: $(1).sum
 	rm -rf $(1)
