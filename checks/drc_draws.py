@@ -55,7 +55,7 @@ def main():
     one.add_argument("folder")
     pick = sub.add_parser("pick")
     pick.add_argument("--goal", type=float, required=True)
-    pick.add_argument("--judged", nargs="+", required=True)
+    pick.add_argument("--judged", nargs="*", default=[])
     pick.add_argument("--screened", nargs="+", required=True)
     changed = sub.add_parser("changed")
     changed.add_argument("--windows", required=True)

@@ -38,12 +38,34 @@ grade-drc-seed-%:
 	$(MAKE) GRADE=1200 $@
 endif
 
-# Seeds of the grade's further DRC draws. The windows of a seed's draw depend little on the layout: by
-# checks/drc_screen.sh, seed 1 drew 106 and seed 2 drew 104 of the same 114 windows on both grades. The seeds are
-# therefore taken in the order in which release 1.0.1's judged draws added most windows (runs/drc_windows.txt).
-GRADE_DRC_SEEDS := 30 270 3 74 22 210 152 4 25 124 232 136 6 29 129 163 14 44 5 8 34 120 71 12 32 235 159 278
+# Seeds of the grade's further DRC draws, in the order in which they were started on the final layout. Each was the
+# seed whose windows would add most to those of the judged and running draws: windows of a seed as release 1.0.1's
+# judged draw of it gave them (runs/drc_windows.txt), since a seed draws nearly the same windows on both layouts
+# (checks/drc_screen.sh: seed 1 drew 106 and seed 2 104 of the same 114 windows on both grades), or, for seeds 327
+# to 507, as screened on the grade's layout (make grade-drc-screen). Only judged draws count (make grade-drc-coverage).
+GRADE_DRC_SEEDS := 30 270 22 341 136 10 6 210 4 163 232 19 124 44 396 23 129 14 120 29 338 45 366 391 37 424 32 432 457 5 227 235 418 447 449 27 492 35 36 74 278 365 410 18
 .PHONY: grade-drc-draws grade-drc-coverage grade-drc-windows
 grade-drc-draws: $(addprefix grade-drc-seed-,$(GRADE_DRC_SEEDS))
+
+# which windows each seed draws on the grade's layout: runs stopped once their windows are cut, so they judge nothing
+GRADE_DRC_SCREEN_FIRST ?= 327
+GRADE_DRC_SCREEN_LAST ?= 507
+GRADE_DRC_SCREEN_JOBS ?= 6
+.PHONY: grade-drc-screen grade-drc-pick
+ifeq ($(GRADE),1200)
+grade-drc-screen: gds
+	seq $(GRADE_DRC_SCREEN_FIRST) $(GRADE_DRC_SCREEN_LAST) | KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
+	    xargs -P $(GRADE_DRC_SCREEN_JOBS) -I SEED checks/drc_screen.sh SEED build/signoff/grade_1200_drc_screen $(SIGNOFF_CONFIG)
+else
+grade-drc-screen:
+	$(MAKE) GRADE=1200 $@
+endif
+
+# seeds, most new windows first, from the screened lists, beyond the judged draws of the grade's layout
+grade-drc-pick:
+	set -o pipefail; $(KLAYOUT_PYTHON) checks/drc_draws.py pick --goal 95 \
+	    --judged $(wildcard build/signoff/granadilla_1200) $(wildcard $(addprefix build/signoff/grade_1200_drc_seed,$(GRADE_DRC_SEEDS))) \
+	    --screened $(wildcard build/signoff/grade_1200_drc_screen/*.txt) | tee build/signoff/grade_1200_drc_pick.txt
 
 # the windows that the whole grade run's draw and the listed seeds' draws judged; it fails below the goal
 grade-drc-coverage:
