@@ -461,29 +461,73 @@ In shift mode the worst setup is the crossing bound, which the shift constraints
 DRC coverage
 ------------
 
-Not reached. The goal is release 1.0.1's: at least 95% of the die's 570 windows judged by sign-off drc draws, each in its own ``--out``. On the final layout only the release run's default draw has been judged: 114 windows, clean (0 violations, 195,894 markers in the 14 rule classes that stock blocks break and sign-off does not judge), ``make GRADE=1200 grade-drc-coverage``: FAIL drc coverage 20.0% (114 of 570 windows). The other 456 windows are unreached, and the whole layout changed with the pins, so no window can be taken from an earlier draw.
+Reached after the release commit, on the same layout: 548 of the die's 570 windows (96.1%) judged by sign-off drc draws against the 95% asked for, over the whole run's draw and 44 further draws, each in its own ``--out``, every one clean (0 violations). ``make GRADE=1200 grade-drc-coverage`` on commit 531e81e:
 
-On the first grade layout (``038937cf...``), the whole run's draw and four further draws (seeds 30, 270, 3 and 74, ``make GRADE=1200 grade-drc-seed-N``, 28 to 36 minutes each at four threads beside other runs) were judged clean and covered 286 windows (50.2%). Two of them showed one marker of ``GATE.ACTIVE.S.4`` at (147.19, 9.75) um, a rule on sign-off's stock list that none of release 1.0.1's 64 draws had shown; it is not judged, and the final layout's draw does not show it. Those draws count for nothing on the final layout.
+.. code-block:: text
 
-The seeds are taken in the order in which release 1.0.1's judged draws added most windows (``GRADE_DRC_SEEDS`` in ``flow/grade.mk``), since a seed draws nearly the same windows on both layouts (``checks/drc_screen.sh``: seed 1 drew 106 and seed 2 104 of the same 114 windows on the first grade layout as on release 1.0.1's). By release 1.0.1's lists, 46 draws beside the whole run's reach 95%, about 70 CPU-hours of draws, which were not run for this release.
+   21 window files hold no wiring, only one cell from beside the keep-out: not placed, not counted
+   windows checked (30 x 19, north at the top):
+     ############.#############....
+     #####################.####....
+     ##########################....
+     ##########################....
+     ##############################
+     ##############################
+     #####################.#.######
+     ##############################
+     ##############################
+     ##############################
+     ##############################
+     ##############################
+     ##############################
+     ##############################
+     ##############################
+     ######.#######################
+     ##############################
+     ##############################
+     #.############################
+   markers in rules that stock blocks break too, over all windows checked: 960388 in 14 rules
+   PASS drc coverage 96.1% (548 of 570 windows, goal 95%), 0 runs not passed
+
+The whole run's draw is that of the whole sign-off run in the clean clone of d4f3a13 (section From a clean clone), on the same DEF: 114 windows, 0 violations and 195,894 markers in the 14 rule classes that stock blocks break and sign-off does not judge, the same counts as the release run's draw of b4737c3. Its folder was copied into the working tree's ``build/signoff/granadilla_1200``, where the coverage target reads it. The draws of the first grade layout (``038937cf...``, five of them) count for nothing here, since the whole layout changed with the pins.
+
+The further draws ran on the final layout from the working tree (``signoff run signoff/granadilla_1200.toml --only drc --seed N -j 4 --out build/signoff/grade_1200_drc_seedN``, the command of ``make GRADE=1200 grade-drc-seed-N``), two to five side by side beside the clean clone's runs, 16 to 29 minutes each (22 on average). The seeds were chosen one at a time while the draws ran, by a scratch script that is not kept in the project: each next seed was the one whose windows would add most to those of the judged draws and of the draws still running. A seed's windows were taken from release 1.0.1's judged draw of that seed (``runs/drc_windows.txt``), since a seed draws nearly the same windows on both layouts, or, for seeds 327 to 507, from the grade's own screened lists (``make GRADE=1200 grade-drc-screen``, ``checks/drc_screen.sh``: runs stopped once their window files are cut, which judge nothing; 181 seeds screened). Only judged draws count. The seeds in the order started are ``GRADE_DRC_SEEDS`` in ``flow/grade.mk``; ``make GRADE=1200 grade-drc-draws`` reruns them, ``make GRADE=1200 grade-drc-pick`` gives the greedy choice from the screened lists alone, and ``runs/grade_1200_drc_windows.txt`` (``make GRADE=1200 grade-drc-windows``) holds the windows of every judged draw.
+
+The 22 windows that no judged draw reached are the 16 of the empty keep-out in the north-east corner, whose window files hold no wiring and cannot be placed (21 such files over all draws, not counted), and six others: (6,3) and (23,12), wholly over a macro; (21,12) and (12,18), 93% and 79% over one; (1,0), 31% over one at the south-west corner; and (21,17), with no macro, west of the keep-out (column, row of the 30 by 19 grid of 9.8 x 9.68 um windows, from the south-west). By kind: 295 of the 296 windows that hold no macro were judged, 167 of the 170 that lie partly over one, 86 of the 88 that lie wholly over one, and none of the 16 of the keep-out.
+
+Over all judged windows, 960,388 markers fell in the 14 rule classes that stock blocks break and sign-off does not judge (each marker counted once); the same 14 classes as in release 1.0.1's draws (runs record DRC coverage). The ``GATE.ACTIVE.S.4`` marker that two draws of the first grade layout showed did not appear on the final layout.
 
 Views
 -----
 
-``make GRADE=1200 grade-views`` writes the grade's views into ``build/grade_1200/views`` by the same rules as release 1.1's: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF (one corner a session), standalone SDC of both modes at each corner, the bump map, and the activity of the workload and scatter peaks at 0.833 ns. On the first grade layout it refused the LEF (``checks/lef_pins.py``: 94 pin differences, section Pins). On the final layout the LEF compare read ``PASS lef pins: size 294 BY 184 and all 1170 pins equal`` to release 1.0.1's. The views were written in full, and their checks (Liberty, standalone SDC, bump map, clock periods) run at the end of the rule, after the two activity runs; the workload peak's activity run ended and was read back with all 211,686 pins annotated (none unannotated) after about 30 minutes under load, and the scatter peak's run was still simulating when this record was written, so the views' whole check is not recorded here.
+``make GRADE=1200 grade-views`` writes the grade's views into ``build/grade_1200/views`` by the same rules as release 1.1's: GDS, netlist, SPEF, LEF, Liberty of both modes at SS, TT and FF (one corner a session), standalone SDC of both modes at each corner, the bump map, and the activity of the workload and scatter peaks at 0.833 ns. On the first grade layout it refused the LEF (``checks/lef_pins.py``: 94 pin differences, section Pins). On the final layout, in the clean clone of d4f3a13 after its ``make signoff`` and ``make views``, it passed to the end (exit 0) in 42 min 31 s beside four to five DRC draws: ``PASS lef pins: size 294 BY 184 and all 1170 pins equal`` to release 1.0.1's; Liberty of both modes at each corner read back; standalone constraints of both modes at each corner read back clean and within the compare's bounds of the project's constraints; the bump map equal, with both broken bump maps refused; the handed-off ``clk`` period 833 ps and the crossing bounds 833 ps, with the cut period refused; and both activity files read back with every pin annotated (workload window cycles 800 to 1,800 at 0.833 ns).
+
+The 1.06 GHz part's activity after the activity script began passing ``+period_ns``: in the same clone, ``make views`` passed (exit 0, 16 min 47 s). Its workload and scatter activity files were then made again by the activity script of the commit before that change (546caa0's parent), on the same netlist and window: both SAIF files are byte for byte those of ``make views`` (sha256 ``6388bee0...`` workload, ``a2e2791d...`` scatter), and their summaries equal but for the run time. The bench's default period is the 0.943 ns that the description gives.
 
 From a clean clone
 ------------------
 
-A clean clone of b4737c3 (the release state: the commits after it change documents and run records only) was made outside the project's folder, with ``build/`` empty, and ``make signoff`` ran there at its pinned thread counts, beside the grade's release run, checks, views and power runs in the working tree. It rebuilt release 1.0.1's routed DEF (``91c80d2c...``) and the ECO's (``0efaf8c8...``) byte for byte; ``signoff run signoff/granadilla.toml`` gave SIGNOFF PASS, 28 passed, with ``make checks`` passed (0 of 17 chains failed, 0 of 13 control outputs unknown on RTL and netlist, SLVT 2.38%, utilization 52.84%, 0 failed), and ``signoff run signoff/granadilla_eco.toml`` SIGNOFF PASS, 29 passed, with ``make eco-checks`` passed (0 of 17 chains failed, 0 failed). The grade's part (synthesis, flow, whole sign-off and checks) had not ended when this record was written, so its time and result from a clean clone are not recorded.
+A clean clone of d4f3a13 (the release state of b4737c3 with documents and run records after it) was made outside the project's folder, with ``build/`` empty, and ``make signoff`` ran there at its pinned thread counts, beside the grade's further DRC draws (four to five at four threads), a CI run and the seed screening on the same 15 cores. It passed (exit 0) in 135 min 19 s:
+
+- Release 1.0.1: routed DEF ``91c80d2c...`` byte for byte; ``signoff run signoff/granadilla.toml``: SIGNOFF PASS, 28 passed, record 18 of 18; ``make checks`` passed (0 of 17 chains failed, 0 of 13 control outputs unknown on RTL and netlist, SLVT 2.38%, utilization 52.84%, 0 failed).
+- Release 1.1 ECO: routed DEF ``0efaf8c8...`` byte for byte; ``signoff run signoff/granadilla_eco.toml``: SIGNOFF PASS, 29 passed; ``make eco-checks`` passed.
+- The grade: routed DEF ``feca806b...`` byte for byte; ``signoff run signoff/granadilla_1200.toml``: SIGNOFF PASS, 28 passed, record 18 of 18 (every figure as recorded: setup +43.8 ps, hold +5.4 ps, 117.98 mW, IR 2.18%, 50,962 placed cells); the grade's checks passed (0 of 17 chains failed, 0 of 13 control outputs unknown on RTL and netlist, SLVT 6.69%, utilization 52.93%, 0 failed).
+
+The clone lay outside the project's folder, so the lock check had no locked copy to compare and printed N/A in all three runs. A second clone of d4f3a13 beside the locked copy passed ``signoff run ... --only lock`` for all three configurations and ``signoff lock`` (LOCK PASS, 0 of 8 locked files missing or changed); the release run of b4737c3 judged the lock as well.
+
+CI
+--
+
+CI (``make ci``) runs four chains side by side since commit 30bb25e, each line of their output marked with its chain: release 1.0.1's flow through the stitch with the floorplan check, equivalence and the early run; the sign-off command's lock, design, bench, coverage and mutant checks of release 1.0.1; those of the ECO; and the grade's chain. ``.ci/run`` with no ``HOME`` in a clean clone of 30bb25e passed (exit 0) in 11 min 9 s, beside four to five DRC draws and the clean clone's views on the same cores (earlier, in sequence, 40 min 33 s beside a sign-off run, and 31 min 52 s at the landing of d4f3a13). With a configuration that does not exist, ``make ci`` named the three chains that read it and failed (exit 2).
+
+The stage checksums and the source copies' checksums are written to a file of each make process since the same commit. Four makes of the grade's flow started side by side in one checkout, five times, failed 10 of 20 times with the earlier rule (one removed the checksum file that another was comparing) and 0 of 20 with the new one. Release 1.0.1's and the ECO's routed DEFs were rebuilt with it byte for byte in the working tree, and the grade's flow found nothing to rebuild.
 
 Not run
 -------
 
-- DRC coverage of the grade: 20.0% of the die's windows on the final layout against the 95% asked for (section DRC coverage).
-- ``.ci/run`` in a clean clone of 1f59ec1 with no ``HOME`` passed (exit 0) in 40 min 33 s, beside the grade's record run at eight threads on the same 15 cores; its time alone, which the grade's part adds to release 1.1's 11 minutes, was not measured. The grade's part (synthesis, constraint check, flow through the stitch, equivalence, early run, lock, design and bench) took about 9 minutes of it, by its folders' times.
-- ``make views`` of the 1.06 GHz part after the activity script began passing ``+period_ns``: its activity files were not compared with release 1.1's.
+- The CI time on an otherwise idle machine was not measured; 11 min 9 s is under load.
 - Flat timing of a chip with either grade inside, and ``make model``.
 - The hold ideas of the runs record Clock tree of the final layout, a swap estimate of the SLVT cells' dynamic power, leakage at SS, glitch power.
 - The difference between the class report and the flow's report at the clock tree stage, and the macro read class's +559.9 ps on release 1.1's layout at 0.833 ns, were not traced.
 - The trial's and pass 1's sign-off slack figures, and the grid experiments' layouts, were not kept; their figures above are those noted when they ran.
+- The views of the clean clone were not compared file by file with a working tree's.

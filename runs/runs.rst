@@ -214,5 +214,23 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0
      - 27,037
+   * - 1.2 GHz grade, ``make signoff`` in a clean clone (all three layouts)
+     - d4f3a13
+     - whole sign-off of each, SIGNOFF PASS, record compared
+     - +43.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 27,037
+   * - 1.2 GHz grade, further sign-off DRC draws (44 seeds)
+     - 30bb25e, recorded in 531e81e
+     - drc check alone, every draw passed
+     - not timed
+     - not timed
+     - not timed
+     - -
+     - 0
+     - -
 
 The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, and Release 1.2.

@@ -8,7 +8,7 @@ The routed block (die 294 x 184 um) with its supply grid hidden: replication que
 
 ## Status
 
-Release 1.2 adds the 1.2 GHz grade: release 1.1's RTL and function, synthesized, placed and routed afresh for a core clock of 0.833 ns in the same outline, pins and bump map (`make GRADE=1200 grade`, runs record Release 1.2). It signs off: the whole sign-off run of the grade's configuration with the release bars (`signoff run signoff/granadilla_1200.toml --release`) on commit b4737c3 gave **SIGNOFF PASS**, 29 passed: both modes at SS, TT and FF (setup +43.8 ps at SS, hold +5.4 ps at FF), equivalence with the synthesized netlist and with the RTL, DRC of its draw, LVS, power and IR over the grade's workload peak (2.18% against 2.4%), and 18 of 18 recorded figures. Its own checks pass (`make GRADE=1200 grade-checks`). Its views keep every pin: the grade's LEF has the size and all 1,170 pins of release 1.0.1's; the whole views run (`make GRADE=1200 grade-views`) had not ended its activity runs when this was written (see Open points). The grade's DRC coverage is open: one draw of 114 of the die's 570 windows (20.0%), clean, against the 95% asked for. The 1.06 GHz part is unchanged: release 1.0.1's routed DEF and the ECO's rebuild byte for byte. In a clean clone of b4737c3 with `build/` empty, `make signoff` rebuilt release 1.0.1's and the ECO's routed DEFs byte for byte and signed off both (SIGNOFF PASS, 28 and 29 passed), and both sets of own checks passed; the grade part had not ended when this was written.
+Release 1.2 adds the 1.2 GHz grade: release 1.1's RTL and function, synthesized, placed and routed afresh for a core clock of 0.833 ns in the same outline, pins and bump map (`make GRADE=1200 grade`, runs record Release 1.2). It signs off: the whole sign-off run of the grade's configuration with the release bars (`signoff run signoff/granadilla_1200.toml --release`) on commit b4737c3 gave **SIGNOFF PASS**, 29 passed: both modes at SS, TT and FF (setup +43.8 ps at SS, hold +5.4 ps at FF), equivalence with the synthesized netlist and with the RTL, DRC of its draw, LVS, power and IR over the grade's workload peak (2.18% against 2.4%), and 18 of 18 recorded figures. Its own checks pass (`make GRADE=1200 grade-checks`). Its views keep every pin: the grade's LEF has the size and all 1,170 pins of release 1.0.1's, and its bump map is release 1.0.1's byte for byte (`make GRADE=1200 grade-views`, passed in a clean clone). DRC has judged 548 of the die's 570 windows (96.1%, 95% asked for) of the grade's layout, clean, over the whole run's draw and 44 further draws, recorded after the tag on the same layout (commit 531e81e). The 1.06 GHz part is unchanged: release 1.0.1's routed DEF and the ECO's rebuild byte for byte. In a clean clone of d4f3a13 (the release state with documents after it) with `build/` empty, `make signoff` rebuilt all three routed DEFs byte for byte and signed off each (SIGNOFF PASS: release 1.0.1 28 passed, the ECO 29, the grade 28, each record 18 of 18), every set of own checks passed, and `make views` and `make GRADE=1200 grade-views` passed there (runs record Release 1.2, From a clean clone).
 
 Release 1.1 adds the broadcast decision's guard margin (`CONTROL.GUARD`, see the interface's Decision section) to the routed layout of release 1.0.1 as a functional ECO: 527 cells added, 150 removed, none moved or resized (runs record Release 1.1). The ECO layout signs off: the whole sign-off run of the ECO configuration with the release bars (`signoff run signoff/granadilla_eco.toml --release`) on commit ac0cc94 gave **SIGNOFF PASS**: both modes at SS, TT and FF, frozen against release 1.0.1's DEF, equivalence with the resynthesized patched RTL and with the patched RTL, DRC, LVS, power and IR over the peak window, and 18 of 18 recorded figures. Every window whose geometry the ECO changed was judged clean by a sign-off DRC draw. The project's own checks (`make eco-checks`) passed on the ECO layout. Release 1.0.1's RTL, flow and configuration are unchanged. `make signoff` in a clean clone of da4116a with `build/` empty rebuilt both routed DEFs byte for byte and signed off both: release 1.0.1 SIGNOFF PASS (28 passed) and the ECO layout SIGNOFF PASS (29 passed, frozen judged), each with 18 of 18 recorded figures and its own checks passed, every figure equal to the tables below, in 56 min; `make views` in another clean clone passed in 11 min with views byte for byte the working tree's (runs record Release 1.1, section From a clean clone). Open points are listed below.
 
@@ -35,7 +35,7 @@ Release 1.1 adds the broadcast decision's guard margin (`CONTROL.GUARD`, see the
 | Flip-flop skew, reg_clk, setup and hold | (within slack) | 136 and -23 ps at SS, 131 and -18 ps at FF | 137 and -23 ps at SS, 131 and -18 ps at FF | 137 and -22 ps at SS, 131 and -18 ps at FF | `make eco-checks` | `make GRADE=1200 grade-checks` |
 | Clock gate enable checks, worst | slack >= 0 | clk 83.8 ps setup at SS, 45.2 ps hold at FF | clk 62.2 ps setup at SS, 50.8 ps hold at FF | the same | `make eco-checks` | `make GRADE=1200 grade-checks` |
 | Macro clock lead on the registers | about 40 ps | 50 to 78 ps at SS, 28 to 50 ps at FF | 33 to 86 ps at SS, 16 to 48 ps at FF (tree unchanged) | the same | clock tree step report, 7a3dafd | clock tree step report |
-| DRC | none beyond a stock block | 0 in the whole run's draw: 114 of 570 windows (20.0%), goal of 95% not reached | 0 in the draws of the ECO layout; all 33 windows whose geometry the ECO changed are judged | 0 in 548 of 570 windows (96.1%) | sign-off drc and `make eco-drc-changed` | sign-off drc, `make GRADE=1200 grade-drc-coverage` |
+| DRC | none beyond a stock block | 0 in 548 of 570 windows (96.1%) over 45 draws | 0 in the draws of the ECO layout; all 33 windows whose geometry the ECO changed are judged | 0 in 548 of 570 windows (96.1%) | sign-off drc and `make eco-drc-changed` | sign-off drc, `make GRADE=1200 grade-drc-coverage` |
 | LVS, router violations | clean, 0 | clean, 0 | clean, 0 | clean, 0 | sign-off, ac0cc94 | sign-off, b4737c3 |
 | Frozen layout (ECO) | no base cell moved | (none: laid out afresh) | cells_moved 0, cells_resized 0, 150 replaced cells named | (none) | sign-off frozen, ac0cc94 | - |
 | Timing models | (hand-off) | func and shift at SS, TT and FF at 0.833 ns, read back, period checked | func and shift at SS, TT and FF, read back | the same | `make views` | `make GRADE=1200 grade-views` |
@@ -54,7 +54,7 @@ Release 1.2 is the commit tagged `v1.2`, commit f118509. It adds the 1.2 GHz gra
 - Every class of path that failed on release 1.1's layout at 0.833 ns (1,114 endpoints, worst -82.5 ps) was closed by the grade's own synthesis and repair at its clock, with SLVT where a path needed it (6.69% of cells, 28% allowed). The grid doubles the M7 straps over the west 38 um, which brought the drop at the grade's power from 2.44% to 2.18%. The south pins are placed from a list of release 1.0.1's DEF, since the pin placer moved them for the grade's netlist.
 - The grade's hold repair placed 3,378 buffers (release 1.0.1: 4,064), most on port paths, 380 between clock-gate branches (831) and 353 into macros (256).
 
-Its figures are those of the whole sign-off run of commit b4737c3 with the release bars (runs record Release 1.2). The commits after b4737c3 change documents and run records only.
+Its figures are those of the whole sign-off run of commit b4737c3 with the release bars (runs record Release 1.2). The commits between b4737c3 and the tag change documents and run records only. After the tag, on the same layouts: CI runs in four chains side by side, the flow's checksum files are per make process (30bb25e; release 1.0.1's and the ECO's routed DEFs rebuild byte for byte with it, and the grade's flow finds nothing to rebuild), the grade's DRC coverage is recorded (531e81e), and so are the clean clone's sign-off and views and the CI runs (runs record Release 1.2).
 
 ## Release 1.1
 
@@ -87,11 +87,12 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: model tests, synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist, the early sign-off run, and the sign-off command's lock, design, bench, coverage and mutant checks, for release 1.0.1 and for the ECO's patched copy, then for the grade (`make GRADE=1200 ci-grade`: synthesis at 0.833 ns, the constraint check, the flow through global placement with the early run, equivalence of the stitched netlist, and the lock, design and bench checks at 0.833 ns). About 11 minutes for release 1.0.1 and the ECO alone; with the grade, 40.5 minutes in a clean clone beside a sign-off run on the same cores, the grade's part about 9 of them. |
-| `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run and the own checks, for release 1.0.1, then for the ECO layout of release 1.1, then for the 1.2 GHz grade; both earlier routed DEFs are checked by hash. Release 1.0.1 and the ECO took 56 minutes from a clean clone on an otherwise idle machine (release 1.1); with the grade it has not yet been timed to the end. |
+| `make ci` | The test command of every landing: model tests, then four chains side by side, each line of their output marked with its chain: release 1.0.1's synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist and the early sign-off run; the sign-off command's lock, design, bench, coverage and mutant checks of release 1.0.1; the same for the ECO's patched copy, with its model tests; and the grade (`make GRADE=1200 ci-grade`: synthesis at 0.833 ns, the constraint check, the flow through the stitch with the early run, equivalence of the stitched netlist, and the lock, design and bench checks at 0.833 ns). 11 minutes in a clean clone beside four DRC draws on the same cores (runs record Release 1.2, CI); it fails when a chain fails, and names it. |
+| `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run and the own checks, for release 1.0.1, then for the ECO layout of release 1.1, then for the 1.2 GHz grade; both earlier routed DEFs are checked by hash. All three took 135 minutes from a clean clone beside four to five DRC draws and a CI run on the same 15 cores (release 1.2); release 1.0.1 and the ECO alone took 56 minutes on an otherwise idle machine (release 1.1). |
 | `make GRADE=1200 grade`, `make grade-signoff`, `make grade-checks`, `make grade-views` | The 1.2 GHz grade to GDS; its whole sign-off run and own checks; its own checks alone; its hand-off views in `build/grade_1200/views`, with pins and bump map compared with release 1.0.1's and the handed-off period checked. Any make target takes `GRADE=1200` for the grade's folders and files. |
 | `make grade-power-runs`, `make grade-paths`, `make grade-classes`, `make grade-cell-classes` | The grade's power at the three candidate peak windows, with the SLVT cells' share (`checks/vt_power.py`); its worst paths; its setup paths by class at `CLASS_STAGE`; its hold buffers and SLVT cells by the class of path they serve. |
-| `make grade-drc-seed-N`, `make grade-drc-draws`, `make grade-drc-coverage`, `make grade-drc-windows` | Further sign-off DRC draws on the grade, each in its own folder; the windows that the grade's whole run and its draws cover together. |
+| `make grade-drc-seed-N`, `make grade-drc-draws`, `make grade-drc-coverage`, `make grade-drc-windows` | Further sign-off DRC draws on the grade, each in its own folder (the seeds in `GRADE_DRC_SEEDS`); the windows that the grade's whole run and its draws cover together; the windows of each judged draw. |
+| `make grade-drc-screen`, `make grade-drc-pick` | The windows that each seed draws on the grade, from runs stopped before the deck runs; the seeds that add most. |
 | `make eco`, `make eco-signoff`, `make eco-checks`, `make eco-paths` | The ECO layout of release 1.1 from release 1.0.1's routed layout; its sign-off run and own checks; the worst paths through the cells it added. |
 | `make eco-drc-windows`, `make eco-drc-draws`, `make eco-drc-changed` | The DRC windows whose geometry differs from release 1.0.1's, the seeds' draws on the ECO layout, and the changed windows that passing draws judged. |
 | `make gds`, `make route`, `make place` | The flow to a stage; a stage reruns only when its inputs' content changes. |
@@ -123,11 +124,11 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 ## Open points
 
-- Release 1.2: DRC coverage of the grade is 114 of the die's 570 windows (20.0%), from the release run's draw alone, against the 95% asked for; the further draws (`make GRADE=1200 grade-drc-draws`, about 46 by release 1.0.1's lists) were not run. The four further draws of the first grade layout, all clean, do not count for the final one, whose placement changed with the pins.
+- Release 1.2: DRC of the grade has judged 548 of the die's 570 windows (96.1%), clean, over the whole run's draw and 44 further draws. The 16 windows of the empty keep-out are not counted, since their files hold no wiring and cannot be placed, and six others were reached by no judged draw: (6,3) and (23,12) wholly over a macro, (21,12), (12,18) and (1,0) partly over one, and (21,17) west of the keep-out (runs record Release 1.2, DRC coverage). The window grid is read from the command's window files, not stated by it.
 - Release 1.2: the grade's worst hold is +5.4 ps at FF, 1.2 ps below release 1.1's, and worst setup +43.8 ps at SS, on a lane's hash stage.
-- Release 1.2: `.ci/run` with the grade's part passed in a clean clone in 40.5 minutes beside a sign-off run on the same cores; its time alone was not measured.
-- Release 1.2: `make signoff` in a clean clone with `build/` empty has passed release 1.0.1 and the ECO layout, each with its own checks; its grade part, and `make views` and `make GRADE=1200 grade-views` to the end (the LEF pin compare passed), had not ended when these documents were written, so the grade's figures rest on the working tree's runs of b4737c3.
-- Release 1.1: `make eco-signoff` and `make views` must not run side by side in one checkout, since both remake the flow's stage checksums; in separate clones they may.
+- Release 1.2: `.ci/run` passed in a clean clone in 11 minutes beside four DRC draws on the same cores; its time on an idle machine was not measured.
+- Release 1.2: the clean clone's sign-off runs could not compare the lock, since no locked copy lay beside the clone (N/A in all three); a second clone of the same commit beside it passed the lock check of all three configurations, and the release run of b4737c3 judged it too.
+- Release 1.1 (closed in 30bb25e): makes side by side in one checkout, such as `make eco-signoff` beside `make views`, removed each other's stage checksum files; each make now writes its own (four side by side, five times: 10 of 20 failed before, 0 of 20 after).
 - Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare.
 - Release 1.1: a mutant of the register file's settings synchronizer (`u_config_sync.q[1]` stuck at 1, seed 2 of the mutant draw) survives; no test at the ports was found for it.
 
