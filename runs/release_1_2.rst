@@ -518,14 +518,13 @@ The clone lay outside the project's folder, so the lock check had no locked copy
 CI
 --
 
-CI (``make ci``) runs four chains side by side since commit 30bb25e, each line of their output marked with its chain: release 1.0.1's flow through the stitch with the floorplan check, equivalence and the early run; the sign-off command's lock, design, bench, coverage and mutant checks of release 1.0.1; those of the ECO; and the grade's chain. ``.ci/run`` with no ``HOME`` in a clean clone of 30bb25e passed (exit 0) in 11 min 9 s, beside four to five DRC draws and the clean clone's views on the same cores (earlier, in sequence, 40 min 33 s beside a sign-off run, and 31 min 52 s at the landing of d4f3a13). With a configuration that does not exist, ``make ci`` named the three chains that read it and failed (exit 2).
+CI (``make ci``) runs four chains side by side since commit 30bb25e, each line of their output marked with its chain: release 1.0.1's flow through the stitch with the floorplan check, equivalence and the early run; the sign-off command's lock, design, bench, coverage and mutant checks of release 1.0.1; those of the ECO; and the grade's chain. ``.ci/run`` with no ``HOME`` in a clean clone of bfa9bd9 passed (exit 0) in 5 min 12 s on an otherwise idle machine, and in a clean clone of 30bb25e in 11 min 9 s beside four to five DRC draws and the clean clone's views on the same cores (earlier, in sequence, 40 min 33 s beside a sign-off run, and 31 min 52 s at the landing of d4f3a13). With a configuration that does not exist, ``make ci`` named the three chains that read it and failed (exit 2).
 
 The stage checksums and the source copies' checksums are written to a file of each make process since the same commit. Four makes of the grade's flow started side by side in one checkout, five times, failed 10 of 20 times with the earlier rule (one removed the checksum file that another was comparing) and 0 of 20 with the new one. Release 1.0.1's and the ECO's routed DEFs were rebuilt with it byte for byte in the working tree, and the grade's flow found nothing to rebuild.
 
 Not run
 -------
 
-- The CI time on an otherwise idle machine was not measured; 11 min 9 s is under load.
 - Flat timing of a chip with either grade inside, and ``make model``.
 - The hold ideas of the runs record Clock tree of the final layout, a swap estimate of the SLVT cells' dynamic power, leakage at SS, glitch power.
 - The difference between the class report and the flow's report at the clock tree stage, and the macro read class's +559.9 ps on release 1.1's layout at 0.833 ns, were not traced.

@@ -87,7 +87,7 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: model tests, then four chains side by side, each line of their output marked with its chain: release 1.0.1's synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist and the early sign-off run; the sign-off command's lock, design, bench, coverage and mutant checks of release 1.0.1; the same for the ECO's patched copy, with its model tests; and the grade (`make GRADE=1200 ci-grade`: synthesis at 0.833 ns, the constraint check, the flow through the stitch with the early run, equivalence of the stitched netlist, and the lock, design and bench checks at 0.833 ns). 11 minutes in a clean clone beside four DRC draws on the same cores (runs record Release 1.2, CI); it fails when a chain fails, and names it. |
+| `make ci` | The test command of every landing: model tests, then four chains side by side, each line of their output marked with its chain: release 1.0.1's synthesis with its constraint check, the flow through the chain stitch with the floorplan check, equivalence of the stitched netlist and the early sign-off run; the sign-off command's lock, design, bench, coverage and mutant checks of release 1.0.1; the same for the ECO's patched copy, with its model tests; and the grade (`make GRADE=1200 ci-grade`: synthesis at 0.833 ns, the constraint check, the flow through the stitch with the early run, equivalence of the stitched netlist, and the lock, design and bench checks at 0.833 ns). 5 minutes in a clean clone on an otherwise idle machine, 11 beside four DRC draws (runs record Release 1.2, CI); it fails when a chain fails, and names it. |
 | `make signoff` | The whole block from a clean checkout to GDS, the whole sign-off run and the own checks, for release 1.0.1, then for the ECO layout of release 1.1, then for the 1.2 GHz grade; both earlier routed DEFs are checked by hash. All three took 135 minutes from a clean clone beside four to five DRC draws and a CI run on the same 15 cores (release 1.2); release 1.0.1 and the ECO alone took 56 minutes on an otherwise idle machine (release 1.1). |
 | `make GRADE=1200 grade`, `make grade-signoff`, `make grade-checks`, `make grade-views` | The 1.2 GHz grade to GDS; its whole sign-off run and own checks; its own checks alone; its hand-off views in `build/grade_1200/views`, with pins and bump map compared with release 1.0.1's and the handed-off period checked. Any make target takes `GRADE=1200` for the grade's folders and files. |
 | `make grade-power-runs`, `make grade-paths`, `make grade-classes`, `make grade-cell-classes` | The grade's power at the three candidate peak windows, with the SLVT cells' share (`checks/vt_power.py`); its worst paths; its setup paths by class at `CLASS_STAGE`; its hold buffers and SLVT cells by the class of path they serve. |
@@ -126,7 +126,6 @@ The tools that the project needs: the `signoff` command (the project's sign-off)
 
 - Release 1.2: DRC of the grade has judged 548 of the die's 570 windows (96.1%), clean, over the whole run's draw and 44 further draws. The 16 windows of the empty keep-out are not counted, since their files hold no wiring and cannot be placed, and six others were reached by no judged draw: (6,3) and (23,12) wholly over a macro, (21,12), (12,18) and (1,0) partly over one, and (21,17) west of the keep-out (runs record Release 1.2, DRC coverage). The window grid is read from the command's window files, not stated by it.
 - Release 1.2: the grade's worst hold is +5.4 ps at FF, 1.2 ps below release 1.1's, and worst setup +43.8 ps at SS, on a lane's hash stage.
-- Release 1.2: `.ci/run` passed in a clean clone in 11 minutes beside four DRC draws on the same cores; its time on an idle machine was not measured.
 - Release 1.2: the clean clone's sign-off runs could not compare the lock, since no locked copy lay beside the clone (N/A in all three); a second clone of the same commit beside it passed the lock check of all three configurations, and the release run of b4737c3 judged it too.
 - Release 1.1 (closed in 30bb25e): makes side by side in one checkout, such as `make eco-signoff` beside `make views`, removed each other's stage checksum files; each make now writes its own (four side by side, five times: 10 of 20 failed before, 0 of 20 after).
 - Release 1.1: worst hold moved from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop, and worst setup from 63.3 to 51.6 ps, on the new compare.
