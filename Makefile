@@ -43,10 +43,11 @@ ir: $(RESULTS)/reports/ir_drop.txt
 
 # every landing: model tests, synthesis and its constraints, the flow through the stitch with the
 # floorplan check, equivalence of the stitched netlist, and the sign-off command's early and bench runs.
-# Four chains run side by side, each line of their output marked with its chain: release 1.0.1's flow, the
-# sign-off command's RTL checks of release 1.0.1, those of the ECO, and the 1.2 GHz grade. The ECO's source copy,
-# which the grade's copy needs, is made first. CI fails when any chain fails, and says which.
-.PHONY: ci ci-1060 ci-rtl ci-rtl-eco
+# Five chains run side by side, each line of their output marked with its chain: release 1.0.1's flow, the
+# sign-off command's RTL checks of release 1.0.1, those of the ECO, the 1.2 GHz grade and revision B. The ECO's
+# source copy, which the grade's copy needs and revision B builds from, is made first. CI fails when any chain
+# fails, and says which.
+.PHONY: ci ci-1060 ci-rtl ci-rtl-eco ci-revb
 ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) eco-source
@@ -55,10 +56,12 @@ ci:
 	( $(MAKE) ci-rtl 2>&1 | sed -u 's/^/[rtl 1.0.1] /' ) & rtl=$$!; \
 	( $(MAKE) ci-rtl-eco 2>&1 | sed -u 's/^/[rtl eco] /' ) & eco=$$!; \
 	( $(MAKE) GRADE=1200 ci-grade 2>&1 | sed -u 's/^/[grade 1.2] /' ) & grade=$$!; \
+	( $(MAKE) GRADE=revb ci-revb 2>&1 | sed -u 's/^/[revision B] /' ) & revb=$$!; \
 	wait $$flow || { echo "ci: release 1.0.1's flow chain failed"; status=1; }; \
 	wait $$rtl || { echo "ci: release 1.0.1's RTL checks failed"; status=1; }; \
 	wait $$eco || { echo "ci: the ECO's RTL checks failed"; status=1; }; \
 	wait $$grade || { echo "ci: the 1.2 GHz grade's chain failed"; status=1; }; \
+	wait $$revb || { echo "ci: revision B's chain failed"; status=1; }; \
 	exit $$status
 
 ci-1060:
@@ -84,6 +87,14 @@ ci-grade:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1200
 
+# revision B on every landing: synthesis and constraints, the flow through the stitch, equivalence and the early
+# run; its RTL checks are the ECO's
+ci-revb:
+	$(MAKE) synth check-constraints
+	$(MAKE) ci-flow
+	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
+
 # CI goes through the stitch after the first global placement, so the chains are judged too
 ci-flow: check-floorplan
 
@@ -96,7 +107,7 @@ clean-flow:
 # A stage reruns when the checksum of its inputs changes. The checksum file is rewritten only
 # when its content differs, so its date moves only then. Each make writes the new checksum to a file of its own,
 # so that makes that read one layout side by side (sign-off DRC draws, views) never remove each other's.
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS) $(FLOW_SETUP_HOOK)
 
 define inputs_rule
 $(RESULTS)/$(1).sum: FORCE
@@ -127,7 +138,7 @@ $(eval $(call inputs_rule,4_scan_stitch,$(RESULTS)/3_global_place.odb $(SDC) flo
 $(eval $(call stage_rule,4_scan_stitch,$(RESULTS)/3_global_place.odb,flow/scan_stage.tcl,SCAN_STEP=stitch))
 $(RESULTS)/4_scan_stitch.sum: $(RESULTS)/3_global_place.odb
 
-$(eval $(call inputs_rule,5_place,$(RESULTS)/4_scan_stitch.odb $(SDC) flow/place.tcl))
+$(eval $(call inputs_rule,5_place,$(RESULTS)/4_scan_stitch.odb $(SDC) flow/place.tcl flow/spares.tcl))
 $(eval $(call stage_rule,5_place,$(RESULTS)/4_scan_stitch.odb,flow/place.tcl))
 $(RESULTS)/5_place.sum: $(RESULTS)/4_scan_stitch.odb
 
@@ -174,7 +185,7 @@ power-sources: $(RESULTS)/1_floorplan.odb
 	else mv signoff/power_sources.toml.new signoff/power_sources.toml; echo "signoff/power_sources.toml changed: commit it"; exit 1; fi
 
 # The whole block from a clean checkout: release 1.0.1 with the sign-off command and the own checks, then the
-# ECO layout of release 1.1 likewise, then the 1.2 GHz grade. All are run before the status is given.
+# ECO layout of release 1.1 likewise, then the 1.2 GHz grade and revision B. All are run before the status is given.
 ifeq ($(GRADE),1060)
 signoff: gds power-sources
 	@status=0; \
@@ -182,6 +193,7 @@ signoff: gds power-sources
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) GRADE=1200 grade-signoff || status=1; \
+	$(MAKE) GRADE=revb revb-signoff || status=1; \
 	exit $$status
 endif
 
@@ -250,3 +262,9 @@ endif
 
 # the 1.2 GHz grade, by the same rules under GRADE=1200
 include flow/grade.mk
+
+# revision B of the 1.06 GHz layout, likewise under GRADE=revb
+include flow/revb.mk
+
+# spare cell groups of a routed layout: their list and their reach
+include flow/spares.mk

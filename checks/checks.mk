@@ -27,7 +27,8 @@ $(CHECK_CELLS): checks/cell_models.py
 
 scan-sim: $(CHECK_CELLS)
 	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --cells $(CHECK_CELLS) \
-	    --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_sim | tee $(CHECKS_DIR)/scan_sim.txt
+	    --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_sim $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) \
+	    | tee $(CHECKS_DIR)/scan_sim.txt
 
 # the RTL and the routed netlist, both run whatever the first gives
 reset-sim: $(CHECK_CELLS)
@@ -57,3 +58,30 @@ worst-paths:
 	FLOW_SDC=$(abspath $(WORST_SDC)) NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
 	$(ROUTER) -exit checks/worst_paths.tcl > $(CHECKS_DIR)/worst_paths_$(notdir $(basename $(WORST_SDC))).txt 2>&1
 	grep -q '^worst paths reported' $(CHECKS_DIR)/worst_paths_$(notdir $(basename $(WORST_SDC))).txt
+
+# hold buffers and endpoints of a routed layout (CLASS_RESULTS) by class, the delay placed against that needed,
+# the estimates before routing against the extraction, and the buffers' power in sign-off's table
+# The layout is no prerequisite, because make would rebuild it first wherever a stage looks out of date.
+HOLD_SDC ?= $(FUNC_SDC)
+HOLD_POWER_TABLE ?= build/signoff/granadilla_eco/power/instances.tsv
+HOLD_SECTIONS := 'hold causes,' 'layout instances ' 'hold buffers ' 'endpoints ' 'placement estimate:' \
+    'global_route estimate:' 'hold causes reported'
+.PHONY: hold-causes
+hold-causes:
+	@for file in $(CLASS_RESULTS)/9_final.odb $(CLASS_RESULTS)/granadilla.spef $(HOLD_POWER_TABLE); do \
+	    test -f $$file || { echo "hold-causes: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(addprefix $(CHECKS_DIR)/,hold_causes.txt hold_buffers.tsv hold_power.txt hold_causes_congestion.rpt)
+	FLOW_IN=$(abspath $(CLASS_RESULTS)/9_final.odb) CHECK_SPEF=$(abspath $(CLASS_RESULTS)/granadilla.spef) \
+	FLOW_RESULTS=$(abspath $(CHECKS_DIR)) FLOW_SDC=$(abspath $(HOLD_SDC)) NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
+	$(ROUTER) -exit checks/hold_causes.tcl > $(CHECKS_DIR)/hold_causes.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(CHECKS_DIR)/hold_causes.log || tail -5 $(CHECKS_DIR)/hold_causes.log; exit 1; }
+	@for section in $(HOLD_SECTIONS); do \
+	    grep -q "^$$section" $(CHECKS_DIR)/hold_causes.txt || { echo "hold-causes: no '$$section' in the report"; exit 1; }; \
+	done
+	@cat $(CHECKS_DIR)/hold_causes.txt
+	@instances=$$(sed -n 's/^layout instances \([0-9][0-9]*\)$$/\1/p' $(CHECKS_DIR)/hold_causes.txt); \
+	python3 checks/hold_power.py --buffers $(CHECKS_DIR)/hold_buffers.tsv --power $(HOLD_POWER_TABLE) \
+	    --instances "$$instances" | tee $(CHECKS_DIR)/hold_power.txt
+	@grep -q '^hold power reported' $(CHECKS_DIR)/hold_power.txt

@@ -42,8 +42,8 @@ if {$standard == 0} {
 } else {
     set share [expr {100.0 * $slvt / $standard}]
     set all_share [expr {100.0 * $all_slvt / $all_standard}]
-    set verdict [expr {$share <= 28.0 ? "PASS" : "FAIL"}]
-    result $verdict "slvt_share [format %.2f $share]% ($slvt of $standard cells, fill, decap and tap left out; limit 28%)"
+    set verdict [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}]
+    result $verdict "slvt_share [format %.2f $share]% ($slvt of $standard cells, fill, decap and tap left out; limit $slvt_limit%)"
     puts "NOTE slvt_share_with_fill [format %.2f $all_share]% ($all_slvt of $all_standard cells)"
 }
 
@@ -340,11 +340,15 @@ proc next_in_chain {net port} {
 }
 
 # the synchronizer wrapper names its first register first_stage
+# spare flip-flops, by the settings' name prefix, belong to no chain
 set chain_lengths {}
 set scan_flops 0
+set spare_flops 0
 set first_stages 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops [string match SDF* [[$inst getMaster] getName]]
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
         incr scan_flops
         incr first_stages [string match *.first_stage* [$inst getName]]
     }
@@ -400,6 +404,9 @@ set balanced [expr {$shortest > 0 && $longest - $shortest <= 0.01 * $shortest}]
 result [expr {$balanced ? "PASS" : "FAIL"}] "scan_chain_balance chains 0 to 15 hold $shortest to $longest flip-flops (within 1%)"
 result [expr {$register_length <= $longest ? "PASS" : "FAIL"}] "scan_chain_16 holds $register_length flip-flops (at most $longest)"
 result [expr {$chained == $scan_flops ? "PASS" : "FAIL"}] "scan_chains 17 chains hold $chained of $scan_flops scan flip-flops"
+if {$spare_flops > 0} {
+    puts "NOTE scan_chains_spares $spare_flops spare flip-flops ($spare_prefix*) left out of the count"
+}
 
 puts "$failures failed"
 if {$failures > 0} {

@@ -146,14 +146,94 @@ dict for {name buffer} $macro_buffers {
 }
 close $lead_report
 
+# The input-capture registers need hold delay on every port bit, since the minimum input delay counts from the
+# mean arrival and they are timed late. Each of their clock gates is moved up the tree, a buffer level at a time,
+# while that brings its registers earlier and their lead stays within early_clock_lead of the mean at both corners.
+# A new buffer would only replace the one skipped, so the gate is joined to the higher net itself. Registers that
+# drive output ports keep their clocks.
+proc gate_register_mean {gate corner} {
+    set sum 0.0
+    set count 0
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set sum [expr {$sum + [arrival [get_pins [$inst getName]/CLK] $corner]}]
+                incr count
+            } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    if {$count == 0} {
+        error "no registers behind [$gate getName]"
+    }
+    return [expr {$sum / $count}]
+}
+
+set early_gates {}
+foreach inst [$block getInsts] {
+    foreach pattern $early_clock_gates {
+        if {[string match $pattern [$inst getName]]} {
+            lappend early_gates $inst
+            break
+        }
+    }
+}
+set early_moves {}
+foreach gate $early_gates {
+    set clock_iterm [$gate findITerm CLK]
+    set first_net [$clock_iterm getNet]
+    set lead [expr {$register_mean - [gate_register_mean $gate $macro_lead_corner]}]
+    set first_lead $lead
+    set source [feeding_net $first_net]
+    while {$source ne "" && $lead < $early_clock_lead} {
+        set before [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $source
+        estimate_parasitics -placement
+        set trial [expr {$register_mean - [gate_register_mean $gate $macro_lead_corner]}]
+        set trial_slow [expr {$slow_mean - [gate_register_mean $gate slow]}]
+        if {$trial <= $lead || $trial > $early_clock_lead + $macro_lead_tolerance || $trial_slow > 1.5 * $early_clock_lead} {
+            $clock_iterm disconnect
+            $clock_iterm connect $before
+            estimate_parasitics -placement
+            break
+        }
+        set lead $trial
+        set source [feeding_net $source]
+    }
+    lappend early_moves [list $gate $first_net $first_lead]
+}
+
+if {[llength $early_moves]} {
+    set early_report [open $reports/early_clock_lead.txt w]
+    puts $early_report "register mean arrival [format %.1f $register_mean] ps at the $macro_lead_corner corner\
+        and [format %.1f $slow_mean] ps at the slow one, aimed lead $early_clock_lead ps"
+    foreach move $early_moves {
+        lassign $move gate first_net first_lead
+        set lead [expr {$register_mean - [gate_register_mean $gate $macro_lead_corner]}]
+        set lead_slow [expr {$slow_mean - [gate_register_mean $gate slow]}]
+        puts $early_report "[$gate getName] lead [format %.1f $lead] ps, [format %.1f $lead_slow] ps slow,\
+            [format %.1f $first_lead] ps on [$first_net getName], now on [[[$gate findITerm CLK] getNet] getName]"
+    }
+    close $early_report
+}
+
 # port budgets now count from the tree, then timing repair
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_hold.tcl]
 scan_hold_report $reports/scan_hold_before_repair.txt $hold_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

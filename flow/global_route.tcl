@@ -12,8 +12,9 @@ estimate_parasitics -global_routing
 
 # repair on the routes' estimates, then route the changed nets again
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+recover_vt $vt_recover_slack
+repair_hold $global_route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -3,8 +3,17 @@
 GRADE_TARGETS := grade grade-signoff grade-checks grade-views grade-power-runs grade-paths grade-classes grade-cell-classes
 .PHONY: $(GRADE_TARGETS)
 
+# the grade's routed DEF, as a clean checkout rebuilds it
+GRADE_DEF_SHA256 := feca806b7e7417a79b5d8fa94c88696fc16f88091703cd34e08589f91f51d9d5
+
 ifeq ($(GRADE),1200)
-grade: gds power-sources
+grade: $(RESULTS)/final.ok power-sources
+
+# the grade's result must be release 1.2's routed layout, byte for byte
+$(RESULTS)/final.ok: $(RESULTS)/final.gds
+	@if [ "$$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1)" != "$(GRADE_DEF_SHA256)" ]; then \
+	    echo "grade: $(RESULTS)/final.def is not the routed layout of release 1.2 (sha256 $$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1))"; exit 1; fi
+	sha256sum $(RESULTS)/final.def > $@
 
 # sign-off of the grade, then the own checks on it
 grade-signoff: grade

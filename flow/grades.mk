@@ -1,5 +1,6 @@
-# Speed grades. GRADE=1060 (the default) builds release 1.0.1's layout, on which the release 1.1 ECO is made,
-# and GRADE=1200 the 1.2 GHz grade of release 1.1's function. The grade chooses the design description, the
+# Speed grades and layouts. GRADE=1060 (the default) builds release 1.0.1's layout, on which the release 1.1 ECO is
+# made, GRADE=1200 the 1.2 GHz grade of release 1.1's function, and GRADE=revb revision B of the 1.06 GHz layout,
+# release 1.1's function laid out afresh. The grade chooses the design description, the
 # constraint files of both modes, the flow settings added to flow/settings.tcl, and every build folder.
 GRADE ?= 1060
 
@@ -28,8 +29,24 @@ SIGNOFF_CONFIG ?= signoff/granadilla_1200.toml
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_DESIGN ?= $(DESIGN)
 VIEWS_DIR ?= $(GRADE_DIR)/views
+else ifeq ($(GRADE),revb)
+DESIGN ?= eco/design.json
+CONSTRAINTS ?= constraints/granadilla
+GRADE_SETTINGS ?= flow/revb.tcl
+GRADE_INPUTS ?= flow/south_pins_1_0_1.txt
+GRADE_DIR ?= build/revb
+# release 1.1's patched copy, the ECO's own
+SOURCE_DIR ?= build/eco/src
+SOURCE_PATCHES ?= eco/broadcast_guard.patch
+RESULTS ?= $(GRADE_DIR)/flow
+SYNTH_DIR ?= $(GRADE_DIR)/synth
+CHECKS_DIR ?= $(GRADE_DIR)/checks
+SIGNOFF_CONFIG ?= signoff/granadilla_revb.toml
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_DESIGN ?= $(DESIGN)
+VIEWS_DIR ?= $(GRADE_DIR)/views
 else
-$(error GRADE is 1060 or 1200, not $(GRADE))
+$(error GRADE is 1060, 1200 or revb, not $(GRADE))
 endif
 
 FUNC_SDC := $(CONSTRAINTS)_func.sdc

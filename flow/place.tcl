@@ -6,6 +6,9 @@ file mkdir $reports
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 
+# spare cell groups for metal-only changes
+if {$spare_pitch > 0} { source [file join [file dirname [info script]] spares.tcl] }
+
 # A buffer on every switching port, then slew, load and fanout. scan_en is held by case analysis
 # in the constraints, so the port is freed for these two steps, or its tree would stay unrepaired.
 unset_case_analysis [get_ports scan_en]
@@ -24,7 +27,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 
 # setup on the placement's wires, then legal sites
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,10 +13,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/route.spef
 read_spef $results/route.spef
 report_worst_slack -min > $reports/route_hold_before_repair.txt
-if {[sta::worst_slack -min] < $hold_margin} {
+for {set round 1} {$round <= $route_hold_rounds && [sta::worst_slack -min] < $hold_margin} {incr round} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -29,6 +29,14 @@ if {[sta::worst_slack -min] < $hold_margin} {
     }
     filler_placement $filler_masters
     global_connect
+
+    # a further round judges the repaired routes
+    if {$round < $route_hold_rounds} {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $results/route.spef
+        read_spef $results/route.spef
+        report_worst_slack -min >> $reports/route_hold_before_repair.txt
+    }
 }
 
 save_stage

@@ -44,6 +44,11 @@ proc scan_driver {net} {
     return NULL
 }
 
+# spare flip-flops, known by the prefix of their names, stay out of the chains
+proc scan_is_spare {inst} {
+    return [expr {$::spare_prefix ne "" && [string match ${::spare_prefix}* [$inst getName]]}]
+}
+
 proc scan_is_repeater {inst} {
     return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
@@ -508,7 +513,9 @@ proc scan_stitch {chain_file order} {
     set flops {}
     foreach inst [$::scan_block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
+        if {[scan_is_spare $inst]} {
+            continue
+        } elseif {[string match SDFH* $master]} {
             lappend flops $inst
         } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
             error "scan: [$inst getName] is a $master, not a scan flip-flop"

@@ -22,7 +22,7 @@ proc scan_hold_report {report_file {limit 5.0} {uncertainty 8.0}} {
     puts $details "pin relation slack_ps hold_ps skew_ps derate_ps crpr_ps data_ps buffers"
     set summary [dict create]
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [scan_is_spare $inst]} continue
         set net [[$inst findITerm SI] getNet]
         if {$net eq "NULL"} continue
 

@@ -57,6 +57,19 @@ set west_density {M5 1 M7 1}
 
 # placement
 set place_density 0.62
+# setup margin of the repairs before routing, and the share of paths whose slack above it goes to power (empty: none)
+set setup_margin ""
+set recover_power ""
+# setup slack above which SLVT cells go back to LVT after the repair on the routes' estimates (empty: none)
+set vt_recover_slack ""
+# spare cell groups for metal-only changes on a grid of this pitch (0: none), the reach that every
+# placed cell keeps to a group and the part of it kept in hand at placement, the group's cells besides
+# its two ties, and the prefix of their names
+set spare_pitch 0
+set spare_reach 25.0
+set spare_margin 1.0
+set spare_cells {}
+set spare_prefix ""
 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -67,14 +80,27 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75
 set macro_buffer_delay 20
 set macro_lead_corner fast
 set macro_lead_tolerance 10
+# clock gates of input-capture registers clocked early, by instance pattern, and their lead at the fast corner
+set early_clock_gates {}
+set early_clock_lead 20
 
 # hold repair before routing keeps a small margin, and misses on the extracted routes are repaired after them
 set hold_margin 5
+# margins of the repairs on the tree's and the routes' estimates (empty: no repair there), and rounds after routing
+set cts_hold_margin $hold_margin
+set global_route_hold_margin $hold_margin
+set route_hold_rounds 1
+# delay cells barred from every step but hold repair, and cells that hold repair may not use
+set hold_cells {}
+set hold_barred {}
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+
+# checks: the specification's SLVT share
+set slvt_limit 28
 
 # finishing
 set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

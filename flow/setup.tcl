@@ -91,9 +91,11 @@ proc read_constraints {} {
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_constraints
 
-# wires, then the tools' own settings where the tool include names a hook
+# wires, then the tools' own settings where the tool include names a hook; a hook may add options of the
+# router's own to the hold repair
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+set hold_repair_options {}
 if {[info exists ::env(FLOW_SETUP_HOOK)] && $::env(FLOW_SETUP_HOOK) ne ""} {
     source $::env(FLOW_SETUP_HOOK)
 }
@@ -117,6 +119,99 @@ proc check_constraints {report {open_scan_inputs 0}} {
     if {[llength $findings] > 0 || ($open_scan_inputs == 0 && [file size $report] > 0)} {
         error "check_setup findings in $report: [lrange $findings 0 4]"
     }
+}
+
+# setup repair, to the margin of setup_margin where one is set, then slack above it given back for power
+# where recover_power names the share of paths
+proc repair_setup {} {
+    if {$::setup_margin eq ""} {
+        repair_timing -setup
+    } else {
+        repair_timing -setup -setup_margin $::setup_margin
+    }
+    if {$::recover_power ne ""} {
+        repair_timing -recover_power $::recover_power -setup_margin [expr {$::setup_margin eq "" ? 0 : $::setup_margin}]
+    }
+}
+
+# hold repair to a margin, with the delay cells of hold_cells freed for it alone and the cells of
+# hold_barred kept from it
+proc repair_hold {margin} {
+    if {$margin eq ""} {
+        return
+    }
+    if {[llength $::hold_cells]} {
+        unset_dont_use $::hold_cells
+    }
+    if {[llength $::hold_barred]} {
+        set_dont_use $::hold_barred
+    }
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    if {[llength $::hold_cells]} {
+        set_dont_use $::hold_cells
+    }
+    if {[llength $::hold_barred]} {
+        unset_dont_use $::hold_barred
+    }
+}
+
+# SLVT cells back to LVT where every path through them keeps the given setup slack at the slow corner,
+# cells with the most slack first; the clock tree and its gates keep their cells
+proc recover_vt {slack} {
+    if {$slack eq ""} {
+        return
+    }
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [regexp {^(FILLER|DECAP|TAPCELL)} $master] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set lvt [[ord::get_db] findMaster [string range $master 0 end-2]L]
+        if {$lvt eq "NULL"} {
+            continue
+        }
+        set pins {}
+        set clock_output 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm isInputSignal] == 0 && [$iterm isOutputSignal] == 0} {
+                continue
+            }
+            if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock_output 1
+            }
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+        if {$clock_output || ![llength $pins]} {
+            continue
+        }
+        lappend candidates [list $inst $master $lvt $pins [cell_slack $pins]]
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 4 $candidates] {
+        lassign $candidate inst master lvt pins
+        if {[cell_slack $pins] < $slack} {
+            continue
+        }
+        $inst swapMaster $lvt
+        if {[cell_slack $pins] < $slack} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        } else {
+            incr swapped
+        }
+    }
+    puts "recover_vt: $swapped of [llength $candidates] SLVT cells swapped to LVT at a setup slack of $slack ps"
+}
+
+proc cell_slack {pins} {
+    set worst 1e30
+    foreach pin $pins {
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $worst} {
+            set worst $pin_slack
+        }
+    }
+    return $worst
 }
 
 proc save_stage {} {

@@ -22,7 +22,7 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := eco/broadcast_guard.patch
 $(eval $(call source_copy_rule,$(ECO_SRC),$(ECO_PATCHES)))
 
-ifneq ($(SOURCE_DIR),)
+ifneq ($(filter-out $(ECO_SRC),$(SOURCE_DIR)),)
 $(eval $(call source_copy_rule,$(SOURCE_DIR),$(SOURCE_PATCHES)))
 # The ECO's patch names the bench's vector folder as the ECO's copy (tb/vectors under build/eco/src), so a bench run
 # on another patched copy reads its vectors there: that copy is made whenever this one is. A grade sign-off from an
