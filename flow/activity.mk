@@ -29,7 +29,7 @@ $(VIEWS_DIR)/granadilla_$(1).saif $(VIEWS_DIR)/granadilla_$(1).txt &: $(ACTIVITY
 	@mkdir -p $(VIEWS_DIR)/run/activity_$(1)
 	python3 flow/activity.py --test $(1) --design $(VIEW_DESIGN) --netlist $(ACTIVITY_NETLIST) --cells $(CHECK_CELLS) \
 	    --macro-models $(CHECK_MACRO_MODELS) --start $(ACTIVITY_START_$(1)) --cycles $(ACTIVITY_CYCLES_$(1)) \
-	    --work $(VIEWS_DIR)/run/activity_$(1) --saif $(VIEWS_DIR)/granadilla_$(1).saif \
+	    --work $(VIEWS_DIR)/run/activity_$(1) --saif $(VIEWS_DIR)/granadilla_$(1).saif $$(if $$(SPARE_PREFIX),--spare-prefix $$(SPARE_PREFIX)) \
 	    --summary $(VIEWS_DIR)/granadilla_$(1).txt | tee $(VIEWS_DIR)/run/activity_$(1)/check.txt
 	FLOW_IN=$(abspath $(ACTIVITY_DB)) FLOW_RESULTS=$(abspath $(VIEWS_DIR)/run/activity_$(1)) FLOW_CORNERS="typical TT" \
 	CLOCK_TREE_BUILT=1 NUM_CORES=4 ACTIVITY_FILE=$(abspath $(VIEWS_DIR)/granadilla_$(1).saif) \

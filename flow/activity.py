@@ -136,7 +136,7 @@ def durations(values):
 
 # netlist
 
-def read_netlist(path, macros):
+def read_netlist(path, macros, spare_prefix=""):
     if not path.is_file() or path.stat().st_size == 0:
         fail(f"{path}: missing or empty")
     text = path.read_text()
@@ -154,8 +154,11 @@ def read_netlist(path, macros):
         if pins:
             cells[name] = pins
         if re.match(r"(SDF|DFF)", master):
-            flops[name] = [net for pin, net in pins if pin in ("Q", "QN")]
-            if not flops[name]:
+            outputs = [net for pin, net in pins if pin in ("Q", "QN")]
+            if spare_prefix and name.startswith(spare_prefix) and not outputs:
+                continue
+            flops[name] = outputs
+            if not outputs:
                 fail(f"{path}: flip-flop {name} has no output net")
     if not flops or sorted(set(instances.values())) != sorted(macros):
         fail(f"{path}: {len(flops)} flip-flops and macros {sorted(set(instances.values()))}, expected all of {macros}")
@@ -219,6 +222,7 @@ def main():
     parser.add_argument("--fill", type=int, default=100, help="least cycles from the first delivered row to the window")
     parser.add_argument("--gap", type=int, default=64, help="most cycles a lane may go without taking a row")
     parser.add_argument("--work", type=pathlib.Path, required=True)
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare flip-flops, whose outputs are left open")
     parser.add_argument("--saif", type=pathlib.Path, required=True)
     parser.add_argument("--summary", type=pathlib.Path, required=True)
     parser.add_argument("--simulate", default=os.environ.get("ACTIVITY_SIMULATE", ""))
@@ -247,7 +251,7 @@ def main():
         fail(f"missing {args.netlist}")
     netlist = args.work / "netlist.v"
     shutil.copyfile(args.netlist, netlist)
-    cells, flops, instances = read_netlist(netlist, macros)
+    cells, flops, instances = read_netlist(netlist, macros, args.spare_prefix)
 
     # the window opens a quarter period after a falling edge of clk, where no signal moves
     activity_from = args.start * period_ps + period_ps // 4

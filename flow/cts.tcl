@@ -20,6 +20,56 @@ if {[info exists ::env(CTS_ARGS)]} {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_args
 set_propagated_clock [all_clocks]
 
+# Spare flip-flops left out of the tree are hung on the nearest leaf that clocks flip-flops. As sinks they drew
+# leaves and branches of their own into rows with no other flip-flops.
+if {$spare_clock_after_tree} {
+    set clock_port_net [[$block findBTerm clk] getNet]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+
+        # leaves of free branches alone, reached from the clk port through buffers
+        set upper $inst
+        while {$upper ne "NULL" && [string match clkbuf* [$upper getName]]} {
+            set upper_net [[$upper findITerm A] getNet]
+            if {$upper_net eq $clock_port_net} {
+                break
+            }
+            set driver [$upper_net getFirstOutput]
+            set upper [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        }
+        if {$upper eq "NULL" || ![string match clkbuf* [$upper getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                lassign [$inst getLocation] x y
+                lappend leaves [list $x $y $net]
+                break
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match ${spare_prefix}* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 1e30
+        foreach leaf $leaves {
+            set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [lindex $leaf 2]
+            }
+        }
+        [$inst findITerm CLK] connect $best
+    }
+}
+
 # chains stitched again along the tree's leaves and branches, so that few hops cross between leaves
 set scan_step order
 source [file join [file dirname [info script]] scan.tcl]

@@ -11,6 +11,9 @@ check_power_grid -net VSS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/granadilla.spef
 read_spef $results/granadilla.spef
+if {$extracted_port_budgets} {
+    read_constraints
+}
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     > $reports/final_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \

@@ -5,11 +5,14 @@ set south_pin_file [file join [file dirname [info script]] south_pins_1_0_1.txt]
 set spare_pitch [expr {$spare_reach * sqrt(2)}]
 set spare_cells {SDFHx1 SDFHx1 NAND2x1 NOR2x1 INVx1 INVx2 AOI21x1 OAI21x1 XOR2x1 BUFx2}
 set spare_prefix spare_
+set spare_clock_after_tree 1
 
 # hold repair: none on the tree's placement estimate, which reads port paths 4 ps short at the median against the
 # extraction; on the routes' estimate to 5 ps less the 90th percentile of its pessimism (5.9 ps on release 1.1's
-# layout); after routing, the rest to 7 ps, 2 ps above the sign-off goal for the two extractions' difference
-set hold_margin 7
+# layout); after routing, the rest to 9 ps, 4 ps above the sign-off goal, since sign-off read a register to macro
+# end 2.1 ps below the flow's extraction; port budgets from the register that the extraction puts at the mean
+set hold_margin 9
+set extracted_port_budgets 1
 set cts_hold_margin ""
 set global_route_hold_margin -1
 set route_hold_rounds 3

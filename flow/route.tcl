@@ -12,6 +12,9 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/route.spef
 read_spef $results/route.spef
+if {$extracted_port_budgets} {
+    read_constraints
+}
 report_worst_slack -min > $reports/route_hold_before_repair.txt
 for {set round 1} {$round <= $route_hold_rounds && [sta::worst_slack -min] < $hold_margin} {incr round} {
     remove_fillers
@@ -35,6 +38,9 @@ for {set round 1} {$round <= $route_hold_rounds && [sta::worst_slack -min] < $ho
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         write_spef $results/route.spef
         read_spef $results/route.spef
+        if {$extracted_port_budgets} {
+            read_constraints
+        }
         report_worst_slack -min >> $reports/route_hold_before_repair.txt
     }
 }

@@ -70,6 +70,8 @@ set spare_reach 25.0
 set spare_margin 1.0
 set spare_cells {}
 set spare_prefix ""
+# spare flip-flops hung on the tree's nearest leaf after it is built, instead of being its sinks
+set spare_clock_after_tree 0
 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -90,6 +92,9 @@ set hold_margin 5
 set cts_hold_margin $hold_margin
 set global_route_hold_margin $hold_margin
 set route_hold_rounds 1
+# Port budgets count from the register nearest the mean clock arrival, which each session picks when it reads
+# the constraints. Picked again on the extraction, it is the register that sign-off picks on its own.
+set extracted_port_budgets 0
 # delay cells barred from every step but hold repair, and cells that hold repair may not use
 set hold_cells {}
 set hold_barred {}

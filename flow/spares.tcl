@@ -309,7 +309,7 @@ while {1} {
 
 # Cells locked, as the taps are. Inputs go to the group's ties, a flip-flop's to the low one so that it
 # stays out of shift, the gates' to the high one. The flip-flops are clocked from the clk port's net,
-# so that the tree takes them as sinks.
+# so that the tree takes them as sinks, unless the clock tree step hangs them on its nearest leaves.
 set clock_net [[$spare_block findBTerm clk] getNet]
 set dont_touch {}
 set dont_touch_nets {}
@@ -340,7 +340,9 @@ foreach places $groups {
             } elseif {$pin eq "H"} {
                 $iterm connect $high
             } elseif {$pin eq "CLK"} {
-                $iterm connect $clock_net
+                if {!$spare_clock_after_tree} {
+                    $iterm connect $clock_net
+                }
             } elseif {[$iterm isInputSignal]} {
                 $iterm connect [expr {$is_flop ? $low : $high}]
             }

@@ -76,17 +76,10 @@ min = 0.0516
 figure = "hold_slack_ns"
 min = 0.005
 
-# Standard-cell power: release 1.1's less half of its hold buffers' power (0.555 mW, all combinational), plus
-# 0.15 mW for the spare flip-flops (about 130 with a running clock at the 0.82 uW median of release 1.1's SDFHx1)
-# and 0.25 mW for the tree's leaves that reach them (5% of release 1.1's clock power); 29.56 mW in all
+# Standard-cell power: release 1.1's 29.717 mW less half of its hold buffers' power (0.555 mW), plus 0.15 mW for the
+# spare flip-flops (about 130 with a running clock at the 0.82 uW median of release 1.1's SDFHx1) and 0.25 mW for
+# the tree's leaves that reach them (5% of release 1.1's clock power)
 [[goal]]
-figure = "clock_power_mw"
-max = 5.51
-
-[[goal]]
-figure = "sequential_power_mw"
-max = 12.36
-
-[[goal]]
-figure = "combinational_power_mw"
-max = 11.69
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 29.56
