@@ -47,3 +47,20 @@ granadilla_eco,setup_slack_ns,0.051598
 granadilla_eco,synth_cells,43424
 granadilla_eco,timed_endpoints,58060
 granadilla_eco,wire_length_um,586602
+granadilla_revb,bench_broadcast_rows_per_cycle,1
+granadilla_revb,bench_scatter_latency_cycles,6
+granadilla_revb,bench_scatter_rows_per_cycle,3.017
+granadilla_revb,cell_area_um2,8323.75
+granadilla_revb,core_area_um2,53025.9
+granadilla_revb,die_area_um2,54096
+granadilla_revb,excepted_endpoints,1772
+granadilla_revb,exceptions,10
+granadilla_revb,hold_slack_ns,0.006951
+granadilla_revb,max_delays_ns,0.943
+granadilla_revb,period_ns,0.943
+granadilla_revb,power_mw,103.739
+granadilla_revb,setup_slack_ns,0.069297
+granadilla_revb,standard_cell_power_mw,29.1663
+granadilla_revb,synth_cells,43424
+granadilla_revb,timed_endpoints,58060
+granadilla_revb,wire_length_um,590016
