@@ -245,9 +245,16 @@ drc-pick:
 	    --judged $(wildcard build/signoff/granadilla) $(addprefix build/signoff/drc_seed,$(shell seq 1 42)) \
 	    --screened $(wildcard build/signoff/drc_screen/*.txt) | tee build/signoff/drc_pick.txt
 
-# the README's picture, from the final layout's
-doc/layout.png: build/eco/granadilla.png
-	convert $< -resize 720x -colors 64 $@
+# the README's picture, of revision B's final layout, and a small one of each hand-off layout in runs/
+.PHONY: pictures
+pictures:
+	$(MAKE) build/eco/granadilla.png
+	$(MAKE) GRADE=1200 picture
+	$(MAKE) GRADE=revb picture
+	convert build/revb/flow/granadilla.png -resize 720x -colors 64 doc/layout.png
+	convert build/eco/granadilla.png -resize 360x -colors 64 runs/layout_release_1_1.png
+	convert build/grade_1200/flow/granadilla.png -resize 360x -colors 64 runs/layout_grade_1200.png
+	convert build/revb/flow/granadilla.png -resize 360x -colors 64 runs/layout_revb.png
 
 # Hand-off views, after the results folder is set. They are release 1.1's, of the ECO layout; release 1.0.1's come
 # from make views VIEW_RESULTS=build/flow VIEW_DESIGN=design.json VIEWS_DIR=build/views_1_0_1.

@@ -178,3 +178,43 @@ The cases below concern the 1.2 GHz grade of release 1.2, release 1.1's function
      - High
      - The grade places each south pin from a list of release 1.0.1's routed DEF (``flow/south_pins.py``, ``flow/south_pins_1_0_1.txt``), and the floorplan stops if the list and the design's south ports differ in number. The row and engine pins were already placed by rule.
      - ``make GRADE=1200 grade-views``: every pin of the grade's LEF and the abstract's size compared with release 1.0.1's, which refused the first grade layout with 94 differences.
+
+Release 1.3
+-----------
+
+The cases below concern revision B of the 1.06 GHz layout, release 1.1's function laid out afresh at 0.943 ns in the same outline, pins and bump map, with the hold repair cut down at its causes and spare cell groups placed for metal-only changes. Each was found by reading the build and the requirements or by a failing run, and each changed the build or the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The router's hold repair also pads ends that already meet the margin. On one routed revision B layout it placed 2,859 delay cells where the ends that missed needed 1,234, and an earlier record had put that surplus down to the estimates before routing. The estimates read within 4 ps of the extraction at the median in every class of release 1.1's layout.
+     - Medium
+     - Revision B's hold repair pads only the ends under its margin (the router hook in ``tools/``). None is made on the tree's placement estimate, one on the routes' estimate to 5 ps less the 90th percentile of that estimate's pessimism, and the rest after routing in up to three rounds on the extraction.
+     - ``make GRADE=revb revb-hold-classes``: hold cells by class and cell type beside release 1.0.1's and the grade's, failing above half of release 1.0.1's area; ``make hold-causes`` (estimate against extraction by class).
+   * - 2
+     - Hold cut too far: the routed repair aims at the flow's extraction, which differs from sign-off's by a few tenths of a ps at FF, so a flow margin of 5 ps can end just under sign-off's 5 ps goal. A repair on the routes' estimate at -1 ps leaves the ends that the extraction reads worse to the rounds after routing.
+     - Medium
+     - Revision B's repair margin after routing is 7 ps, 2 ps above the goal, and the rounds after routing stop only when the extraction meets it.
+     - The ``hold_slack_ns`` goal of revision B's sign-off (at least 5 ps at FF in both modes).
+   * - 3
+     - The row input registers of each lane (the head and tail slices behind two clock gates) sit at the west edge, far from the root, and the tree clocked them 2 to 17 ps after the mean at FF on its estimate. Every row bit then needed hold delay. Clocking them earlier moves them away from the mean against the clocks check's bound on port registers (5% of the period), and the registers they feed lose the same amount of hold.
+     - Medium
+     - Each of the eight gates is joined one tree level up while that brings its registers earlier, keeps their lead within 30 ps at FF and 30 ps at SS, and is kept only if the lead grows. Hold of the paths that these registers launch is repaired after routing like any other. Registers that drive output ports keep their clocks.
+     - Sign-off ``clocks`` (port registers within 5% of the period of the mean at every corner) and ``slack`` (hold in both modes), ``build/revb/flow/reports/early_clock_lead.txt``.
+   * - 4
+     - Spare flip-flops left out of the chains break the own scan checks, which count every scan flip-flop, and a dont_touch spare flip-flop stops the tree builder. A spare whose SI is tied has no timing path, which stopped the scan-hold report. Spare gates with tied inputs can be removed or resized by repair, and the sign-off command's equivalence and structure checks see registers that the synthesized netlist lacks.
+     - Medium
+     - Spares are placed after the incremental global placement and locked, gates and ties kept dont_touch, flip-flops on ``clk`` and free. The stitch, the tree's ordering, the scan-hold report and the own checks leave out cells of the spare prefix, and say how many they left out.
+     - Revision B's sign-off (``equiv``, ``structure``, ``crossings``, ``clocks``), ``make GRADE=revb checks`` (scan shift of 17 chains, targets), ``make GRADE=revb spare-reach`` (every placed cell within 25 um of a group) and ``spare-list`` (every group complete), each seen to fail on a bad input.
+   * - 5
+     - Revision B's settings and procedures are shared with release 1.0.1's, the ECO's and the grade's flows, so a default that changed would move an earlier layout that is handed off or signed off.
+     - High
+     - Every new setting defaults to the earlier behaviour (no spares, no early gates, no Vt recovery, the margins of release 1.0.1), and the three earlier DEFs are checked by hash where they are built: release 1.0.1's when the ECO takes it, the ECO's and the grade's after their GDS.
+     - ``make gds``, ``make eco`` and ``make GRADE=1200 grade`` after the change, each rebuilt byte for byte (``91c80d2c...``, ``0efaf8c8...``, ``feca806b...``).

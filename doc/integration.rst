@@ -35,6 +35,31 @@ They differ in:
 
 ``make GRADE=1200 grade-views`` writes the grade's views into ``build/grade_1200/views``, with the same files and names as the list below.
 
+Release 1.3: revision B
+-----------------------
+
+Revision B is the 1.06 GHz part laid out afresh from release 1.1's RTL, in release 1.0.1's outline, with the same pins, bump map, function, scan chains and timing constraints. It replaces the ECO layout of release 1.1 as the 1.06 GHz hand-off once its release run gives SIGNOFF PASS, and drops into the same place. ``make GRADE=revb revb-views`` writes its views into ``build/revb/views``, with the same files and names as the list below, and compares every pin of its LEF and its bump map with release 1.0.1's.
+
+It differs from the ECO layout in:
+
+- the netlist, SPEF, GDS and placement, with 1,373 hold cells in place of 4,069 hold buffers and 672 spare cells (below);
+- the clock tree, built afresh, with the clock gates of each lane's row input registers joined one level up the tree: their registers arrive between 12.7 ps after and 11.3 ps before the mean at FF, against up to 17.9 ps after it before the move (the clock tree step's estimate), within the clocks check's bound on port registers;
+- timing inside the block, which is given in the README's targets table and the runs record Release 1.3.
+
+Spare cells
+-----------
+
+The block holds 56 spare cell groups for metal-only changes, on a grid that leaves every placed cell within 25 um of a group. Each group is one row of 12 cells: TIELOx1 and TIEHIx1, two SDFHx1 flip-flops, NAND2x1, NOR2x1, INVx1, INVx2, AOI21x1, OAI21x1, XOR2x1 and BUFx2, all LVT. ``runs/revb_spares.txt`` lists every spare by instance, cell, lower left corner and group, and ``make GRADE=revb spare-list`` writes it from the routed layout.
+
+The gates' inputs are tied to the group's TIEHIx1, and the flip-flops' D, SI and SE to its TIELOx1, so each spare flip-flop holds its state and stays out of shift. Outputs are open. Each spare flip-flop is clocked by ``clk`` from the nearest leaf of a branch without a clock gate. The spares are placed, locked and kept from repair, and the gates, ties and tie nets are set dont_touch in the layout database, which refuses a new connection to them until that is cleared.
+
+A metal-only change uses them as follows:
+
+1. Pick the group nearest the logic to change, and in it the cells that the change needs.
+2. Clear dont_touch on those cells and on the tie net of each input to be used, disconnect the inputs from the tie, and connect them and the outputs to the change's nets. A spare flip-flop's CLK stays on its leaf.
+3. A spare flip-flop that joins the function joins a chain as well: disconnect its SI and SE from the tie, connect SE to the ``scan_en`` tree and SI and its output into the nearest chain of ``clk``, and flush the chains again (``make GRADE=revb checks``).
+4. Route the changed nets again on M2 to M7 with every base layer kept, repair hold and slew on the extraction, and sign off again.
+
 Views
 -----
 

@@ -232,5 +232,32 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - -
      - 0
      - -
+   * - Revision B, first record run (spares as tree sinks, hold margin 7 ps)
+     - aac45b8
+     - whole sign-off, SIGNOFF FAIL on goals (hold +4.97 ps, standard-cell power 29.72 mW)
+     - +65.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,868
+   * - Revision B, record run
+     - ca7bab4
+     - whole sign-off, SIGNOFF PASS, record written
+     - +69.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 26,844
+   * - Revision B, release run (``--release``)
+     - 56b0816
+     - whole sign-off, SIGNOFF PASS, record compared
+     - +69.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 26,844
 
-The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, and Release 1.2.
+The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2 and Release 1.3.

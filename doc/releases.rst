@@ -1,0 +1,244 @@
+Release history
+===============
+
+Granadilla-XR is released as an annotated tag on a commit of this repository. Each release hands off one or more routed layouts of the block, and its figures are those of a whole sign-off run with the release bars on the commit named in its section. The layouts handed off now are compared with the specification in the README's targets table. Power and IR figures are estimates, since the SRAMs have a typical timing view only (runs record Power at the peak).
+
+Clock insertion in the tables below is the late arrival, with 5% derate, at the flip-flop clock pins alone. Skew is the largest between two flip-flops joined by a path, with the clock uncertainty (28 ps setup on ``clk``, 120 ps on ``reg_clk``) and the common-path credit included. Clock gates and macros are left out of both, and the runs record Clock tree of the final layout says where the spread comes from.
+
+Release 1.3
+-----------
+
+Release 1.3 is revision B of the 1.06 GHz layout: release 1.1's function laid out afresh at 0.943 ns in release 1.0.1's outline, with the same pins and bump map (``make GRADE=revb revb``). Its release run gave SIGNOFF PASS on commit 56b0816 (``signoff run signoff/granadilla_revb.toml --release``, 29 passed, record 19 of 19), and revision B replaces the ECO layout of release 1.1 as the 1.06 GHz hand-off. The tag ``v1.3`` is not yet set: DRC coverage of revision B has not reached the 95% goal, and ``make signoff`` from a clean clone has not been run. The runs record Release 1.3 gives every figure and its run.
+
+- The hold repair was cut from 4,069 buffers in 340.3 um2 on the ECO layout to 1,373 cells in 99.3 um2, and their power at the workload peak from 1.110 to 0.257 mW. The router's repair had padded ends that already met the margin, port paths were repaired with chains of buffers where one delay cell would do, and the row input registers were clocked up to 18 ps late. Revision B pads only the ends under the margin, frees the kit's hold delay cells for hold repair alone, repairs on the routes' estimate and after routing rather than on the tree's placement estimate, and joins the row input gates one tree level up.
+- 56 spare cell groups of 12 cells (two SDFHx1, NAND2, NOR2, two inverters, AOI21, OAI21, XOR2, a buffer and two ties) lie within 25 um of every placed cell, listed in ``runs/revb_spares.txt``. The integration notes, section Spare cells, say how a metal-only change uses them.
+- Sign-off figures: setup +69.3 ps at SS (release 1.1: +51.6), hold +7.0 ps at FF (+6.6), 29.17 mW of standard cells at TT (29.72), 103.7 mW as sign-off counts it (104.3), IR 2.14% on VSS (2.16%), 49,134 placed cells (51,701), SLVT 1.92% (2.58%).
+- Release 1.0.1's, the ECO's and the grade's routed DEFs still build byte for byte, each checked by hash where it is built.
+
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``v1.2``, commit f118509. It adds the 1.2 GHz grade, which is release 1.1's RTL and function synthesized, placed and routed afresh for a core clock of 0.833 ns in the same outline, pins and bump map (``make GRADE=1200 grade``). Nothing of the 1.06 GHz part's layouts is changed, and release 1.0.1's routed DEF and the ECO's rebuild byte for byte.
+
+- ``GRADE=1200`` chooses the grade's design description (``eco/design_1200.json``), constraints (``constraints/granadilla_1200_func.sdc`` and ``_shift.sdc``, with ``clk`` at 833 ps and both crossing bounds at 833 ps, and their derivation), flow settings (``flow/grade_1200.tcl``), sign-off configuration (``signoff/granadilla_1200.toml`` with the locked ``signoff/granadilla_1200.limits.toml``) and build folders (``build/grade_1200``). The grade is built by the same rules as release 1.0.1, from release 1.1's patched copy, and has no RTL patch of its own.
+- Every class of path that failed on release 1.1's layout at 0.833 ns (1,114 endpoints, worst -82.5 ps) was closed by the grade's own synthesis and repair at its clock, with SLVT where a path needed it (6.69% of cells, 28% allowed). The grid doubles the M7 straps over the west 38 um, which brought the drop at the grade's power from 2.44% to 2.18%. The south pins are placed from a list of release 1.0.1's DEF, since the pin placer moved them for the grade's netlist.
+- The grade's hold repair placed 3,378 buffers (release 1.0.1: 4,064), most on port paths, 380 between clock-gate branches (831) and 353 into macros (256).
+
+The grade has 50,962 placed standard cells, of which 3,378 are hold buffers and 3,407 SLVT, from 43,740 synthesized.
+
+Its figures are those of the whole sign-off run of commit b4737c3 with the release bars (``signoff run signoff/granadilla_1200.toml --release``), recorded in ``runs/signoff.csv`` under ``granadilla_1200``, and of the runs named in the README's targets table. That run gave SIGNOFF PASS, 29 passed: both modes at SS, TT and FF (setup +43.8 ps at SS on a lane's hash stage, hold +5.4 ps at FF, 1.2 ps below release 1.1's), equivalence with the synthesized netlist and with the RTL, DRC of its draw, LVS, power and IR over the grade's workload peak (2.18% against 2.4%), and 18 of 18 recorded figures. Its own checks pass (``make GRADE=1200 grade-checks``). The grade's LEF has the size and all 1,170 pins of release 1.0.1's, and its bump map is release 1.0.1's byte for byte (``make GRADE=1200 grade-views``, passed in a clean clone). Its power figures use the grade's macro figures, which are the specification's scaled by 0.943 / 0.833 (specification, section Speed grades). The commits between b4737c3 and the tag change documents and run records only. The record is the runs record Release 1.2.
+
+.. list-table:: Clock figures of the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 30 18 30 22
+
+   * - Figure
+     - Goal
+     - Grade
+     - Run
+   * - Clock insertion at the flip-flops, ``clk``
+     - (balanced by the chip)
+     - 239 to 272 ps at SS, 158 to 179 ps at FF
+     - ``make GRADE=1200 grade-checks``
+   * - Flip-flop skew, ``clk``, setup and hold
+     - (within slack)
+     - 75 and -53 ps at SS, 59 and -37 ps at FF
+     - ``make GRADE=1200 grade-checks``
+   * - Clock insertion at the flip-flops, ``reg_clk``
+     - (balanced by the chip)
+     - 118 to 123 ps at SS, 74 to 79 ps at FF
+     - ``make GRADE=1200 grade-checks``
+   * - Flip-flop skew, ``reg_clk``, setup and hold
+     - (within slack)
+     - 136 and -23 ps at SS, 131 and -18 ps at FF
+     - ``make GRADE=1200 grade-checks``
+   * - Macro clock lead on the registers
+     - about 40 ps
+     - 50 to 78 ps at SS, 28 to 50 ps at FF
+     - clock tree step report
+
+The following were recorded after the tag, on the same layouts:
+
+- DRC of the grade's layout has judged 548 of the die's 570 windows (96.1%, 95% asked for), clean, over the whole run's draw and 44 further draws (commit 531e81e). The 16 windows of the empty keep-out are not counted, since their files hold no wiring and cannot be placed. Six others were reached by no judged draw: (6,3) and (23,12) wholly over a macro, (21,12), (12,18) and (1,0) partly over one, and (21,17) west of the keep-out (runs record Release 1.2, section DRC coverage).
+- CI runs in four chains side by side, and the flow's checksum files are per make process (commit 30bb25e). Release 1.0.1's and the ECO's routed DEFs rebuild byte for byte with it, and the grade's flow finds nothing to rebuild. Makes side by side in one checkout, such as ``make eco-signoff`` beside ``make views`` in release 1.1's clean clone, had removed each other's stage checksum files. With four makes side by side, five times, 10 of 20 failed before the change and 0 of 20 after.
+- ``make ci`` took 5 minutes in a clean clone on an otherwise idle machine, and 11 beside four DRC draws (runs record Release 1.2, section CI).
+- In a clean clone of d4f3a13 (the release state with documents after it) with ``build/`` empty, ``make signoff`` rebuilt all three routed DEFs byte for byte and signed off each (SIGNOFF PASS: release 1.0.1 28 passed, the ECO 29, the grade 28, each record 18 of 18), and every set of own checks passed. It took 135 minutes beside four to five DRC draws and a CI run on the same 15 cores. ``make views`` and ``make GRADE=1200 grade-views`` passed there (runs record Release 1.2, section From a clean clone).
+- That clone lay outside the project's folder, so the lock check had no locked copy to compare and gave N/A in all three runs. A second clone of the same commit beside the locked copy passed the lock check of all three configurations, and the release run of b4737c3 judged it too.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``, commit 6c2616f. It adds ``CONTROL.GUARD``. With g from 1 to 7, a build is broadcast only if the merged estimate plus its 2^-(g+2) share is below every threshold, so that software can keep a margin of one standard error or more (interface, section Decision). The change was made as a functional ECO on the routed layout of release 1.0.1, so that layout, timing and sign-off carry over. It added 527 cells and removed 150, and moved or resized none.
+
+- ``eco/broadcast_guard.patch`` holds the RTL, testbench, reference model and model test changes. ``make eco-source`` applies it to a copy in ``build/eco/src``, described by ``eco/design.json``. ``rtl/``, ``tb/``, ``design.json``, ``signoff/granadilla.toml`` and the flow scripts that build release 1.0.1's layout are unchanged, and the view rules take the layout and design description as variables.
+- ``make eco`` checks that the base routed DEF is release 1.0.1's (sha256 91c80d2c...), synthesizes the copy with the project's settings, finds the changed cones (``flow/eco_cones.py``), and runs ``flow/eco.tcl``. Its steps are the patch, placement beside the logic with every base cell locked, scan stitch, repair of the new logic, fill, incremental routing, and then the flow's finishing step and GDS.
+- ``signoff/granadilla_eco.toml`` is the ECO's sign-off configuration, with the specification's limits, a ``[frozen]`` table against release 1.0.1's DEF (``signoff/granadilla_eco.frozen.toml``, written by ``make eco-frozen``) and goals of its own (no cell moved, at most 700 cells added).
+
+The ECO layout has 51,701 placed standard cells without taps and fill, from 43,424 synthesized, against the specification's estimate of about 50,000.
+
+Its figures are those of the whole sign-off run of the ECO configuration with the release bars (``signoff run signoff/granadilla_eco.toml --release``) on commit ac0cc94, recorded in ``runs/signoff.csv`` under ``granadilla_eco``. That run gave SIGNOFF PASS: both modes at SS, TT and FF, frozen against release 1.0.1's DEF (no base cell moved, with ``cells_moved`` 0, ``cells_resized`` 0 and the 150 replaced cells named), equivalence with the resynthesized patched RTL and with the patched RTL, DRC, LVS, power and IR over the peak window, and 18 of 18 recorded figures. Every window whose geometry the ECO changed was judged clean by a sign-off DRC draw. The project's own checks (``make eco-checks``) passed on the ECO layout. Worst setup moved from 63.3 to 51.6 ps, on the new compare, and worst hold from 8.1 to 6.6 ps at FF, on a scan hop into a new flip-flop. The record is the runs record Release 1.1.
+
+.. list-table:: Clock figures of the ECO layout
+   :header-rows: 1
+   :widths: 30 18 30 22
+
+   * - Figure
+     - Goal
+     - ECO layout
+     - Run
+   * - Clock insertion at the flip-flops, ``clk``
+     - (balanced by the chip)
+     - 232 to 275 ps at SS, 145 to 176 ps at FF
+     - ``make eco-checks``
+   * - Flip-flop skew, ``clk``, setup and hold
+     - (within slack)
+     - 89 and -68 ps at SS, 68 and -46 ps at FF
+     - ``make eco-checks``
+   * - Clock insertion at the flip-flops, ``reg_clk``
+     - (balanced by the chip)
+     - 114 to 119 ps at SS, 70 to 75 ps at FF
+     - ``make eco-checks``
+   * - Flip-flop skew, ``reg_clk``, setup and hold
+     - (within slack)
+     - 137 and -23 ps at SS, 131 and -18 ps at FF
+     - ``make eco-checks``
+   * - Macro clock lead on the registers
+     - about 40 ps
+     - 33 to 86 ps at SS, 16 to 48 ps at FF (tree unchanged)
+     - clock tree step report, 7a3dafd
+
+In a clean clone of da4116a with ``build/`` empty, ``make signoff`` rebuilt both routed DEFs byte for byte and signed off both: release 1.0.1 SIGNOFF PASS (28 passed) and the ECO layout SIGNOFF PASS (29 passed, frozen judged), each with 18 of 18 recorded figures and its own checks passed, every figure equal to those of the release. It took 56 minutes on an otherwise idle machine. ``make views`` in another clean clone passed in 11 minutes, with views byte for byte those of the working tree (runs record Release 1.1, section From a clean clone).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the commit tagged ``v1.0.1``, commit b79f9dc. It keeps the layout, RTL and limits of release 1.0 and corrects what the hand-off said:
+
+- Power and static drop are judged over the peak window of the workload run, the run that draws the most of those measured, and the power is given by group in both accountings (runs record Power at the peak).
+- The DRC windows that the sign-off command checked are recorded, with further draws (runs record DRC coverage).
+- Clock figures are taken over the flip-flops alone, with the clock gate checks and the macros' lead beside them.
+- Liberty of the shift mode is handed off at SS, TT and FF, and the activity of the scatter peak beside the workload's.
+
+Its figures are those of the whole sign-off run of commit 2652c86 with the release bars, recorded in ``runs/signoff.csv`` under ``granadilla``. The commits after 2652c86 change documents and run records only. ``make signoff`` in a clean clone of the tagged commit, with no ``build/``, rebuilds the block from committed files and gives SIGNOFF PASS with the recorded figures, and ``make views`` then writes and reads back the hand-off views. The runs record Release 1.0.1 gives the times and results.
+
+DRC coverage was reached after the tag, on the same layout: 548 of the die's 570 windows (96.1%, above the 95% asked for) over the sign-off run's draw and 63 further draws, 64 in all, every one clean (commit af54f91). The 16 windows of the empty keep-out are not counted, since the files that the command cuts there hold no wiring and cannot be placed. Six other windows, three of them wholly over macros, were reached by no judged draw (runs record DRC coverage).
+
+Release 1.0.1's layout has 51,324 placed standard cells without taps and fill, of which 4,064 are hold buffers and 134 sit on scan-input nets (runs record Scan-input hold and port pins), from 43,385 synthesized.
+
+.. list-table:: Figures of release 1.0.1
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - Target
+     - Specification
+     - Release 1.0.1
+     - Run
+   * - Core clock, setup at SS with 5% OCV, func
+     - 0.943 ns, slack >= 0
+     - +63.3 ps
+     - sign-off, 2652c86
+   * - Setup at SS, shift (10 ns)
+     - slack >= 0
+     - +783 ps
+     - sign-off, 2652c86
+   * - Hold at FF, func and shift
+     - slack >= 0
+     - +8.1 ps and +8.1 ps
+     - sign-off, 2652c86
+   * - Scatter throughput
+     - >= 2.5 rows a cycle
+     - 3.017
+     - sign-off bench, ``+test=scatter``
+   * - Broadcast throughput
+     - 1.0 row a cycle on every port
+     - 1.000
+     - sign-off bench, ``+test=broadcast``
+   * - Scatter latency
+     - <= 10 cycles
+     - 6
+     - sign-off bench, ``+test=latency``
+   * - Peak power at TT, as the specification accounts it (cells plus 26.4 mW of macros at full rate)
+     - (the block's budget)
+     - 56.6 mW, over the scatter peak (30.2 mW of cells)
+     - ``make power-runs``, 948af9c
+   * - Power at TT as sign-off counts it (macros counted twice)
+     - (basis of the drop)
+     - 104.3 mW
+     - sign-off, 2652c86
+   * - Static IR drop at peak (3% at 1.25 times peak)
+     - <= 2.4%
+     - 2.16% VSS, 1.81% VDD
+     - sign-off, 2652c86
+   * - SLVT share
+     - <= 28% of cells
+     - 2.38%
+     - ``make checks``
+   * - Die area (frozen outline)
+     - <= 54,096 um2
+     - 54,096 um2 (294 x 184 um, 1.60 to 1)
+     - sign-off goal
+   * - Utilization, cells and macros over the core less the keep-out
+     - 53%
+     - 52.84%
+     - ``make checks``
+   * - Signal layers
+     - M1 to M7, M8 and M9 power
+     - M2 to M7
+     - sign-off routing
+   * - Pins
+     - lanes west, engines east below the keep-out (35 um each), register and test south
+     - as specified, spread in order of bit on M4 and M6
+     - ``make views``
+   * - Scan chains
+     - 16 on clk within 1%, chain 16 no longer
+     - 766 to 767, chain 16 of 609
+     - ``make checks``
+   * - Clock insertion at the flip-flops, ``clk``
+     - (balanced by the chip)
+     - 232 to 275 ps at SS, 144 to 176 ps at FF
+     - ``make checks``
+   * - Flip-flop skew, ``clk``, setup and hold
+     - (within slack)
+     - 89 and -68 ps at SS, 68 and -46 ps at FF
+     - ``make checks``
+   * - Clock insertion at the flip-flops, ``reg_clk``
+     - (balanced by the chip)
+     - 114 to 118 ps at SS, 70 to 75 ps at FF
+     - ``make checks``
+   * - Flip-flop skew, ``reg_clk``, setup and hold
+     - (within slack)
+     - 137 and -22 ps at SS, 131 and -18 ps at FF
+     - ``make checks``
+   * - Clock gate enable checks, worst
+     - slack >= 0
+     - ``clk`` 62.2 ps setup at SS, 50.8 ps hold at FF
+     - ``make checks``
+   * - Macro clock lead on the registers
+     - about 40 ps
+     - 33 to 86 ps at SS, 16 to 48 ps at FF
+     - clock tree step report, 7a3dafd
+   * - DRC
+     - none beyond a stock block
+     - 0 in 548 of 570 windows (96.1%)
+     - sign-off drc and ``make drc-coverage``, af54f91
+   * - LVS, router violations
+     - clean, 0
+     - clean, 0
+     - sign-off, 2652c86
+   * - Timing models
+     - (hand-off)
+     - func and shift at SS, TT and FF, read back
+     - ``make views``
+   * - Coverage
+     - 90% lines and branches
+     - 98.5% and 97.1%
+     - sign-off, 2652c86
+   * - Mutants
+     - 85% and 70%
+     - 96.7% and 90%
+     - sign-off, 2652c86
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged ``v1.0``, commit dacbd43. Its layout and figures are those of the whole sign-off run of commit 7a3dafd (runs record Third whole sign-off), with power averaged over the whole workload run (96.7 mW as sign-off counts it). The commits between 7a3dafd and the tag change documents, run records, tool notes and the scan script, whose rewrite leaves the routed DEF the same byte for byte. ``make signoff`` in a clean clone of the tagged commit, with no ``build/``, rebuilds the block from committed files and gives SIGNOFF PASS with every figure of that run, compared with those recorded then. ``make views`` then writes the hand-off views. The runs record Release 1.0 from a clean clone gives the times and results, and the commits after the tag add run records alone.
