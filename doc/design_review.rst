@@ -199,10 +199,10 @@ The cases below concern revision B of the 1.06 GHz layout, release 1.1's functio
      - Revision B's hold repair pads only the ends under its margin (the router hook in ``tools/``). None is made on the tree's placement estimate, one on the routes' estimate to 5 ps less the 90th percentile of that estimate's pessimism, and the rest after routing in up to three rounds on the extraction.
      - ``make GRADE=revb revb-hold-classes``: hold cells by class and cell type beside release 1.0.1's and the grade's, failing above half of release 1.0.1's area; ``make hold-causes`` (estimate against extraction by class).
    * - 2
-     - Hold cut too far: the routed repair aims at the flow's extraction, which differs from sign-off's by a few tenths of a ps at FF, so a flow margin of 5 ps can end just under sign-off's 5 ps goal. A repair on the routes' estimate at -1 ps leaves the ends that the extraction reads worse to the rounds after routing.
-     - Medium
-     - Revision B's repair margin after routing is 7 ps, 2 ps above the goal, and the rounds after routing stop only when the extraction meets it.
-     - The ``hold_slack_ns`` goal of revision B's sign-off (at least 5 ps at FF in both modes).
+     - Hold cut too far. The routed repair aims at the flow's extraction and at port budgets counted from the register that the session picked before any wire was read. The first revision B layout met the flow's 7 ps margin and read +4.97 ps at sign-off on a register into a queue SRAM, and a trial layout met 9 ps in the flow while 61 row input ends missed by up to 2.1 ps at sign-off.
+     - High
+     - The routed repair aims at 9 ps, 4 ps above the sign-off goal, and the routing and final stages read the constraints again after each extraction, so that the port budgets count from the register that the extraction puts at the mean, as sign-off's does.
+     - The ``hold_slack_ns`` goal of revision B's sign-off (at least 5 ps at FF in both modes), met at +7.0 ps in the release run of 56b0816.
    * - 3
      - The row input registers of each lane (the head and tail slices behind two clock gates) sit at the west edge, far from the root, and the tree clocked them 2 to 17 ps after the mean at FF on its estimate. Every row bit then needed hold delay. Clocking them earlier moves them away from the mean against the clocks check's bound on port registers (5% of the period), and the registers they feed lose the same amount of hold.
      - Medium
@@ -211,8 +211,8 @@ The cases below concern revision B of the 1.06 GHz layout, release 1.1's functio
    * - 4
      - Spare flip-flops left out of the chains break the own scan checks, which count every scan flip-flop, and a dont_touch spare flip-flop stops the tree builder. A spare whose SI is tied has no timing path, which stopped the scan-hold report. Spare gates with tied inputs can be removed or resized by repair, and the sign-off command's equivalence and structure checks see registers that the synthesized netlist lacks.
      - Medium
-     - Spares are placed after the incremental global placement and locked, gates and ties kept dont_touch, flip-flops on ``clk`` and free. The stitch, the tree's ordering, the scan-hold report and the own checks leave out cells of the spare prefix, and say how many they left out.
-     - Revision B's sign-off (``equiv``, ``structure``, ``crossings``, ``clocks``), ``make GRADE=revb checks`` (scan shift of 17 chains, targets), ``make GRADE=revb spare-reach`` (every placed cell within 25 um of a group) and ``spare-list`` (every group complete), each seen to fail on a bad input.
+     - Spares are placed after the incremental global placement and locked, gates and ties kept dont_touch, flip-flops free. The stitch, the tree's ordering, the scan-hold report, the activity files and the own checks leave out cells of the spare prefix, and say how many they left out. As sinks of the tree the 112 spare flip-flops drew ten leaves of their own and 2,200 um of clock wire, and the standard-cell power goal failed at 29.72 mW. They are now hung on the nearest leaf of a free branch once the tree is built.
+     - Revision B's sign-off (``equiv``, ``structure``, ``crossings``, ``clocks``, the power goal), ``make GRADE=revb checks`` (scan shift of 17 chains, targets), ``make GRADE=revb spare-reach`` (every placed cell within 25 um of a group) and ``spare-list`` (every group complete), each seen to fail on a bad input.
    * - 5
      - Revision B's settings and procedures are shared with release 1.0.1's, the ECO's and the grade's flows, so a default that changed would move an earlier layout that is handed off or signed off.
      - High

@@ -397,6 +397,11 @@ Views
 
 ``make GRADE=revb revb-views`` (20 minutes 34 seconds, beside the release run and DRC draws) wrote the views into ``build/revb/views`` and passed: the LEF's size and all 1,170 pins equal to release 1.0.1's (``tests/cases/lef_pin_moved.sed`` refused as it must), the bump map equal to release 1.0.1's byte for byte, the Liberty of both modes at SS, TT and FF with 1,168 pins each, the standalone SDC of both modes at the three corners read back clean, and both activity files read back with every pin annotated (58,115 nets). The activity script leaves out spare flip-flops, whose outputs are open.
 
+CI
+--
+
+``make ci`` gained a fifth chain for revision B: synthesis and both modes' constraints, the flow through the stitch with the floorplan check, equivalence of the stitched netlist (eqcheck exit 0 after 52 s) and the early run. ``.ci/run`` with no HOME in a clean clone of 054e430, under ``/var/cache`` (so the lock check read N/A), passed in 8 minutes 29 seconds beside three DRC draws, with all five chains passed.
+
 Not run
 -------
 
