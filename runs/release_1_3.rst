@@ -377,21 +377,9 @@ In shift the core clock's register paths are timed at 10 ns. The flow's extracti
 DRC coverage
 ------------
 
-The whole run's drc check judges a draw of about 114 of the die's 570 windows (30 by 19), and each further draw (``make revb-drc-seed-N``, its own folder under ``build/signoff``) judges another. The seeds are the grade's list in its order (``REVB_DRC_SEEDS``), since a seed draws nearly the same windows on every layout of this outline. In this record's session 4 further draws were judged on the final DEF, three at a time on four threads each beside the other runs, each in 17 to 25 minutes: seeds 30, 270, 22, 341. Every draw passed, with 0 violations in the rules that sign-off judges.
+The whole run's drc check judges a draw of 114 of the die's 570 windows (30 by 19), and each further draw (``make revb-drc-seed-N``, its own folder under ``build/signoff``) judges another. The seeds are the grade's list in its order (``REVB_DRC_SEEDS``), since a seed draws nearly the same windows on every layout of this outline. Twenty further draws were judged on the final DEF and passed, three or four at a time on four threads each beside the other runs, each in 17 to 25 minutes: seeds 30, 270, 22, 341, 6, 136, 10, 210, 4, 163, 19, 124, 232, 23, 44, 396, 18, 129, 120, 14. ``make revb-drc-coverage`` then counted 490 of 570 windows (86.0%) over the whole run's draw and these draws, all clean, short of the 95% goal (the first five draws added 71, 47, 34, 23 and then fewer new windows each).
 
-.. code-block:: text
-
-   whole_run: drc pass, 0 violations, 189608 stock markers; 114 window files on 114 tiles, 0 without wiring, 114 new, 114 of 570 so far; the deck ran on 114 of the die's 570 windows; --seed draws others
-   seed30: drc pass, 0 violations, 192290 stock markers; 114 window files on 113 tiles, 1 without wiring, 71 new, 185 of 570 so far; the deck ran on 114 of the die's 570 windows; --seed draws others
-   seed270: drc pass, 0 violations, 201293 stock markers; 114 window files on 114 tiles, 0 without wiring, 47 new, 232 of 570 so far; the deck ran on 114 of the die's 570 windows; --seed draws others
-   seed22: drc pass, 0 violations, 202910 stock markers; 114 window files on 113 tiles, 1 without wiring, 34 new, 266 of 570 so far; the deck ran on 114 of the die's 570 windows; --seed draws others
-   seed341: drc pass, 0 violations, 185955 stock markers; 114 window files on 114 tiles, 0 without wiring, 23 new, 289 of 570 so far; the deck ran on 114 of the die's 570 windows; --seed draws others
-   windows checked (30 x 19, north at the top):
-   markers in rules that stock blocks break too, over all windows checked: 491773 in 14 rules
-   FAIL drc coverage 50.7% (289 of 570 windows, goal 95%), 0 runs not passed
-
-``make revb-drc-coverage`` counts 289 of 570 windows (50.7%) over the whole run's draw and these draws, short of the 95% goal. The remaining seeds of the list were not run in this session. ``make revb-drc-windows`` writes the windows of each judged draw, kept in ``runs/revb_drc_windows.txt``.
-
+Eight more draws (seeds 410, 338, 29, 45, 365, 366, 37, 391) passed after that count and were not counted. The build disk then filled, and the draws started after 12:48 failed for that reason (exit 1 or 2), among them second runs of seeds 365, 410, 18 and 278 started by two runners that overlapped, which emptied those seeds' folders before they failed. Those folders must be drawn again before coverage is counted. ``runs/revb_drc_windows.txt`` lists the windows of the whole run and the first four draws only, as ``make revb-drc-windows`` wrote it early in the session.
 Views
 -----
 
@@ -405,7 +393,7 @@ CI
 Not run
 -------
 
-- DRC coverage stands at 289 of 570 windows (50.7%), short of the 95% goal (section DRC coverage).
+- DRC coverage stands at 490 of 570 windows (86.0%), short of the 95% goal (section DRC coverage).
 - ``make signoff`` and ``make views`` from a clean clone with ``build/`` empty were not run for this release, so the rebuild of all four layouts from committed files is not shown yet. Release 1.0.1's, the ECO's and the grade's DEFs were rebuilt byte for byte in this working tree after the last script change (section Source and build).
 - The annotated tag ``v1.3`` is not set, since the two items above are open.
 - Flat timing of a chip with revision B inside, glitch power and leakage at SS were not measured.
