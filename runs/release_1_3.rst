@@ -325,7 +325,7 @@ Power by group at TT over the workload peak (cycles 800 to 1,800), as sign-off c
      - 1.640
      - 1.648
 
-From the per-instance table, hold cells fell from 1.110 to 0.257 mW. The 112 spare flip-flops draw 0.150 mW, about as much as the 0.149 mW they drew as sinks in the first layout, and the other 560 spares nothing measurable. What the move to free leaves saved was the tree's own power: clock buffers draw 4.97 mW, against 5.40 mW in the first layout and 4.86 mW on release 1.1, where no spare had a clock. The design's flip-flops draw 12.29 mW against 12.21, with the same 12,879 registers, which was not traced further.
+From the per-instance table, hold cells fell from 1.110 to 0.257 mW. The 112 spare flip-flops draw 0.150 mW, about as much as the 0.149 mW they drew as sinks in the first layout, and the other 560 spares nothing measurable. What the move to free leaves saved was the tree's own power: clock buffers draw 4.97 mW, against 5.40 mW in the first layout and 4.86 mW on release 1.1, where no spare had a clock. The design's flip-flops draw 12.29 mW against 12.21, with the same 12,879 registers. Instance by instance against the per-instance table of release 1.1's ECO layout from the clean clone run of 7681551 (section From a clean clone), read by a scratch script that is not kept, their internal power differs by -0.008 mW and their switching power, which sign-off puts on the flip-flop that drives a net, by +0.086 mW. The difference is therefore the load on the flip-flops' output nets in revision B's placement, not their clocks. Over half of it is on the partition stage's ``pair_word`` registers (+0.047 mW on 1,024 flip-flops), which hold a partition buffer's 256-bit read word and feed the choice of its half for the engine output, and the lane buffers' entries, the partition head rows, the output rows and the partition write rows add 0.010 to 0.014 mW each. Synthesis and repair gave 12,501 SDFHx1, 300 SDFHx2, 12 SDFHx3 and 66 SDFHx4 against 12,477, 325, 24 and 53.
 
 Other figures of the release run: 43,424 synthesized cells (as release 1.1), 49,134 placed cells without fill, decap and taps (51,701; the goal's bound 50,700), utilization 51.06% as sign-off counts it, 8,324 um2 of cells, 590,016 um of wire on M2 to M7 and 0 router violations, IR 2.14% (15.0 mV) on VSS at lane 3's sketch macro and 1.79% (12.5 mV) on VDD (release 1.1: 2.16% and 1.81%), clock skew 65.1 ps, port skew 33.2 ps (bound 47.15 ps), clock slew 56.6 ps at TT (limit 60), lines 98.6% and branches 97.2%, mutants 96.7% and 90%. Equivalence of the routed netlist with the synthesized one was proved for all 12,879 registers, 561 outputs and 2,712 macro inputs. The RTL comparison proved 12,610 of 12,860 registers' next states, and the rest rest on 64 random runs of 20,000 cycles, as on the earlier layouts. The drc check judged its default draw, clean.
 
@@ -377,9 +377,13 @@ In shift the core clock's register paths are timed at 10 ns. The flow's extracti
 DRC coverage
 ------------
 
-The whole run's drc check judges a draw of 114 of the die's 570 windows (30 by 19), and each further draw (``make revb-drc-seed-N``, its own folder under ``build/signoff``) judges another. The seeds are the grade's list in its order (``REVB_DRC_SEEDS``), since a seed draws nearly the same windows on every layout of this outline. Twenty further draws were judged on the final DEF and passed, three or four at a time on four threads each beside the other runs, each in 17 to 25 minutes: seeds 30, 270, 22, 341, 6, 136, 10, 210, 4, 163, 19, 124, 232, 23, 44, 396, 18, 129, 120, 14. ``make revb-drc-coverage`` then counted 490 of 570 windows (86.0%) over the whole run's draw and these draws, all clean, short of the 95% goal (the first five draws added 71, 47, 34, 23 and then fewer new windows each).
+The whole run's drc check judges a draw of 114 of the die's 570 windows (30 by 19), and each further draw (``make revb-drc-seed-N``, its own folder under ``build/signoff``) judges another. Forty further draws were judged on the final DEF, each clean (0 violations), on four threads each, two to four side by side beside the other runs, in 15 to 27 minutes each. ``make revb-drc-coverage`` on commit eebb7db counted 542 of 570 windows (95.1%, goal 95%) over the whole run's draw and these draws, all passed (PASS). The seeds are ``REVB_DRC_SEEDS`` in ``flow/revb.mk``, in the order counted:
 
-Eight more draws (seeds 410, 338, 29, 45, 365, 366, 37, 391) passed after that count and were not counted. The build disk then filled, and the draws started after 12:48 failed for that reason (exit 1 or 2), among them second runs of seeds 365, 410, 18 and 278 started by two runners that overlapped, which emptied those seeds' folders before they failed. Those folders must be drawn again before coverage is counted. ``runs/revb_drc_windows.txt`` lists the windows of the whole run and the first four draws only, as ``make revb-drc-windows`` wrote it early in the session.
+- 28 seeds of the grade's list, since a seed draws nearly the same windows on every layout of this outline: the 20 counted at 490 windows (86.0%) in the earlier count and the eight that passed after it. The earlier note that the folders of seeds 365, 410 and 18 had been emptied by overlapping runs was wrong: each holds the window files and the report of one whole run, passed, from before the build disk filled. The folders of seeds 32, 278, 424 and 432 held an empty report or none, from the runs that failed when the disk filled, and were removed; 424 was drawn again, the other three were not, since other seeds added more. These 28 brought 504 windows (88.4%); the first five added 71, 47, 34, 23 and 23 windows and the last ten 1 to 8 each.
+- 12 seeds chosen from revision B's own screened lists: ``make revb-drc-screen`` cut the windows of 60 seeds on revision B's layout and stopped each run before its deck ran, so screens judge nothing (``checks/drc_screen.sh``, about a minute a seed). The seeds screened were those of the grade's list not yet drawn here and those whose windows, as screened on the grade's layout or drawn on release 1.0.1's, would add at least three windows. A screened seed's windows on revision B differ from the grade's in about 10 of 114 (seeds 30 to 6: 102 to 107 of 113 or 114 the same). ``make revb-drc-pick`` then chose, one at a time, the seed that adds most to the judged draws: 235, 35, 334, 447, 492, 411, 424, 152, 5, 74, 331 and 418 added 5, 4, 4, 4, 4, 3, 3, 3, 2, 2, 2 and 2 windows.
+
+Not reached: the 16 windows of the empty keep-out (columns 26 to 29, rows 15 to 18, counting from the south-west), where the window files that the command cuts hold no wiring, only a cell from beside the keep-out, so they cannot be placed (20 such files over all draws, none counted), and 12 others: (6, 3) and (23, 12), wholly over a lane queue's and a partition buffer's SRAM; (4, 8), (4, 14), (10, 18) and (12, 18), 73% to 92% over lane queue SRAMs; and (14, 15), (15, 16), (16, 15), (17, 15), (25, 16) and (25, 18), standard-cell area of the north rows, the last two beside the keep-out. The macro shares are from the final DEF's macro placements and their LEF sizes (a scratch script, not kept). The markers in the 14 rule classes that stock blocks break and sign-off does not judge number 897,328 over all windows checked. ``runs/revb_drc_windows.txt`` (``make revb-drc-windows``) holds the windows of every counted draw.
+
 Views
 -----
 
@@ -393,11 +397,9 @@ CI
 Not run
 -------
 
-- DRC coverage stands at 490 of 570 windows (86.0%), short of the 95% goal (section DRC coverage).
 - ``make signoff`` and ``make views`` from a clean clone with ``build/`` empty were not run for this release, so the rebuild of all four layouts from committed files is not shown yet. Release 1.0.1's, the ECO's and the grade's DEFs were rebuilt byte for byte in this working tree after the last script change (section Source and build).
 - The annotated tag ``v1.3`` is not set, since the two items above are open.
 - Flat timing of a chip with revision B inside, glitch power and leakage at SS were not measured.
 - The SLVT share was held by swapping SLVT cells back to LVT on the routes' estimate. The router's own power recovery (T7, T8) was tried and dropped; a per-cell Vt swap after routing was not tried.
 - The trials T1 to T12 ran in folders outside the project with settings files that were not kept. Their settings are described in the fixes table, and the final settings are ``flow/revb.tcl``.
-- Why the design's flip-flops draw 0.08 mW more than on release 1.1 was not traced.
 - The spares are 1.37% of the placed cells, above the 1% that was aimed at (section Spare cells).

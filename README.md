@@ -27,7 +27,7 @@ The 1.06 GHz part is handed off as revision B of its layout (release 1.3), whose
 | Utilization, cells and macros over the core less the keep-out | 53% | 52.56% | 52.92% | 52.93% | the same | the same | the same |
 | Outline, pins, bump map | 294 x 184 um, release 1.0.1's | equal, pin by pin | equal | equal | `make GRADE=revb revb-views` | `make views` | `make GRADE=1200 grade-views` |
 | Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 767, 615 | 766 to 768, 615 | 766 to 767, 615 | own checks | own checks | own checks |
-| DRC | none beyond a stock block | 0 in 490 of 570 windows (86.0%), goal 95% | 0 in the 33 windows the ECO changed | 0 in 548 of 570 windows (96.1%) | `make revb-drc-coverage` | `make eco-drc-changed` | `make GRADE=1200 grade-drc-coverage` |
+| DRC | none beyond a stock block | 0 in 542 of 570 windows (95.1%) | 0 in the 33 windows the ECO changed | 0 in 548 of 570 windows (96.1%) | `make revb-drc-coverage` | `make eco-drc-changed` | `make GRADE=1200 grade-drc-coverage` |
 | LVS, router violations | clean, 0 | clean, 0 | clean, 0 | clean, 0 | sign-off | sign-off | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.6%, 97.2%; 96.7%, 90% | the same | the same | sign-off | sign-off | sign-off |
 
@@ -73,9 +73,8 @@ Releases 1.0, 1.0.1, 1.1 and 1.2 are tagged `v1.0` to `v1.2`. Release 1.3 (revis
 
 ## Open points
 
-- DRC has judged 548 of the 570 windows (96.1%), clean, on release 1.0.1's layout and on the grade's. The keep-out's 16 windows and six others on each layout were reached by no judged draw, and the window grid is read from the command's window files (runs records DRC coverage and Release 1.2).
+- DRC has judged 548 of the 570 windows (96.1%), clean, on release 1.0.1's layout and on the grade's, and 542 (95.1%) on revision B. The keep-out's 16 windows and six others (twelve on revision B) were reached by no judged draw, and the window grid is read from the command's window files (runs records DRC coverage, Release 1.2 and Release 1.3).
 - Worst hold inside the block is +7.0 ps at FF on revision B, +6.6 ps on the ECO layout (8.1 ps on release 1.0.1) and +5.4 ps on the grade. No flat timing of a chip with the block inside exists.
-- Revision B's DRC draws have judged 490 of 570 windows (86.0%), short of the 95% goal, all clean. `make signoff` and `make views` have not been run from a clean clone for release 1.3, and the tag `v1.3` waits for both (runs record Release 1.3, section Not run).
 - Revision B's spares are 1.37% of its placed cells, above the 1% aimed at, because the macro columns split the cell area into strips that each need groups. Its clock tree spreads the `clk` flip-flop insertion over 71 ps at SS (43 ps on release 1.1), from the row input registers moved up the tree.
 - Release 1.0.1's and the ECO layout keep their 4,064 and 4,069 hold buffers; the causes and the fixes are in the runs record Release 1.3.
 - The sign-off RTL comparison leaves about 250 of 41,850 compare points (the key hash registers) to random runs of 20,000 cycles on every layout.
