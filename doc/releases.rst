@@ -8,12 +8,14 @@ Clock insertion in the tables below is the late arrival, with 5% derate, at the 
 Release 1.3
 -----------
 
-Release 1.3 is revision B of the 1.06 GHz layout: release 1.1's function laid out afresh at 0.943 ns in release 1.0.1's outline, with the same pins and bump map (``make GRADE=revb revb``). Its release run gave SIGNOFF PASS on commit 56b0816 (``signoff run signoff/granadilla_revb.toml --release``, 29 passed, record 19 of 19), and revision B replaces the ECO layout of release 1.1 as the 1.06 GHz hand-off. The tag ``v1.3`` is not yet set: DRC coverage of revision B has not reached the 95% goal, and ``make signoff`` from a clean clone has not been run. The runs record Release 1.3 gives every figure and its run.
+Release 1.3 is revision B of the 1.06 GHz layout: release 1.1's function laid out afresh at 0.943 ns in release 1.0.1's outline, with the same pins and bump map (``make GRADE=revb revb``). Release 1.3 is the commit tagged ``v1.3``. Its release run gave SIGNOFF PASS on commit 56b0816 (``signoff run signoff/granadilla_revb.toml --release``, 29 passed, record 19 of 19), and revision B replaces the ECO layout of release 1.1 as the 1.06 GHz hand-off. The commits between 56b0816 and the tag change documents, run records and the targets of revision B's further DRC draws only. The runs record Release 1.3 gives every figure and its run.
 
 - The hold repair was cut from 4,069 buffers in 340.3 um2 on the ECO layout to 1,373 cells in 99.3 um2, and their power at the workload peak from 1.110 to 0.257 mW. The router's repair had padded ends that already met the margin, port paths were repaired with chains of buffers where one delay cell would do, and the row input registers were clocked up to 18 ps late. Revision B pads only the ends under the margin, frees the kit's hold delay cells for hold repair alone, repairs on the routes' estimate and after routing rather than on the tree's placement estimate, and joins the row input gates one tree level up.
 - 56 spare cell groups of 12 cells (two SDFHx1, NAND2, NOR2, two inverters, AOI21, OAI21, XOR2, a buffer and two ties) lie within 25 um of every placed cell, listed in ``runs/revb_spares.txt``. The integration notes, section Spare cells, say how a metal-only change uses them.
 - Sign-off figures: setup +69.3 ps at SS (release 1.1: +51.6), hold +7.0 ps at FF (+6.6), 29.17 mW of standard cells at TT (29.72), 103.7 mW as sign-off counts it (104.3), IR 2.14% on VSS (2.16%), 49,134 placed cells (51,701), SLVT 1.92% (2.58%).
 - Release 1.0.1's, the ECO's and the grade's routed DEFs still build byte for byte, each checked by hash where it is built.
+- DRC coverage of revision B: 542 of the die's 570 windows (95.1%) over the release run's draw and 40 further draws, every one clean. The 16 windows of the empty keep-out and 12 others, 6 of them wholly or mostly over SRAMs, were reached by no judged draw (runs record Release 1.3, section DRC coverage).
+- In a clean clone of 7681551 with ``build/`` empty, ``make signoff`` rebuilt all four routed DEFs byte for byte and signed off each (SIGNOFF PASS: release 1.0.1 29 passed, the ECO 30, the grade 29, revision B 29, the lock among them), and every set of own checks passed, in 151 minutes beside DRC draws and a CI run. ``make views`` and ``make GRADE=revb revb-views`` passed in a second clean clone; revision B's LEF and bump map equal release 1.0.1's (runs record Release 1.3, section From a clean clone).
 
 Release 1.2
 -----------

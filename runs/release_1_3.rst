@@ -389,16 +389,30 @@ Views
 
 ``make GRADE=revb revb-views`` (20 minutes 34 seconds, beside the release run and DRC draws) wrote the views into ``build/revb/views`` and passed: the LEF's size and all 1,170 pins equal to release 1.0.1's (``tests/cases/lef_pin_moved.sed`` refused as it must), the bump map equal to release 1.0.1's byte for byte, the Liberty of both modes at SS, TT and FF with 1,168 pins each, the standalone SDC of both modes at the three corners read back clean, and both activity files read back with every pin annotated (58,115 nets). The activity script leaves out spare flip-flops, whose outputs are open.
 
+In a clean clone of 7681551 with ``build/`` empty (section From a clean clone), ``make views`` (the ECO layout's views, as before) passed in 12 minutes 22 seconds with 57 PASS lines, and ``make GRADE=revb revb-views`` after it, which built revision B's flow from nothing first, in 14 minutes 16 seconds with 57 PASS lines (``PASS lef pins: size 294 BY 184 and all 1170 pins equal`` to release 1.0.1's, the moved pin, the shifted bump, the swapped bump net and the cut period each refused). Both ran beside the clean clone's ``make signoff``, DRC draws and screens. The clone's revision B views are byte for byte the working tree's except the GDS, whose differences are all in the library and structure date stamps (same size), and the two activity summaries, whose only difference is the run time line.
+
+From a clean clone
+------------------
+
+A clean clone of 7681551 (revision B's release state of 56b0816 with documents and run records after it) was made beside the project's folder, so that the lock check had the locked copy to compare, and ``make signoff`` ran there with ``build/`` empty at its pinned thread counts (flow 8, sign-off ``-j 8``). It passed (exit 0) in 151 minutes 16 seconds, beside the DRC draws and screens of section DRC coverage, the views clone and a CI run on the same 15 cores:
+
+- Release 1.0.1: routed DEF ``91c80d2c...`` byte for byte; ``signoff run signoff/granadilla.toml``: SIGNOFF PASS, 29 passed (the lock among them), record 18 of 18; ``make checks`` passed (0 of 17 chains failed, 0 of 13 control outputs unknown on RTL and netlist, utilization 52.84%, 0 failed).
+- Release 1.1 ECO: routed DEF ``0efaf8c8...`` byte for byte; ``signoff run signoff/granadilla_eco.toml``: SIGNOFF PASS, 30 passed, record 18 of 18; ``make eco-checks`` passed.
+- The 1.2 GHz grade: routed DEF ``feca806b...`` byte for byte; ``signoff run signoff/granadilla_1200.toml``: SIGNOFF PASS, 29 passed, record 18 of 18 (setup +43.8 ps, hold +5.4 ps, 117.98 mW); the grade's checks passed.
+- Revision B: routed DEF ``fb4c2c27...`` byte for byte (the working tree's, commit ca7bab4); ``signoff run signoff/granadilla_revb.toml``: SIGNOFF PASS, 29 passed, goals 8 of 8, record 19 of 19 (setup +69.3 ps, hold +6.95 ps, 29.166 mW of standard cells, 103.74 mW in all, 49,134 placed cells); ``make GRADE=revb revb-checks`` passed: 0 of 17 chains failed with the 112 spare flip-flops left out and counted, 0 of 13 control outputs unknown on RTL and netlist, SLVT 1.92%, utilization 52.56%, every placed cell within 25 um of a spare group (largest 23.72 um), and the hold cells in 99.29 um2 (1,373 cells) against at most 169.97 um2, the class table as in section Hold cells by class.
+
+The power-sources step found ``signoff/power_sources.toml`` as committed for every layout, and ``git status`` showed no changed file in the clone after the run.
+
 CI
 --
 
 ``make ci`` gained a fifth chain for revision B: synthesis and both modes' constraints, the flow through the stitch with the floorplan check, equivalence of the stitched netlist (eqcheck exit 0 after 52 s) and the early run. ``.ci/run`` with no HOME in a clean clone of 054e430, under ``/var/cache`` (so the lock check read N/A), passed in 8 minutes 29 seconds beside three DRC draws, with all five chains passed.
 
+After revision B's DRC targets changed (commit eebb7db), ``.ci/run`` with no HOME in a clean clone of eebb7db under ``/var/cache`` passed in 8 minutes 11 seconds beside the clean clone's revision B sign-off, with all five chains passed.
+
 Not run
 -------
 
-- ``make signoff`` and ``make views`` from a clean clone with ``build/`` empty were not run for this release, so the rebuild of all four layouts from committed files is not shown yet. Release 1.0.1's, the ECO's and the grade's DEFs were rebuilt byte for byte in this working tree after the last script change (section Source and build).
-- The annotated tag ``v1.3`` is not set, since the two items above are open.
 - Flat timing of a chip with revision B inside, glitch power and leakage at SS were not measured.
 - The SLVT share was held by swapping SLVT cells back to LVT on the routes' estimate. The router's own power recovery (T7, T8) was tried and dropped; a per-cell Vt swap after routing was not tried.
 - The trials T1 to T12 ran in folders outside the project with settings files that were not kept. Their settings are described in the fixes table, and the final settings are ``flow/revb.tcl``.

@@ -259,5 +259,14 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0
      - 26,844
+   * - Revision B, ``make signoff`` in a clean clone (all four layouts)
+     - 7681551
+     - whole sign-off of each, SIGNOFF PASS, record compared
+     - +69.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 26,844
 
 The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2 and Release 1.3.

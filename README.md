@@ -8,7 +8,7 @@ Revision B (die 294 x 184 um) with its supply grid hidden: replication queues in
 
 ## Targets and results
 
-The 1.06 GHz part is handed off as revision B of its layout (release 1.3), whose release run gave SIGNOFF PASS on commit 56b0816. Revision B is release 1.1's function laid out afresh at 0.943 ns, with the hold repair cut down to 1,373 cells and 56 spare cell groups for metal-only changes. The ECO layout of release 1.1 was the hand-off until then and still builds byte for byte. Release 1.3 is not yet tagged, since its DRC coverage and the rebuild from a clean clone are open. The 1.2 GHz grade of release 1.2 is signed off and handed off.
+The 1.06 GHz part is handed off as revision B of its layout (release 1.3, tag `v1.3`), whose release run gave SIGNOFF PASS on commit 56b0816; `make signoff` in a clean clone of 7681551 rebuilt it and the three earlier layouts byte for byte and signed off all four. Revision B is release 1.1's function laid out afresh at 0.943 ns, with the hold repair cut down to 1,373 cells and 56 spare cell groups for metal-only changes. The ECO layout of release 1.1 was the hand-off until then. The 1.2 GHz grade of release 1.2 is signed off and handed off.
 
 | Target | Specification | Revision B | Release 1.1, ECO layout | 1.2 GHz grade | Run (B) | Run (1.1) | Run (grade) |
 |---|---|---|---|---|---|---|---|
@@ -41,7 +41,7 @@ The project needs the sign-off command `signoff`, the synthesis, place-and-route
 |---|---|
 | `make gds` | Release 1.0.1's layout to GDS (`make place` and `make route` stop earlier). A stage reruns only when its inputs change. |
 | `make eco` | The ECO layout of release 1.1, from release 1.0.1's routed layout. |
-| `make signoff` | Release 1.0.1, the ECO layout, the 1.2 GHz grade and revision B from a clean checkout to GDS, each with its whole sign-off run and own checks; the three earlier DEFs are checked by hash. |
+| `make signoff` | Release 1.0.1, the ECO layout, the 1.2 GHz grade and revision B from a clean checkout to GDS, each with its whole sign-off run and own checks; the three earlier DEFs are checked by hash (151 minutes beside other runs). |
 | `make views` | The hand-off views of the ECO layout, each read back, with pins and bump map compared with release 1.0.1's (about 10 minutes). |
 | `make GRADE=1200 grade`, `grade-signoff`, `grade-checks`, `grade-views` | The same steps for the 1.2 GHz grade, in `build/grade_1200`. |
 | `make GRADE=revb revb`, `revb-signoff`, `revb-checks`, `revb-views` | The same steps for revision B, in `build/revb`; its checks add the spares' reach (`spare-reach`) and the hold cells by class beside release 1.0.1's and the grade's (`revb-hold-classes`). `spare-list` writes `runs/revb_spares.txt`. |
@@ -53,7 +53,7 @@ Further targets run the peak-window power runs, worst paths and further DRC draw
 
 ## Releases
 
-Releases 1.0, 1.0.1, 1.1 and 1.2 are tagged `v1.0` to `v1.2`. Release 1.3 (revision B) is signed off with the release bars on 56b0816 and not yet tagged. The [release history](doc/releases.rst) gives each release's tag, content and the runs that signed it off.
+Releases 1.0 to 1.3 are tagged `v1.0`, `v1.0.1`, `v1.1`, `v1.2` and `v1.3`. The [release history](doc/releases.rst) gives each release's commit, content and the runs that signed it off.
 
 ## Repository
 
@@ -84,4 +84,3 @@ Releases 1.0, 1.0.1, 1.1 and 1.2 are tagged `v1.0` to `v1.2`. Release 1.3 (revis
 - A decision whose status transfer is in flight when the register domain leaves reset may be delivered or not. The interface leaves it free, and the testbench cannot tell the two apart.
 - `scan_en` has no arc in the models, so the chip must switch it with the clocks stopped, or time it flat.
 - One macro's clock lead at FF on release 1.0.1 measured 52.1 ps when routed, over the tree step's 50 ps bound.
-- In release 1.2's clean clone the lock check read N/A, with no locked copy beside it; a second clone beside the copy passed it.
