@@ -8,7 +8,7 @@ Clock insertion in the tables below is the late arrival, with 5% derate, at the 
 Release 1.3
 -----------
 
-Release 1.3 is revision B of the 1.06 GHz layout: release 1.1's function laid out afresh at 0.943 ns in release 1.0.1's outline, with the same pins and bump map (``make GRADE=revb revb``). Release 1.3 is the commit tagged ``v1.3``. Its release run gave SIGNOFF PASS on commit 56b0816 (``signoff run signoff/granadilla_revb.toml --release``, 29 passed, record 19 of 19), and revision B replaces the ECO layout of release 1.1 as the 1.06 GHz hand-off. The commits between 56b0816 and the tag change documents, run records and the targets of revision B's further DRC draws only. The runs record Release 1.3 gives every figure and its run.
+Release 1.3 is revision B of the 1.06 GHz layout: release 1.1's function laid out afresh at 0.943 ns in release 1.0.1's outline, with the same pins and bump map (``make GRADE=revb revb``). Release 1.3 is the commit tagged ``v1.3``, commit 38605aa. Its release run gave SIGNOFF PASS on commit 56b0816 (``signoff run signoff/granadilla_revb.toml --release``, 29 passed, record 19 of 19), and revision B replaces the ECO layout of release 1.1 as the 1.06 GHz hand-off. The commits between 56b0816 and the tag change documents, run records and the targets of revision B's further DRC draws only. The runs record Release 1.3 gives every figure and its run.
 
 - The hold repair was cut from 4,069 buffers in 340.3 um2 on the ECO layout to 1,373 cells in 99.3 um2, and their power at the workload peak from 1.110 to 0.257 mW. The router's repair had padded ends that already met the margin, port paths were repaired with chains of buffers where one delay cell would do, and the row input registers were clocked up to 18 ps late. Revision B pads only the ends under the margin, frees the kit's hold delay cells for hold repair alone, repairs on the routes' estimate and after routing rather than on the tree's placement estimate, and joins the row input gates one tree level up.
 - 56 spare cell groups of 12 cells (two SDFHx1, NAND2, NOR2, two inverters, AOI21, OAI21, XOR2, a buffer and two ties) lie within 25 um of every placed cell, listed in ``runs/revb_spares.txt``. The integration notes, section Spare cells, say how a metal-only change uses them.

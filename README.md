@@ -8,7 +8,7 @@ Revision B (die 294 x 184 um) with its supply grid hidden: replication queues in
 
 ## Targets and results
 
-The 1.06 GHz part is handed off as revision B of its layout (release 1.3, tag `v1.3`), whose release run gave SIGNOFF PASS on commit 56b0816; `make signoff` in a clean clone of 7681551 rebuilt it and the three earlier layouts byte for byte and signed off all four. Revision B is release 1.1's function laid out afresh at 0.943 ns, with the hold repair cut down to 1,373 cells and 56 spare cell groups for metal-only changes. The ECO layout of release 1.1 was the hand-off until then. The 1.2 GHz grade of release 1.2 is signed off and handed off.
+The 1.06 GHz part is handed off as revision B of its layout (release 1.3, tag `v1.3` on 38605aa), whose release run gave SIGNOFF PASS on commit 56b0816; `make signoff` in a clean clone of 7681551 rebuilt it and the three earlier layouts byte for byte and signed off all four. Revision B is release 1.1's function laid out afresh at 0.943 ns, with the hold repair cut down to 1,373 cells and 56 spare cell groups for metal-only changes. The ECO layout of release 1.1 was the hand-off until then. The 1.2 GHz grade of release 1.2 is signed off and handed off.
 
 | Target | Specification | Revision B | Release 1.1, ECO layout | 1.2 GHz grade | Run (B) | Run (1.1) | Run (grade) |
 |---|---|---|---|---|---|---|---|
