@@ -122,6 +122,8 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(1).sum
 	$(ROUTER) -exit $(3) 2>&1 | tee $(LOGS)/$(1).log
 endef
 
+# revision B1 is made from revision B's routed layout by its own rules (flow/revb1.mk)
+ifneq ($(GRADE),revb1)
 $(eval $(call inputs_rule,1_floorplan,$(NETLIST) $(SDC) flow/floorplan.tcl flow/grid.tcl))
 $(eval $(call stage_rule,1_floorplan,$(NETLIST),flow/floorplan.tcl))
 $(RESULTS)/1_floorplan.sum: $(NETLIST)
@@ -157,6 +159,7 @@ $(RESULTS)/8_route.sum: $(RESULTS)/7_global_route.odb
 $(eval $(call inputs_rule,9_final,$(RESULTS)/8_route.odb $(SDC) flow/finish.tcl flow/scan.tcl flow/scan_hold.tcl))
 $(eval $(call stage_rule,9_final,$(RESULTS)/8_route.odb,flow/finish.tcl,CLOCK_TREE_BUILT=1))
 $(RESULTS)/9_final.sum: $(RESULTS)/8_route.odb
+endif
 
 # static drop estimate on the routed design, fed at the bumps
 $(RESULTS)/reports/ir_drop.txt: $(RESULTS)/9_final.odb flow/ir.tcl signoff/granadilla.limits.toml
@@ -194,6 +197,7 @@ signoff: gds power-sources
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) GRADE=1200 grade-signoff || status=1; \
 	$(MAKE) GRADE=revb revb-signoff || status=1; \
+	$(MAKE) GRADE=revb1 revb1-signoff || status=1; \
 	exit $$status
 endif
 
@@ -270,8 +274,9 @@ endif
 # the 1.2 GHz grade, by the same rules under GRADE=1200
 include flow/grade.mk
 
-# revision B of the 1.06 GHz layout, likewise under GRADE=revb
+# revision B of the 1.06 GHz layout, likewise under GRADE=revb, and its metal-only change under GRADE=revb1
 include flow/revb.mk
+include flow/revb1.mk
 
 # spare cell groups of a routed layout: their list and their reach
 include flow/spares.mk

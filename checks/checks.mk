@@ -3,6 +3,8 @@ CHECK_SPEF ?= $(RESULTS)/granadilla.spef
 CHECK_NETLIST ?= $(RESULTS)/granadilla_final.v
 CHECK_CHAINS ?= $(RESULTS)/scan_chains.txt
 CHECK_MACRO_LEAD ?= $(RESULTS)/reports/macro_clock_lead.txt
+# spares that a metal change put to use, which the chain checks count as design flip-flops
+CHECK_SPARES_USED ?=
 CHECK_THREADS ?= 4
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_MACRO_MODELS := $(wildcard models/*.v)
@@ -28,7 +30,7 @@ $(CHECK_CELLS): checks/cell_models.py
 scan-sim: $(CHECK_CELLS)
 	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --cells $(CHECK_CELLS) \
 	    --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_sim $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) \
-	    | tee $(CHECKS_DIR)/scan_sim.txt
+	    $(if $(CHECK_SPARES_USED),--spares-used $(CHECK_SPARES_USED)) | tee $(CHECKS_DIR)/scan_sim.txt
 
 # the RTL and the routed netlist, both run whatever the first gives
 reset-sim: $(CHECK_CELLS)
@@ -43,7 +45,7 @@ reset-sim: $(CHECK_CELLS)
 check-targets:
 	@mkdir -p $(CHECKS_DIR)
 	@FLOW_IN=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) FLOW_RESULTS=$(abspath $(CHECKS_DIR)) \
-	CHECK_MACRO_LEAD=$(abspath $(CHECK_MACRO_LEAD)) NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
+	CHECK_MACRO_LEAD=$(abspath $(CHECK_MACRO_LEAD)) CHECK_SPARES_USED=$(if $(CHECK_SPARES_USED),$(abspath $(CHECK_SPARES_USED))) NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
 	$(ROUTER) -exit checks/targets.tcl > $(CHECKS_DIR)/targets.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL|FIGURE|NOTE|[0-9]+ failed)' $(CHECKS_DIR)/targets.log | tee $(CHECKS_DIR)/targets.txt; \

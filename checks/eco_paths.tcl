@@ -3,17 +3,19 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 read_spef $::env(CHECK_SPEF)
 read_constraints
 
-# the cells that the ECO added, as its script lists them
+# the cells that the ECO added or put to use, as its script lists them
+set column [expr {[info exists ::env(ECO_ADDED_COLUMN)] ? $::env(ECO_ADDED_COLUMN) : 0}]
+set minimum [expr {[info exists ::env(ECO_ADDED_MIN)] ? $::env(ECO_ADDED_MIN) : 500}]
 set added {}
 set list [open $::env(ECO_ADDED)]
 while {[gets $list line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    set cell [get_cells -quiet [lindex $line 0]]
-    if {![llength $cell]} { error "eco paths: no cell [lindex $line 0]" }
+    set cell [get_cells -quiet [lindex $line $column]]
+    if {![llength $cell]} { error "eco paths: no cell [lindex $line $column]" }
     lappend added {*}$cell
 }
 close $list
-if {[llength $added] < 500} { error "eco paths: only [llength $added] added cells found" }
+if {[llength $added] < $minimum} { error "eco paths: only [llength $added] cells found" }
 set pins [get_pins -of_objects $added -filter "direction == output"]
 
 proc worst {title args} {
@@ -33,4 +35,10 @@ worst "setup through the added cells, SS" -path_delay max -corner slow -through 
 worst "hold through the added cells, FF" -path_delay min -corner fast -through $pins
 worst "setup ending at the added cells, SS" -path_delay max -corner slow -to $added
 worst "hold ending at the added cells, FF" -path_delay min -corner fast -to $added
+if {[info exists ::env(ECO_PATHS_BOTH_CORNERS)] && $::env(ECO_PATHS_BOTH_CORNERS)} {
+    worst "setup through the added cells, FF" -path_delay max -corner fast -through $pins
+    worst "hold through the added cells, SS" -path_delay min -corner slow -through $pins
+    worst "setup ending at the added cells, FF" -path_delay max -corner fast -to $added
+    worst "hold ending at the added cells, SS" -path_delay min -corner slow -to $added
+}
 puts "eco paths reported"

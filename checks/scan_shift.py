@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--bench", default=str(pathlib.Path(__file__).with_name("scan_shift_tb.sv")))
     parser.add_argument("--work", required=True)
     parser.add_argument("--spare-prefix", default="", help="name prefix of spare flip-flops, which no chain holds")
+    parser.add_argument("--spares-used", help="list of the spares that a metal change put to use, second column")
     parser.add_argument("--simulate", default=os.environ.get("CHECK_SIMULATE", ""),
                         help="simulator command with {files} and {top}")
     args = parser.parse_args()
@@ -106,8 +107,16 @@ def main():
     if sorted(listed) != list(range(CHAINS)):
         fail(f"{args.chains} lists chains {sorted(listed)}, not 0 to {CHAINS - 1}")
     scan_flops = set(re.findall(r"^\s*SDF\w+\s+\\?(\S+)\s*\(", netlist_text, flags=re.M))
+    used = set()
+    if args.spares_used:
+        if not pathlib.Path(args.spares_used).is_file():
+            fail(f"missing {args.spares_used}")
+        used = {line.split()[1] for line in pathlib.Path(args.spares_used).read_text().splitlines()
+                if line.strip() and not line.startswith("#")}
+        if not used:
+            fail(f"{args.spares_used} lists no spare")
     if args.spare_prefix:
-        scan_flops = {flop for flop in scan_flops if not flop.startswith(args.spare_prefix)}
+        scan_flops = {flop for flop in scan_flops if not flop.startswith(args.spare_prefix) or flop in used}
     listed_flops = {flop[3] for flops in listed.values() for flop in flops}
     if listed_flops != scan_flops:
         fail(f"{args.chains} and {args.netlist} disagree: {len(listed_flops - scan_flops)} listed flip-flops "

@@ -340,13 +340,23 @@ proc next_in_chain {net port} {
 }
 
 # the synchronizer wrapper names its first register first_stage
-# spare flip-flops, by the settings' name prefix, belong to no chain
+# spare flip-flops, by the settings' name prefix, belong to no chain unless a metal change put them to use
+set spares_used {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set list [open $::env(CHECK_SPARES_USED)]
+    while {[gets $list line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lappend spares_used [lindex $line 1]
+    }
+    close $list
+    if {![llength $spares_used]} { error "$::env(CHECK_SPARES_USED) lists no spare" }
+}
 set chain_lengths {}
 set scan_flops 0
 set spare_flops 0
 set first_stages 0
 foreach inst [$block getInsts] {
-    if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]]} {
+    if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]] && [$inst getName] ni $spares_used} {
         incr spare_flops [string match SDF* [[$inst getMaster] getName]]
     } elseif {[string match SDF* [[$inst getMaster] getName]]} {
         incr scan_flops

@@ -1,6 +1,6 @@
 # Speed grades and layouts. GRADE=1060 (the default) builds release 1.0.1's layout, on which the release 1.1 ECO is
-# made, GRADE=1200 the 1.2 GHz grade of release 1.1's function, and GRADE=revb revision B of the 1.06 GHz layout,
-# release 1.1's function laid out afresh. The grade chooses the design description, the
+# made, GRADE=1200 the 1.2 GHz grade of release 1.1's function, GRADE=revb revision B of the 1.06 GHz layout,
+# release 1.1's function laid out afresh, and GRADE=revb1 its metal-only change to release 1.4's function. The grade chooses the design description, the
 # constraint files of both modes, the flow settings added to flow/settings.tcl, and every build folder.
 GRADE ?= 1060
 
@@ -45,8 +45,24 @@ SIGNOFF_CONFIG ?= signoff/granadilla_revb.toml
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_DESIGN ?= $(DESIGN)
 VIEWS_DIR ?= $(GRADE_DIR)/views
+else ifeq ($(GRADE),revb1)
+DESIGN ?= eco/design_revb1.json
+CONSTRAINTS ?= constraints/granadilla
+GRADE_SETTINGS ?= flow/revb.tcl
+GRADE_INPUTS ?= flow/south_pins_1_0_1.txt
+GRADE_DIR ?= build/revb1
+# release 1.1's patched copy with release 1.4's patch on it
+SOURCE_DIR ?= $(GRADE_DIR)/src
+SOURCE_PATCHES ?= eco/broadcast_guard.patch eco/overflow_seen.patch
+RESULTS ?= $(GRADE_DIR)/flow
+SYNTH_DIR ?= $(GRADE_DIR)/synth
+CHECKS_DIR ?= $(GRADE_DIR)/checks
+SIGNOFF_CONFIG ?= signoff/granadilla_revb1.toml
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_DESIGN ?= $(DESIGN)
+VIEWS_DIR ?= $(GRADE_DIR)/views
 else
-$(error GRADE is 1060, 1200 or revb, not $(GRADE))
+$(error GRADE is 1060, 1200, revb or revb1, not $(GRADE))
 endif
 
 FUNC_SDC := $(CONSTRAINTS)_func.sdc
