@@ -43,8 +43,9 @@ ir: $(RESULTS)/reports/ir_drop.txt
 
 # every landing: model tests, synthesis and its constraints, the flow through the stitch with the
 # floorplan check, equivalence of the stitched netlist, and the sign-off command's early and bench runs.
-# Five chains run side by side, each line of their output marked with its chain: release 1.0.1's flow, the
-# sign-off command's RTL checks of release 1.0.1, those of the ECO, the 1.2 GHz grade and revision B. The ECO's
+# Six chains run side by side, each line of their output marked with its chain: release 1.0.1's flow, the
+# sign-off command's RTL checks of release 1.0.1, those of the ECO, the 1.2 GHz grade, revision B, and the RTL
+# checks of revision B1. The ECO's
 # source copy, which the grade's copy needs and revision B builds from, is made first. CI fails when any chain
 # fails, and says which.
 .PHONY: ci ci-1060 ci-rtl ci-rtl-eco ci-revb
@@ -57,11 +58,13 @@ ci:
 	( $(MAKE) ci-rtl-eco 2>&1 | sed -u 's/^/[rtl eco] /' ) & eco=$$!; \
 	( $(MAKE) GRADE=1200 ci-grade 2>&1 | sed -u 's/^/[grade 1.2] /' ) & grade=$$!; \
 	( $(MAKE) GRADE=revb ci-revb 2>&1 | sed -u 's/^/[revision B] /' ) & revb=$$!; \
+	( $(MAKE) GRADE=revb1 ci-revb1 2>&1 | sed -u 's/^/[revision B1] /' ) & revb1=$$!; \
 	wait $$flow || { echo "ci: release 1.0.1's flow chain failed"; status=1; }; \
 	wait $$rtl || { echo "ci: release 1.0.1's RTL checks failed"; status=1; }; \
 	wait $$eco || { echo "ci: the ECO's RTL checks failed"; status=1; }; \
 	wait $$grade || { echo "ci: the 1.2 GHz grade's chain failed"; status=1; }; \
 	wait $$revb || { echo "ci: revision B's chain failed"; status=1; }; \
+	wait $$revb1 || { echo "ci: revision B1's RTL checks failed"; status=1; }; \
 	exit $$status
 
 ci-1060:
@@ -76,6 +79,14 @@ ci-rtl:
 ci-rtl-eco:
 	python3 -m pytest -q $(ECO_SRC)/tests/model
 	signoff run signoff/granadilla_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
+
+# revision B1 on every landing: the model tests of its patched copy, and the sign-off command's design, bench,
+# coverage and mutant checks; its layout is made from revision B's routed one, which CI does not build
+.PHONY: ci-revb1
+ci-revb1:
+	$(MAKE) $(SOURCE_DIR)/applied
+	python3 -m pytest -q $(SOURCE_DIR)/tests/model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_revb1
 
 # the 1.2 GHz grade on every landing: synthesis and constraints at its clock, the flow through the stitch,
 # equivalence, the early run, and the sign-off command's lock, design and bench checks at 0.833 ns

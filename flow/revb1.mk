@@ -1,8 +1,8 @@
 # Revision B1 of the 1.06 GHz layout: release 1.4's function made on revision B's routed layout in metal alone,
 # from its spare cells (eco/overflow_seen.gates). GRADE=revb1 chooses the patched sources, whose synthesis
 # sign-off's equivalence compares with, and the folders. Revision B is built first by its own rules.
-REVB1_TARGETS := revb1 revb1-signoff revb1-checks revb1-views revb1-paths revb1-masks revb1-drc-changed \
-    revb1-equivalence
+REVB1_TARGETS := revb1 revb1-drc-screen revb1-drc-windows revb1-signoff revb1-checks revb1-views revb1-paths revb1-masks revb1-drc-changed \
+    revb1-equivalence revb1-power-runs
 .PHONY: $(REVB1_TARGETS)
 
 REVB1_BASE := build/revb/flow
@@ -98,6 +98,12 @@ $(GRADE_DIR)/drc_windows_changed.txt: $(RESULTS)/final.gds $(REVB1_BASE)/final.g
 	mv $@.new $@
 	tail -1 $@
 
+# which windows each seed draws on revision B1's layout, as make revb-drc-screen does for revision B
+REVB1_DRC_SCREEN_SEEDS ?= 410 507 22 19 29 18 74 365 411 4 424 10 498 227
+revb1-drc-screen: $(RESULTS)/final.gds
+	echo $(REVB1_DRC_SCREEN_SEEDS) | tr ' ' '\n' | KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
+	    xargs -P 4 -I SEED checks/drc_screen.sh SEED build/signoff/revb1_drc_screen $(SIGNOFF_CONFIG)
+
 revb1-drc-seed-%: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j 4 --out build/signoff/revb1_drc_seed$*
 
@@ -105,9 +111,18 @@ revb1-drc-changed: $(GRADE_DIR)/drc_windows_changed.txt
 	set -o pipefail; $(KLAYOUT_PYTHON) checks/drc_draws.py changed --windows $< \
 	    --judged build/signoff/granadilla_revb1 $(addprefix build/signoff/revb1_drc_seed,$(REVB1_DRC_SEEDS)) \
 	    | tee build/signoff/revb1_drc_changed.txt
+
+# sign-off power of revision B1 over each candidate peak window of release 1.0.1, with the table by group in both
+# accountings
+revb1-power-runs: $(addprefix revb1-power-run-,$(POWER_RUNS))
+	set -o pipefail; python3 checks/power_table.py --limits signoff/granadilla.limits.toml \
+	    $(foreach run,$(POWER_RUNS),$(run)=build/signoff/revb1_power_$(run)) | tee build/signoff/revb1_power_runs.txt
+
+$(addprefix revb1-power-run-,$(POWER_RUNS)): revb1-power-run-%: $(RESULTS)/final.gds
+	signoff run signoff/power/revb1_$*.toml --only power -j 2 --out build/signoff/revb1_power_$*
 else
 $(REVB1_TARGETS):
 	$(MAKE) GRADE=revb1 $@
-revb1-drc-seed-%:
+revb1-drc-seed-% revb1-power-run-%:
 	$(MAKE) GRADE=revb1 $@
 endif

@@ -1,0 +1,38 @@
+include = ["signoff/granadilla.limits.toml", "signoff/power_sources.toml"]
+name = "granadilla-revb1-power-workload"
+design = "eco/design_revb1.json"
+patience = 3
+
+# power of revision B1 over a candidate peak window, as signoff/power/workload.toml for release 1.0.1;
+# make revb1-power-runs runs the power check alone on it
+[files]
+synth = "build/revb1/synth/granadilla.v"
+def = "build/revb1/flow/final.def"
+gds = "build/revb1/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/granadilla_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/granadilla_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# cycles 800 to 1,800 of the workload run
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = 754.635
+to_ns = 1697.635
