@@ -41,4 +41,15 @@ if {[info exists ::env(ECO_PATHS_BOTH_CORNERS)] && $::env(ECO_PATHS_BOTH_CORNERS
     worst "setup ending at the added cells, FF" -path_delay max -corner fast -to $added
     worst "hold ending at the added cells, SS" -path_delay min -corner slow -to $added
 }
+# named ends, from the input ports alone, where the port budgets set the hold that the change must meet
+if {[info exists ::env(ECO_PATHS_ENDS)]} {
+    foreach name $::env(ECO_PATHS_ENDS) {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { error "eco paths: no pin $name" }
+        foreach corner {fast slow} label {FF SS} {
+            worst "hold at $name from the input ports, $label" -path_delay min -corner $corner -from [all_inputs] -to $pin
+            worst "setup at $name from the input ports, $label" -path_delay max -corner $corner -from [all_inputs] -to $pin
+        }
+    }
+}
 puts "eco paths reported"

@@ -84,12 +84,26 @@ proc clock_root {net} {
     }
     return ""
 }
+# spares that a metal change put to use, as its list gives them, are clocked as the change needs
+set spares_used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set list [open $::env(SPARE_USED)]
+    while {[gets $list line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lappend spares_used [lindex $line 1]
+    }
+    close $list
+    if {![llength $spares_used]} {
+        fail "$::env(SPARE_USED) lists no spare"
+    }
+    puts "NOTE spares_used [llength $spares_used] spares in use, left out of the clock check"
+}
 set spare_flops 0
 set tree_leaves 0
 dict for {group members} $groups {
     foreach inst $members {
         set clock [$inst findITerm CLK]
-        if {$clock eq "NULL"} {
+        if {$clock eq "NULL" || [$inst getName] in $spares_used} {
             continue
         }
         incr spare_flops

@@ -218,3 +218,58 @@ The cases below concern revision B of the 1.06 GHz layout, release 1.1's functio
      - High
      - Every new setting defaults to the earlier behaviour (no spares, no early gates, no Vt recovery, the margins of release 1.0.1), and the three earlier DEFs are checked by hash where they are built: release 1.0.1's when the ECO takes it, the ECO's and the grade's after their GDS.
      - ``make gds``, ``make eco`` and ``make GRADE=1200 grade`` after the change, each rebuilt byte for byte (``91c80d2c...``, ``0efaf8c8...``, ``feca806b...``).
+
+Release 1.4
+-----------
+
+The cases below concern ``STATUS.OVERFLOW_SEEN`` and revision B1, the change made on revision B's routed layout from its spare cells in metal alone. Each was found by reading the change, the interface and the build, and each is covered by a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A clearing write taken at the edge at which a status copy with ``OVERFLOW`` at 1 arrives. If the clear wins, the overflow of that build is lost, although software cleared the flag before it could have read it.
+     - High
+     - The set has priority over the clear (``seen_next_n`` takes the arriving ``OVERFLOW`` ahead of the kept flag), and the interface states the outcome.
+     - ``overflow``: the clearing write at the arrival edge F - 1 leaves the flag set and the write at F clears it, in seeded repeats of one build; seen to fail on a register file where the clear wins. Sign-off ``equiv`` and ``rtl`` against the patched RTL.
+   * - 2
+     - The same-edge test rests on finding the arrival edge from the ports. With the interface leaving the old or the new value free at that edge, a bench cannot place the write, and a design that returns the new value passes a test written for the old.
+     - Medium
+     - The interface now states that a read at the arrival edge returns the old value of every status register, as the RTL registers the read word at the edge at which the request is taken.
+     - ``overflow``: every read up to F - 1 returns the whole old ``STATUS``, the read at F the new one; a register file that returns the new value at the arrival edge fails the write at F.
+   * - 3
+     - The flag's flip-flop is a spare clocked by ``clk``. Left there it samples a ``reg_clk`` write strobe and status capture across the clocks, and the crossing and hold checks judge it against the wrong clock.
+     - High
+     - The patch moves its CLK to a ``reg_clk`` leaf, and the script refuses a leaf behind a clock gate.
+     - Sign-off ``clocks``, ``crossings`` and ``slack`` of revision B1; ``make GRADE=revb1 spare-reach``, which failed on revision B1 until it was given the list of spares in use (``spare_1_SDFHx1_1 is clocked from 'reg_clk', not from clk``).
+   * - 4
+     - The flag takes the core's ``status_bus`` bit 289 across the clocks. Taken outside ``status_capture`` it could sample the bus while the core loads it.
+     - High
+     - The set term is the copy's clock gate enable (reset or ``status_capture``) ANDed with the status copy's own D, so the flag is loaded at the same edges as ``status_copy``. The crossing entry names ``spare_1_SDFHx1_1`` among the qualified destinations.
+     - Sign-off ``crossings`` (5 of 5, 444 crossings) and ``equiv``.
+   * - 5
+     - Most of chain 16's flip-flops sit behind the threshold, snapshot and status copy clock gates, whose enables include no write to ``STATUS``. A flag hung on one of those branches would miss its clearing write or its setting transfer.
+     - High
+     - The flag hangs on the nearest leaf of the free ``reg_clk`` tree that clocks ``reg_ack`` or ``reg_rdata`` (``clknet_leaf_4_reg_clk``).
+     - ``overflow`` in the gate simulation of revision B1's netlist (sign-off ``gatesim``), and ``equiv``, which compares the clock of every register.
+   * - 6
+     - Register port inputs reach the flag through a few gates, and their hold at FF is counted from the mean ``reg_clk`` arrival. A flag clocked late against that mean would need hold delay, which a metal-only change cannot add.
+     - Medium
+     - The flag's leaf is chosen beside the port's own registers, and the inputs enter through four to six gates.
+     - ``make GRADE=revb1 revb1-paths``: hold from the input ports into the flag's D +73.4 ps at FF, into ``reg_rdata[2]`` D +90.0 ps; sign-off ``slack`` in both modes.
+   * - 7
+     - The used spare is stitched into chain 16 in metal. The scan checks left out every cell of the spare prefix, so the shift simulation and the chain count would skip the new flip-flop, and a rename of the spare would read as a removed and an added cell in the frozen comparison.
+     - High
+     - The spare keeps its instance name. The script writes the list of spares in use, and the scan shift simulation, the chain count, the spare reach check and the scan hold report leave out only the unused spares.
+     - ``make GRADE=revb1 revb1-checks``: 17 chains flushed, chain 16 of 616 with the flag at position 183; sign-off ``frozen`` with 0 cells added and removed.
+   * - 8
+     - The router reroutes neighbours and may touch the power-only metals and the base layers, which would make the change more than a metal change of the signal layers.
+     - High
+     - Signal routing stays on M2 to M7, and no cell is moved, added or resized (the script stops on any difference from the base).
+     - Sign-off ``frozen`` (base layers, placement, ports, pins, outline, M8, V7, M9, V8) and ``make GRADE=revb1 revb1-masks``, which fails on a layer outside V1 to M7 and was seen to fail on a box added to Active in a scratch copy.

@@ -46,6 +46,18 @@ It differs from the ECO layout in:
 - the clock tree, built afresh, with the clock gates of each lane's row input registers joined one level up the tree: their registers arrive between 12.7 ps after and 11.3 ps before the mean at FF, against up to 17.9 ps after it before the move (the clock tree step's estimate), within the clocks check's bound on port registers;
 - timing inside the block, which is given in the README's targets table and the runs record Release 1.3.
 
+Release 1.4: revision B1
+------------------------
+
+Release 1.4 adds one register bit, ``STATUS.OVERFLOW_SEEN`` in bit 2, set by every build that overflows and cleared by software with a write of 1 to bit 2 of ``STATUS`` (write one to clear). The other bits of ``STATUS`` stay read-only. A read of any status register at the edge at which a new status copy arrives returns the old value, so the first read that returns the new ``DECISIONS`` is one edge after the arrival, and a clearing write at the arrival edge leaves the flag set. The interface document gives the full behaviour, resets included.
+
+Revision B1 is made on revision B's routed layout in metal alone, from eleven of its spare cells, and replaces revision B as the 1.06 GHz hand-off once its release run gives SIGNOFF PASS. It keeps every cell, place, pin, the outline and the bump map, so it drops into the same place. ``make GRADE=revb1 revb1-views`` writes its views into ``build/revb1/views``.
+
+- Masks: the 12 layers V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 change (``make GRADE=revb1 revb1-masks``). The base layers up to M1 and the power-only V7, M8, V8 and M9 are unchanged.
+- Scan: the flag's flip-flop (``spare_1_SDFHx1_1``) is in chain 16 after ``snapshot[63]``, so chain 16 holds 616 flip-flops and shows at ``scan_out[16]`` the bit shifted in, not its complement (inversion 0, against 1 for revision B). A tester program for revision B must be given the new chain list (``build/revb1/flow/scan_chains.txt``).
+- Spares used: in group 1 (x = 144 um, y = 16 um) the NAND2, NOR2, INVx1, INVx2, AOI21, OAI21 and the second SDFH; in group 2 the NOR2 and the OAI21; in group 5 the NOR2 and the NAND2. Group 1 keeps its ties, one SDFH, the XOR2 and the BUFx2; groups 2 and 5 keep ten cells each; the other 53 groups are whole. ``build/revb1/flow/spares_used.txt`` lists the cells in use.
+- Timing, power and views: as for revision B, with the figures of the runs record Release 1.4.
+
 Spare cells
 -----------
 
@@ -53,12 +65,11 @@ The block holds 56 spare cell groups for metal-only changes, on a grid that leav
 
 The gates' inputs are tied to the group's TIEHIx1, and the flip-flops' D, SI and SE to its TIELOx1, so each spare flip-flop holds its state and stays out of shift. Outputs are open. Each spare flip-flop is clocked by ``clk`` from the nearest leaf of a branch without a clock gate. The spares are placed, locked and kept from repair, and the gates, ties and tie nets are set dont_touch in the layout database, which refuses a new connection to them until that is cleared.
 
-A metal-only change uses them as follows:
+A metal-only change is made as release 1.4's was:
 
-1. Pick the group nearest the logic to change, and in it the cells that the change needs.
-2. Clear dont_touch on those cells and on the tie net of each input to be used, disconnect the inputs from the tie, and connect them and the outputs to the change's nets. A spare flip-flop's CLK stays on its leaf.
-3. A spare flip-flop that joins the function joins a chain as well: disconnect its SI and SE from the tie, connect SE to the ``scan_en`` tree and SI and its output into the nearest chain of ``clk``, and flush the chains again (``make GRADE=revb checks``).
-4. Route the changed nets again on M2 to M7 with every base layer kept, repair hold and slew on the extraction, and sign off again.
+1. Write the RTL change as a patch in ``eco/``, applied to a copy after the earlier patches, with its tests, and the gate-level change as a file like ``eco/overflow_seen.gates``: the base nets it joins, each found by a query, and one line for each gate or flip-flop with its spare type and pins.
+2. ``flow/revb1.tcl`` binds each gate to the nearest free spare of its type, releases its tied inputs, connects it, moves a flip-flop to the nearest leaf of the free tree that the file names, stitches it into the nearest chain of its clock, and routes the touched nets again on M2 to M7. It stops if any cell moved or changed. The next change starts from revision B1's routed layout, with the spares that ``spares_used.txt`` does not list.
+3. Close hold on the touched paths without new cells, by the choice of leaf and of the nets taken, by spare buffers, or by routing, and sign off again with a ``[frozen]`` table on the base's DEF.
 
 Views
 -----

@@ -311,9 +311,9 @@ Register map
      - Table size of engine 0 to 3 in distinct keys.
    * - 0x08
      - ``STATUS``
-     - RO
+     - RO, bit 2 W1C
      - 0x00000000
-     - Bit 0 ``BROADCAST``: the last decision was broadcast. Bit 1 ``OVERFLOW``: the last build reached a 513th row on some lane. Bits 31:16 ``DECISIONS``: decisions since the last core reset, modulo 65536. Other bits read 0.
+     - Bit 0 ``BROADCAST``: the last decision was broadcast. Bit 1 ``OVERFLOW``: the last build reached a 513th row on some lane. Bit 2 ``OVERFLOW_SEEN``: some build since the flag was last cleared reached a 513th row, see below. Bits 31:16 ``DECISIONS``: decisions since the last core reset, modulo 65536. Other bits read 0.
    * - 0x09
      - ``MERGED_ESTIMATE``
      - RO
@@ -355,6 +355,8 @@ Register map
 
 ``GUARD`` is new in release 1.1. In release 1.0.1 bits 31:1 of ``CONTROL`` read 0 and ignore writes, and every decision is taken as with ``GUARD`` at 0.
 
+``STATUS.OVERFLOW_SEEN`` is set at the ``reg_clk`` edge at which the register domain takes a status transfer whose ``OVERFLOW`` bit is 1, and stays set through later decisions. A write to ``STATUS`` with bit 2 at 1 clears it. A write with bit 2 at 0 leaves it, and the other bits of ``STATUS`` ignore every write. A register domain reset clears it. A core reset leaves it, as it leaves the rest of the register domain's copy of the last status. ``OVERFLOW_SEEN`` is new in release 1.4. In earlier releases bit 2 of ``STATUS`` reads 0 and ``STATUS`` ignores writes.
+
 The register port is a request and acknowledge handshake. A request is taken at a rising edge of ``reg_clk`` at which ``reg_req`` is high, ``reg_ack`` is low and the register domain is out of reset. ``reg_ack`` is high for the one cycle after that edge, and for a read ``reg_rdata`` then holds the register's value as of that edge. A write takes effect at that edge. The requester holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it sees ``reg_ack``, and then drops ``reg_req`` or presents its next request. Every request is acknowledged one cycle after it is taken, without waiting for the core clock, so a requester that keeps ``reg_req`` high is served every second cycle.
 
 Crossings between the clocks
@@ -367,8 +369,9 @@ The outcome of requests that meet on one value:
 - A threshold or control write that is acknowledged before the last lane ends its build is used by that build's decision. One acknowledged after the decision is used by the next one. Between the two, which value the decision uses is free.
 - A decision takes ``BROADCAST_EN``, ``GUARD`` and the four thresholds from one transfer, as the registers held them at one edge of ``reg_clk``. It never combines fields from before a write with fields from after it. For example, with a merged estimate of 4,000 and every threshold at 4,096, a write that changes ``CONTROL`` from 0x0000000E to 0x00000003 between the end of the build and the decision leaves the build scattered, because both settings scatter it (``BROADCAST_EN`` 0 before, 4,000 + 500 after).
 - After a decision, ``STATUS``, the estimates and the row counts read the new values within 16 ``reg_clk`` cycles. ``STATUS.DECISIONS`` changes with them, so software can poll it.
-- A read of a value at the edge at which the new copy arrives returns the old or the new value, never a mix of the two.
-- A decision taken while the register domain is in reset, or whose transfer is still in flight when the register domain leaves reset, is either delivered whole or not delivered, and which is free. If the decision is not delivered, the registers read zero until the next decision.
+- A read of ``STATUS``, an estimate or a row count taken at the edge at which the new copy arrives returns the old value. The first read that returns the new ``DECISIONS`` is therefore taken one edge after the copy arrived.
+- A clearing write to ``STATUS`` taken at the edge at which a copy with ``OVERFLOW`` at 1 arrives leaves ``OVERFLOW_SEEN`` set, so no overflow is lost. A clearing write one edge later clears it.
+- A decision taken while the register domain is in reset, or whose transfer is still in flight when the register domain leaves reset, is either delivered whole or not delivered, and which is free. If the decision is not delivered, the registers read zero until the next decision. ``OVERFLOW_SEEN`` follows the status that is delivered.
 - A core reset ends a status transfer in flight, so a decision taken in the last few core cycles before the reset may not be delivered. A decision whose first row has left an engine port before the core reset is always delivered.
 
 Resets
@@ -387,7 +390,7 @@ Register domain reset (``reg_rst_n``):
 
 - The register domain's state is reset at edge R+2 and at every edge until X+1, counted on ``reg_clk``. ``reg_ack`` is low from edge R+2 and no request is taken until edge X+2. A request held through the reset is taken at edge X+2.
 - ``CONTROL`` (``BROADCAST_EN`` 1, ``GUARD`` 0) and the thresholds return to their reset values and are then sent to the core, which uses them from the next decision on. Traffic goes on meanwhile.
-- The status, estimate and row count registers read zero until the next decision.
+- The status, estimate and row count registers, ``OVERFLOW_SEEN`` included, read zero until the next decision.
 
 No port accepts a transfer while the logic behind it is in reset or clearing.
 

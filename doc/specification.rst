@@ -3,7 +3,7 @@ Granadilla-XR specification
 
 Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four AXI4-Stream lanes, hashes each key twice, keeps a HyperLogLog sketch of the build keys in every lane, and sends rows to four join engines. A small build whose distinct-key estimate fits the engines' tables is replicated to all four engines (broadcast), and the probe rows that follow go to the least-loaded engine. Any other build, and its probe, is partitioned by hash (scatter). The block is one flat level, ``granadilla``, in ASAP7, with a core clock of 1.06 GHz (0.943 ns), about 50,000 standard cells and 12 SRAM macros.
 
-This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0. Release 1.2 adds a 1.2 GHz grade of release 1.1 in the same outline and pins (see `Speed grades`_).
+This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0. Release 1.2 adds a 1.2 GHz grade of release 1.1 in the same outline and pins (see `Speed grades`_). Release 1.4 adds ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, to the 1.06 GHz part, made in metal alone on the spare cells of its layout revision B (see `Sticky overflow flag`_).
 
 What is seen at the ports and registers is given in the interface document, which this specification does not repeat.
 
@@ -374,6 +374,15 @@ Crossings
 The two held-bus crossings of ``register_file`` carry a request and an acknowledge through ``synchronizer`` (two flip-flops), and the held data is sampled only after the synchronized request, at least two destination cycles after it settled. Each crossing path is held to one ``clk`` period (0.943 ns) by ``set_max_delay -ignore_clock_latency``, and its hold check is removed by ``set_false_path -hold``, since the handshake, not the clock relation, fixes when the data is taken. No chain of the scan stitch ends on a synchronizer's first stage.
 
 The control transfer carries a 132-bit snapshot: the four thresholds in bits 127:0, ``BROADCAST_EN`` in bit 128 and ``GUARD`` in bits 131:129. ``GUARD`` takes the top bits so that the 129 bits of release 1.0.1 keep their places. The core copy (``broadcast_enable``, ``guard`` and ``thresholds``) is loaded from the snapshot at one edge of its clock gate. The crossing entries of the sign-off configuration name every bit of the snapshot, with the core copy ``guard`` among its destinations.
+
+Sticky overflow flag
+~~~~~~~~~~~~~~~~~~~~
+
+``overflow_seen`` is one flip-flop of ``register_file`` on the ungated ``reg_clk`` tree. It is set when ``status_capture`` takes a status transfer whose ``OVERFLOW`` bit (bit 289 of ``status_bus``) is 1, and cleared by a write taken to ``STATUS`` with ``reg_wdata[2]`` at 1. The set has priority, so a clear that meets an arriving overflow at one edge leaves the flag set. ``reg_reset`` clears it, and ``core_reset`` does not reach it. Bit 2 of the read word of ``STATUS`` is the flag, and the read word is registered at the edge at which the request is taken, so a read at the edge at which ``status_copy`` is loaded returns the old copy.
+
+The flag's data comes from the core's held ``status_bus`` through the qualified crossing of the status transfer. It is taken only when ``status_capture`` is high, after the synchronized request, as ``status_copy`` is, and the crossing entry of the sign-off configuration names the flag's flip-flop among its destinations. A flip-flop behind the copy's clock gate would miss the clearing write, and one behind the threshold or snapshot gates would miss the arriving status, so the flag hangs on a leaf of the free ``reg_clk`` tree that clocks ``reg_ack`` and ``reg_rdata``.
+
+In revision B1 the flag is made from eleven of revision B's spare cells: one SDFH, three NOR2, two NAND2, two OAI21, one AOI21 and two inverters, wired in metal and vias alone. The flip-flop keeps its spare's instance name and joins chain 16, which grows to 616 flip-flops. The gates, the spares used and the timing of the paths through them are given in the runs record Release 1.4.
 
 Speed grades
 ~~~~~~~~~~~~

@@ -7,6 +7,8 @@ REVB1_TARGETS := revb1 revb1-drc-screen revb1-drc-windows revb1-signoff revb1-ch
 
 REVB1_BASE := build/revb/flow
 REVB1_BASE_DEF_SHA256 := fb4c2c272e80551848bcfb10bac6ed9633fd8885f7649bb6d33b1e4dbd0362fc
+# revision B1's routed DEF, as a clean checkout rebuilds it
+REVB1_DEF_SHA256 := c7bdb52cd0df0ea018f5f5241d6c9d790685cfeb2e38a6900e0aa5e91a25264b
 REVB1_PATCH := eco/overflow_seen.gates
 
 # the layers that the change may redraw: the signal metals and the vias between them
@@ -14,7 +16,13 @@ REVB1_SIGNAL_LAYERS := V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 
 ifeq ($(GRADE),revb1)
 REVB1_LOGS := $(RESULTS)/logs
-revb1: $(RESULTS)/final.gds
+revb1: $(RESULTS)/final.ok
+
+# the result must be release 1.4's routed layout, byte for byte
+$(RESULTS)/final.ok: $(RESULTS)/final.gds
+	@if [ "$$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1)" != "$(REVB1_DEF_SHA256)" ]; then \
+	    echo "revb1: $(RESULTS)/final.def is not the routed layout of release 1.4 (sha256 $$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1))"; exit 1; fi
+	sha256sum $(RESULTS)/final.def > $@
 
 # the base must be revision B's routed layout, byte for byte; its checksum file changes only with it
 $(GRADE_DIR)/base.sum: FORCE
@@ -60,19 +68,22 @@ revb1-signoff: revb1 $(SYNTH_NETLIST)
 revb1-checks:
 	@status=0; \
 	for target in checks spare-reach; do \
-	    $(MAKE) --no-print-directory $$target CHECK_SPARES_USED=$(RESULTS)/spares_used.txt \
+	    $(MAKE) --no-print-directory $$target CHECK_SPARES_USED=$(RESULTS)/spares_used.txt SPARE_USED=$(RESULTS)/spares_used.txt \
 	        CHECK_MACRO_LEAD=$(REVB1_BASE)/reports/macro_clock_lead.txt || status=1; \
 	done; \
 	exit $$status
 revb1-views: views
 
-# worst setup and hold paths through the spares put to use, in each mode
+# worst setup and hold paths through the spares put to use, in each mode at SS and FF, and from the input ports into
+# the flag's flip-flop and the read-data bit that it reaches
+REVB1_READ_DATA_D := u_control_path.u_register_file.reg_rdata?2?*/D
 revb1-paths: $(RESULTS)/9_final.odb
 	@mkdir -p $(CHECKS_DIR)
 	@for mode in func shift; do \
 	    FLOW_IN=$(abspath $(RESULTS)/9_final.odb) CHECK_SPEF=$(abspath $(RESULTS)/granadilla.spef) \
 	    FLOW_RESULTS=$(abspath $(CHECKS_DIR)) FLOW_SDC=$(abspath constraints/granadilla_$$mode.sdc) \
 	    ECO_ADDED=$(abspath $(RESULTS)/spares_used.txt) ECO_ADDED_COLUMN=1 ECO_ADDED_MIN=1 ECO_PATHS_BOTH_CORNERS=1 ECO_PATHS_MODE=$$mode \
+	    ECO_PATHS_ENDS="$$(awk '$$3 ~ /^SDFH/ { print $$2 "/D" }' $(RESULTS)/spares_used.txt) $(REVB1_READ_DATA_D)" \
 	    NUM_CORES=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 \
 	    $(ROUTER) -exit checks/eco_paths.tcl > $(CHECKS_DIR)/revb1_paths_$$mode.txt 2>&1; \
 	    grep -q '^eco paths reported' $(CHECKS_DIR)/revb1_paths_$$mode.txt \

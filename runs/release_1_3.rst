@@ -406,9 +406,9 @@ The power-sources step found ``signoff/power_sources.toml`` as committed for eve
 CI
 --
 
-``make ci`` gained a fifth chain for revision B: synthesis and both modes' constraints, the flow through the stitch with the floorplan check, equivalence of the stitched netlist (eqcheck exit 0 after 52 s) and the early run. ``.ci/run`` with no HOME in a clean clone of 054e430, under ``/var/cache`` (so the lock check read N/A), passed in 8 minutes 29 seconds beside three DRC draws, with all five chains passed.
+``make ci`` gained a fifth chain for revision B: synthesis and both modes' constraints, the flow through the stitch with the floorplan check, equivalence of the stitched netlist (the equivalence tool's proof in 52 s) and the early run. ``.ci/run`` with no HOME in a clean clone of 054e430, outside the project's usual folder (so the lock check read N/A), passed in 8 minutes 29 seconds beside three DRC draws, with all five chains passed.
 
-After revision B's DRC targets changed (commit eebb7db), ``.ci/run`` with no HOME in a clean clone of eebb7db under ``/var/cache`` passed in 8 minutes 11 seconds beside the clean clone's revision B sign-off, with all five chains passed.
+After revision B's DRC targets changed (commit eebb7db), ``.ci/run`` with no HOME in a clean clone of eebb7db, likewise placed, passed in 8 minutes 11 seconds beside the clean clone's revision B sign-off, with all five chains passed.
 
 Not run
 -------

@@ -64,3 +64,20 @@ granadilla_revb,standard_cell_power_mw,29.1663
 granadilla_revb,synth_cells,43424
 granadilla_revb,timed_endpoints,58060
 granadilla_revb,wire_length_um,590016
+granadilla_revb1,bench_broadcast_rows_per_cycle,1
+granadilla_revb1,bench_scatter_latency_cycles,6
+granadilla_revb1,bench_scatter_rows_per_cycle,3.017
+granadilla_revb1,cell_area_um2,8323.75
+granadilla_revb1,core_area_um2,53025.9
+granadilla_revb1,die_area_um2,54096
+granadilla_revb1,excepted_endpoints,1776
+granadilla_revb1,exceptions,10
+granadilla_revb1,hold_slack_ns,0.006951
+granadilla_revb1,max_delays_ns,0.943
+granadilla_revb1,period_ns,0.943
+granadilla_revb1,power_mw,103.739
+granadilla_revb1,setup_slack_ns,0.069226
+granadilla_revb1,standard_cell_power_mw,29.1657
+granadilla_revb1,synth_cells,43336
+granadilla_revb1,timed_endpoints,58064
+granadilla_revb1,wire_length_um,590656
