@@ -515,7 +515,7 @@ The top-level testbench was written from the interface and this specification, n
    * - ``latency``
      - Lone scatter probe rows, each exactly 6 cycles.
    * - ``overflow``
-     - The 513th build row, scatter after 300 rows a lane.
+     - The 513th build row, scatter after 300 rows a lane. From release 1.4, ``STATUS.OVERFLOW_SEEN`` set and kept, cleared only by a write of 1 to bit 2, with the other bits of ``STATUS`` ignoring writes. A clearing write one edge before and at the first edge that reads a new overflowed status, found in seeded repeats of one build, and register and core resets in mid-traffic with a request at X+2.
    * - ``stall``
      - Engines stalled across the end of a build, with the partition buffers holding build rows, the marker and probe rows.
    * - ``backtoback``
@@ -534,5 +534,7 @@ The top-level testbench was written from the interface and this specification, n
 The bench also runs at ``STAGE_DEPTH`` 4 outside the sign-off command (``tests/bench_depth.sh``).
 
 Two Murphi models run by ``make model``. The phase model has two lanes, two ports and two-row queues (12.3 million states, about two minutes on four threads). It leaves out ports holding more than one row, more than one build row on lane 1, the least-loaded ranking, the queue bypass and the credit latency. The sketch pipeline model has one lane with two words of two registers. The models found the three rules of the phase control and sketch sections above, each of which is a bench case.
+
+Release 1.1's survivor ``u_config_sync.q[1]`` stuck at 1 (the hold term of the settings request, which the command names by the register that drives it) shortens the request to one ``reg_clk`` cycle. At the specified clocks the core still takes every request and each decision reads the same settings, so no port shows it, and no bench case can catch it (runs record Release 1.4).
 
 Three mutants of the sign-off draw survive, within its bars. A sketch read enable stuck at 1 changes no output, because the read data is used only after an edge at which the enable was high. Two lane-buffer conditions act only on the fourth entry after a pop, which no traffic reaches, since a queue read reserves room for the rows in flight. In the phase model's case of a probe row in the hash stage, the RTL cannot show a fault at the ports, because the decision takes about 1,200 cycles, so the bench case passes even on a copy without the rule.

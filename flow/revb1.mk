@@ -1,8 +1,8 @@
 # Revision B1 of the 1.06 GHz layout: release 1.4's function made on revision B's routed layout in metal alone,
 # from its spare cells (eco/overflow_seen.gates). GRADE=revb1 chooses the patched sources, whose synthesis
 # sign-off's equivalence compares with, and the folders. Revision B is built first by its own rules.
-REVB1_TARGETS := revb1 revb1-drc-screen revb1-drc-windows revb1-signoff revb1-checks revb1-views revb1-paths revb1-masks revb1-drc-changed \
-    revb1-equivalence revb1-power-runs
+REVB1_TARGETS := revb1 revb1-drc-screen revb1-drc-windows revb1-drc-draws revb1-signoff revb1-checks revb1-views revb1-paths revb1-masks revb1-drc-changed \
+    revb1-equivalence revb1-power-runs revb1-port-arcs
 .PHONY: $(REVB1_TARGETS)
 
 REVB1_BASE := build/revb/flow
@@ -74,6 +74,14 @@ revb1-checks:
 	exit $$status
 revb1-views: views
 
+# the register port's arcs in revision B1's timing models beside revision B's, each corner of the functional mode
+revb1-port-arcs:
+	@for tag in SS TT FF; do \
+	    python3 checks/liberty_arcs.py --pin 'reg_*' build/revb/views/granadilla_$$tag.lib $(VIEWS_DIR)/granadilla_$$tag.lib \
+	        > $(VIEWS_DIR)/run/port_arcs_$$tag.txt || { cat $(VIEWS_DIR)/run/port_arcs_$$tag.txt; exit 1; }; \
+	    echo "$$tag: $$(tail -1 $(VIEWS_DIR)/run/port_arcs_$$tag.txt)"; \
+	done
+
 # worst setup and hold paths through the spares put to use, in each mode at SS and FF, and from the input ports into
 # the flag's flip-flop and the read-data bit that it reaches
 REVB1_READ_DATA_D := u_control_path.u_register_file.reg_rdata?2?*/D
@@ -101,7 +109,8 @@ revb1-masks: $(RESULTS)/final.gds
 	    | tee $(GRADE_DIR)/masks_changed.txt
 
 # DRC of the change: the windows whose geometry differs from revision B's, each judged by a sign-off drc draw
-REVB1_DRC_SEEDS ?=
+# the whole run's draw judges 10 of the 24 changed windows; these seeds, chosen from the screens below, draw the rest
+REVB1_DRC_SEEDS := 410 507 129 16 18 353 377
 revb1-drc-windows: $(GRADE_DIR)/drc_windows_changed.txt
 $(GRADE_DIR)/drc_windows_changed.txt: $(RESULTS)/final.gds $(REVB1_BASE)/final.gds checks/gds_windows.py
 	$(KLAYOUT_PYTHON) checks/gds_windows.py --base $(REVB1_BASE)/final.gds --changed $(RESULTS)/final.gds \
@@ -110,13 +119,16 @@ $(GRADE_DIR)/drc_windows_changed.txt: $(RESULTS)/final.gds $(REVB1_BASE)/final.g
 	tail -1 $@
 
 # which windows each seed draws on revision B1's layout, as make revb-drc-screen does for revision B
-REVB1_DRC_SCREEN_SEEDS ?= 410 507 22 19 29 18 74 365 411 4 424 10 498 227
+# seeds that drew a changed window on revision B's layout, most such windows first
+REVB1_DRC_SCREEN_SEEDS ?= 410 377 18 129 507 470 465 463 447 424 356 35 346 337 74 29 411 16 353 379 439 501
 revb1-drc-screen: $(RESULTS)/final.gds
 	echo $(REVB1_DRC_SCREEN_SEEDS) | tr ' ' '\n' | KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
 	    xargs -P 4 -I SEED checks/drc_screen.sh SEED build/signoff/revb1_drc_screen $(SIGNOFF_CONFIG)
 
 revb1-drc-seed-%: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j 4 --out build/signoff/revb1_drc_seed$*
+
+revb1-drc-draws: $(addprefix revb1-drc-seed-,$(REVB1_DRC_SEEDS))
 
 revb1-drc-changed: $(GRADE_DIR)/drc_windows_changed.txt
 	set -o pipefail; $(KLAYOUT_PYTHON) checks/drc_draws.py changed --windows $< \

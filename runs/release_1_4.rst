@@ -143,3 +143,133 @@ Masks
 -----
 
 ``make GRADE=revb1 revb1-masks`` compares revision B's and B1's GDS layer by layer (an XOR of each layer's whole geometry) and fails on a layer outside V1 to M7 that differs. On 6a7654d it listed 12 changed layers, with the polygons of their XOR: V1 86, M2 347, V2 213, M3 492, V3 118, M4 325, V4 93, M5 276, V5 58, M6 112, V6 18, M7 27. Every layer below V1 (wells, fins, gate, active, implants, LIG, LISD, V0 and M1, the Vt layers, boundary) and V7, M8, V8 and M9 have no difference. A scratch copy of revision B1's GDS with a 0.1 um box added on Active failed it (``FAIL layers outside M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 differ: Active``). Revision B1 therefore changes the 12 masks V1 to M7. The router was not limited to the lower metals; the patch's long nets and the moved clock leaf were routed up to M7 as the flow routes any net, and a change with fewer masks is left for a later revision.
+
+Tests
+-----
+
+The new cases run in the ``overflow`` run of the patched testbench, the only run with overflowed builds, which grew from 14,484 to 34,531 cycles (+20,047). No other run is longer, and the twelve runs took about 6 s together in the sign-off command's simulator.
+
+- A build that overflows sets the flag, and the next build, which does not, leaves it. After a clearing write a build of 512 rows leaves it at 0, and a later overflow on lane 3 sets it again.
+- A write of 0xFFFFFFFB leaves ``STATUS`` exactly as it was. A write of 0xFFFFFFFF clears bit 2 and leaves every other bit, and a second one keeps the flag at 0.
+- Same edge: four repeats of one overflowed build (513 rows on lane 0, the same keys), started 4,000 core cycles apart, which is a whole number of periods of both clocks, so the status copy arrives at the same ``reg_clk`` edge of each repeat (edge 429). Repeats 1 and 2 read ``STATUS`` every second edge, at odd and at even edges, and give F, the first edge that reads the new ``DECISIONS``. Every read up to F - 1, the read at F - 1 included, returns the whole old ``STATUS``, and the read at F returns the new one with ``OVERFLOW`` and the flag (``xxxx0006``). Repeat 3 clears at F and reads the flag at 0; repeat 4 clears at F - 1 and reads it set.
+- Register resets in mid-traffic: one with a read held through it, taken at X + 2, which returns 0 with the flag set before the reset; one with a clearing write held through it, taken at X + 2, then a read that returns 0.
+- A core reset in mid-traffic with the flag set: ``STATUS`` read at the first ``reg_clk`` edge after core edge X + 1 is unchanged, the flag included.
+
+The bench's register model tracks the flag at every read of ``STATUS``. Where the order is free (a copy that arrives around a clearing write, or an overflowed decision that a register reset may have dropped), either value is taken and the read settles it. One existing rule of the bench was corrected: a decision must be in the registers 17 ``reg_clk`` cycles after it is taken, and the bench took a build's first row out as the sign of the decision. An overflowed build's rows leave before its decision, so the rule failed once ``STATUS`` was polled during such a build; it now counts from the first output that only a decision allows (a marker, a probe row, or a build row of a build that did not overflow).
+
+Each case was seen to fail on a bad register file in a scratch copy, each caught by ``overflow`` and passing the other runs tried: the clear winning over the set ("same edge: STATUS 00050002 after a clearing write at the edge at which the overflowed copy arrived"), no reset of the flag ("STATUS 00000004 at edge X+2 of a register reset in mid-traffic, expected 0"), the flag cleared by a core reset, bit 2 written directly ("STATUS 00020001 after a write of fffffffb"), the new value returned at the arrival edge (caught by the clearing write at F), the flag set by every arrival, and a flag that is not sticky. Five model tests cover the status word with the flag, setting and keeping it, write one to clear, the set winning at the same edge, and a four-build sequence; 157 model tests pass, and each new one failed on a bad copy of the model.
+
+Mutants
+-------
+
+The release run's default draw (29 of 30 caught, 18 of 20 in control logic) drew four mutants in ``register_file``, all caught, and none in the new lines. The survivors are the three of release 1.0.1 (a sketch read enable stuck at 1 and two lane-buffer conditions). The new logic's faults were placed by hand instead, as listed under Tests, and every one failed ``overflow``. No seeded draw was run on revision B1 to reach the new lines.
+
+Release 1.1's survivor ``u_config_sync.q[1]`` stuck at 1 stays listed, now with the reason. The command names the mutated input by the register that drives it: the change is the input of ``!config_acknowledge_sync`` in the hold term of ``config_request`` (``config_request <= config_start``), while the flip-flop and the second reader, in ``config_start``, are unchanged. A stuck flip-flop would stop every settings transfer, and in a scratch copy it failed ``latency`` at once (``row_tready`` never rose). Under the mutant the settings request is high for one ``reg_clk`` cycle (4 ns) instead of three, and starts may follow 8 ns apart instead of 24. No port can tell it apart at the specified clocks:
+
+1. A 4 ns request is seen at four or five core edges (0.943 ns), so every pulse is taken, and the core's acknowledge has fallen before the next synchronized request.
+2. The core loads the snapshot at most 2.83 ns after a start, and the next start comes at least 8 ns later, so one transfer's fields come from one edge.
+3. A decision reads the settings at least 128 cycles after the last lane ends its build, and a transfer takes at most about 27 ns, so a write before the build's end is used in both designs. For a write between the end and the decision the interface leaves the choice free, and the mutant only delivers sooner.
+4. After a core reset both designs send again once the core holds no copy, and ``row_tready`` waits for the 128-cycle sketch clear, so it rises at the same edge.
+5. A register reset clears ``config_request`` and sets ``config_pending`` in both, and the first start after it waits on the unchanged ``config_start``.
+6. The status transfer, the register port, the row and engine ports and the scan ports have no path from the changed term.
+
+Scratch copies of the design and the mutant that logged every port at every edge of its clock gave the same logs line for line in all twelve runs (385,929 port lines in ``recovery``), though the mutant made more settings transfers (709 against 524 in ``recovery``). The argument needs a core clock faster than about 2 ns against the 4 ns register clock, which the interface fixes.
+
+Sign-off
+--------
+
+The whole run with ``--record`` on commit bcc7b85, whose working tree also held the changes that 774a89c commits (own checks, make targets and documents), gave SIGNOFF PASS, 29 passed, and wrote 17 figures to ``runs/signoff.csv`` under ``granadilla_revb1``. The release run then judged commit 774a89c, which holds that record (``signoff run signoff/granadilla_revb1.toml --release -j 8``, 29 minutes 20 seconds on 8 threads beside DRC draws and a clean clone's build):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 158 s
+   PASS  slack        36 of 36 items passed, 188 s
+   PASS  crossings    5 of 5 items passed, 219 s
+   PASS  equiv        6 of 6 items passed, 482 s
+   PASS  bench        16 of 16 items passed, 678 s
+   PASS  ir           2 of 2 items passed, 1225 s
+   PASS  gatesim      24 of 24 items passed, 1351 s
+   PASS  drc          3 of 3 items passed, 1621 s
+   PASS  mutants      2 of 2 items passed, 1690 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS granadilla_revb1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` judged every item named: base_layers, placement, ports, pins, pin_order and outline with 0 changes, and layer/M8, layer/V7, layer/M9 and layer/V8 with 0 changes. Its figures: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 30.
+
+Slack by mode and corner (sign-off ``slack``, ps), beside revision B's release run of 56b0816:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision B1
+     - Revision B
+   * - Setup, func, SS / TT / FF
+     - +69.2 / +211.3 / +280.2
+     - +69.3 / +211.3 / +280.2
+   * - Setup, shift, SS / TT / FF
+     - +768.1 / +823.3 / +853.1
+     - +820.6 / +859.9 / +881.3
+   * - Hold, func and shift, SS / TT / FF
+     - +19.3 / +13.6 / +7.0
+     - +19.6 / +13.6 / +7.0
+
+The worst shift setup is now the flag's crossing path, ``status_bus[289]`` to the flag's D under the 943 ps crossing bound, which the shift mode keeps. The worst func setup path is revision B's, 0.1 ps less on the extraction of the rerouted neighbours. Power at TT over the workload peak, as sign-off counts it: clock 5.381, sequential 12.435, combinational 11.349, standard cells 29.166 mW (goal at most 29.56), 103.74 mW in all, as revision B's to within 0.002 mW. IR drop: VSS 2.14% (15.0 mV, at lane 3's sketch macro), VDD 1.79% (12.5 mV), against 2.4%. Coverage 98.57% of lines and 97.22% of branches. ``clocks`` passed 16 of 16, with the register port's registers within 3.4 ps of the mean ``reg_clk`` arrival at every corner.
+
+The project's own checks on revision B1 (``make GRADE=revb1 revb1-checks``, commit 774a89c) passed: scan shift through all 17 chains (chain 16 of 616, inversion 0), the four-state reset simulation of RTL and netlist, the targets (SLVT 1.92%, chains 17 holding 12,880 of 12,880 scan flip-flops, 111 unused spare flip-flops left out) and the spares' reach (every placed cell within 23.72 um of a group).
+
+Power at the peak
+-----------------
+
+``make GRADE=revb1 revb1-power-runs`` ran the sign-off command's power check alone over release 1.0.1's three candidate peak windows, on the layout of the release run (commit 774a89c, 6 minutes 48 seconds, three runs of 2 threads side by side):
+
+.. code-block:: text
+
+   run            clock     seq    comb   cells  mac_lib mac_spec  signoff    spec  time_ns energy_nj
+   workload        5.38   12.43   11.35   29.17    48.17    26.40   103.74   55.57    943.0      97.8
+   scatter         5.27   11.76   12.53   29.56    47.19    26.40   103.15   55.96   1508.8     155.6
+   broadcast       3.91    7.02    5.43   16.36    47.48    26.40    90.24   42.76   1414.5     127.6
+   highest in the specification's accounting: scatter 55.96 mW, workload 0.39 below, broadcast 13.20 below
+
+In the specification's accounting (standard cells at TT plus the twelve macros at their full-rate figures, 26.40 mW), revision B1's peak is 55.96 mW over the scatter peak, against 56.6 mW for release 1.1's ECO layout. Revision B's was not measured; its sign-off power over the workload window equals revision B1's to within 0.002 mW. The workload window, which sign-off counts with the macros twice, stays the basis of the drop.
+
+DRC of the change
+-----------------
+
+``make GRADE=revb1 revb1-drc-windows`` compares the two GDS window by window on the sign-off draw's grid (30 x 19 windows of 9.8 x 9.7 um) and found 24 windows whose geometry differs, all in rows 0 to 4 between columns 9 and 18, around the register file. The release run's own draw judged 10 of them. Seeds that draw the other 14 were chosen from screens on revision B1's layout (``make GRADE=revb1 revb1-drc-screen``: 22 seeds, each stopped once its windows were cut), and seven draws were judged, each with its own folder: seeds 410, 507, 129, 16, 18, 353 and 377 (``REVB1_DRC_SEEDS``). Each took 16 to 20 minutes on 4 threads.
+
+DRC_RESULT
+
+Views
+-----
+
+``make GRADE=revb1 revb1-views`` wrote and read back every view of revision B1 in ``build/revb1/views`` (GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, standalone SDC of both modes at each corner, bump map, and the workload and scatter activity files), in 8 minutes 47 seconds on the layout of the release run. The LEF has the size and all 1,170 pins of release 1.0.1's, and the bump map is release 1.0.1's byte for byte. The standalone constraints read back within 0.7 ps of the project's on port slack, and both crossing bounds are 943 ps.
+
+``make GRADE=revb1 revb1-port-arcs`` sets the register port's 238 arcs in the functional timing models beside revision B's (largest arc value of each table, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - Setup, largest rise (``reg_wdata[2]``, now into the flag's clear)
+     - +136.4 (105.5 to 241.9)
+     - +92.9
+     - +68.7 (42.8 to 111.5)
+   * - Hold, largest rise (``reg_addr[3]``)
+     - +7.7
+     - +5.3
+     - +4.0
+   * - Hold, largest requirement on any register port input
+     - 68.52 (68.51)
+     - 56.54 (56.50)
+     - 52.39 (52.39)
+   * - Clock to output, largest rise (``reg_rdata[12]``)
+     - +3.8
+     - +2.5
+     - +1.8
+
+The address and write data inputs now reach the flag through four to six gates, so their setup requirement grows by up to 136 ps at SS against a 4 ns period. The hold requirement of the port as a whole is unchanged, since the largest stays on the data inputs that revision B already had (``reg_wdata`` into the thresholds). The clock to output of the read data moves by at most 3.8 ps, from the rerouted neighbours.

@@ -268,5 +268,32 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0
      - 26,844
+   * - Revision B1, metal-only change on revision B's routed layout (flow's own reports)
+     - 6a7654d
+     - GDS, 11 spares in use, 30 nets routed again
+     - +59.2
+     - 0
+     - +9.1
+     - 0
+     - 0 router markers
+     - 26,844
+   * - Revision B1, first whole sign-off (``--record``)
+     - bcc7b85
+     - whole sign-off, SIGNOFF PASS, record written
+     - +69.2
+     - 0
+     - +7.0
+     - 0
+     - 0 in its draw
+     - 26,844
+   * - Revision B1, release run (``--release``)
+     - 774a89c
+     - whole sign-off, SIGNOFF PASS, record compared, ``frozen`` judged
+     - +69.2
+     - 0
+     - +7.0
+     - 0
+     - 0 in its draw
+     - 26,844
 
-The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2 and Release 1.3.
+The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2, Release 1.3 and Release 1.4.
