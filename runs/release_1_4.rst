@@ -239,7 +239,7 @@ DRC of the change
 
 ``make GRADE=revb1 revb1-drc-windows`` compares the two GDS window by window on the sign-off draw's grid (30 x 19 windows of 9.8 x 9.7 um) and found 24 windows whose geometry differs, all in rows 0 to 4 between columns 9 and 18, around the register file. The release run's own draw judged 10 of them. Seeds that draw the other 14 were chosen from screens on revision B1's layout (``make GRADE=revb1 revb1-drc-screen``: 22 seeds, each stopped once its windows were cut), and seven draws were judged, each with its own folder: seeds 410, 507, 129, 16, 18, 353 and 377 (``REVB1_DRC_SEEDS``). Each took 16 to 20 minutes on 4 threads.
 
-DRC_RESULT
+Every draw passed with 0 violations (``drc_violations``; the stock markers of the 14 rules that stock blocks break are not judged), and ``make GRADE=revb1 revb1-drc-changed`` gave ``PASS changed windows: 24 of 24 judged by a passing drc draw``. Windows (17,1) and (9,0) to (12,0), (16,0), (17,0), (18,0) and (18,1) were each judged by one draw alone. The release run's draw of 114 windows passed as well. Revision B1's coverage of the whole die was not drawn again: the windows that did not change are revision B's geometry, which its 41 judged draws cover to 95.1%.
 
 Views
 -----
@@ -273,3 +273,23 @@ Views
      - +1.8
 
 The address and write data inputs now reach the flag through four to six gates, so their setup requirement grows by up to 136 ps at SS against a 4 ns period. The hold requirement of the port as a whole is unchanged, since the largest stays on the data inputs that revision B already had (``reg_wdata`` into the thresholds). The clock to output of the read data moves by at most 3.8 ps, from the rerouted neighbours.
+
+From a clean clone
+------------------
+
+In a clean clone of 774a89c beside the locked copy, with ``build/`` linked to an empty folder, the layouts were built in the order that ``make signoff`` builds them (``make gds``, ``make eco``, ``make GRADE=1200 grade``, ``make GRADE=revb revb``, ``make GRADE=revb1 revb1``: 242, 106, 227, 219 and 77 seconds, 14 minutes 31 seconds in all, beside a sign-off run and DRC draws). All five routed DEFs were rebuilt byte for byte: ``91c80d2c...`` (release 1.0.1), ``0efaf8c8...`` (release 1.1's ECO), ``feca806b...`` (the grade), ``fb4c2c27...`` (revision B) and ``c7bdb52c...`` (revision B1), each checked by hash where it is built. ``make GRADE=revb1 revb1-signoff`` then gave SIGNOFF PASS, 30 passed, with the lock compared and the record 19 of 19, and every own check passed (44 minutes, at a lower priority than the release run beside it). ``make signoff`` as a whole, which also signs off the four earlier layouts again, was not run from this clone; those four were signed off from a clean clone of 7681551 (runs record Release 1.3), and their DEFs are the same files.
+
+VIEWS_CLONE
+
+CI
+--
+
+CI_RESULT
+
+Not run
+-------
+
+- ``make signoff`` in one piece from a clean clone, with the four earlier layouts' sign-off runs (see above).
+- A seeded mutant draw that reaches the new lines of ``register_file``; the default draw placed none there, and the new logic's faults were placed by hand.
+- A change with fewer masks: the touched nets were routed on M2 to M7 as the flow routes any net, so 12 masks change. Routing them on the lower metals alone, or holding the upper signal metals as the power metals are held, was not tried.
+- Revision B1's DRC coverage of the unchanged windows (see DRC of the change), flat chip timing with the block inside, and power at corners other than TT.

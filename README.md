@@ -27,7 +27,7 @@ The 1.06 GHz part is handed off as revision B1 of its layout (release 1.4), whos
 | SLVT share | <= 28% (B: <= 3%) | 1.92% | 1.92% | 6.69% | `make GRADE=revb1 revb1-checks` | own checks |
 | Outline, pins, bump map | 294 x 184 um, release 1.0.1's | equal, pin by pin | equal | equal | `make GRADE=revb1 revb1-views` | views |
 | Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 767, 616 | 766 to 767, 615 | 766 to 767, 615 | `revb1-checks` | own checks |
-| DRC | none beyond a stock block | DRC_B1 | 0 in 542 of 570 windows | 0 in 548 of 570 | `make GRADE=revb1 revb1-drc-changed` | coverage targets |
+| DRC | none beyond a stock block | 0 in all 24 windows the change touched | 0 in 542 of 570 windows | 0 in 548 of 570 | `make GRADE=revb1 revb1-drc-changed` | coverage targets |
 | LVS, router violations | clean, 0 | clean, 0 | clean, 0 | clean, 0 | sign-off | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.6%, 97.2%; 96.7%, 90% | the same | the same | sign-off | sign-off |
 
