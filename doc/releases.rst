@@ -8,12 +8,12 @@ Clock insertion in the tables below is the late arrival, with 5% derate, at the 
 Release 1.4
 -----------
 
-Release 1.4 is revision B1 of the 1.06 GHz layout: ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, made on revision B's routed layout from 11 of its spare cells in metal alone (``make GRADE=revb1 revb1``). Release 1.4 is the commit tagged ``v1.4``, commit TAG_COMMIT. Its release run gave SIGNOFF PASS on commit 774a89c (``signoff run signoff/granadilla_revb1.toml --release``, 30 passed, record 19 of 19, ``frozen`` judged), and revision B1 replaces revision B as the 1.06 GHz hand-off. The commits after 774a89c change documents, run records and the targets of the further runs only. The runs record Release 1.4 gives every figure and its run.
+Release 1.4 is revision B1 of the 1.06 GHz layout: ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, made on revision B's routed layout from 11 of its spare cells in metal alone (``make GRADE=revb1 revb1``). Release 1.4 is the commit tagged ``v1.4``. Its release run gave SIGNOFF PASS on commit 774a89c (``signoff run signoff/granadilla_revb1.toml --release``, 30 passed, record 19 of 19, ``frozen`` judged), and revision B1 replaces revision B as the 1.06 GHz hand-off. The commits after 774a89c change documents, run records and the targets of the further runs only. The runs record Release 1.4 gives every figure and its run.
 
 - The RTL change is a patch applied to a copy after release 1.1's (``eco/overflow_seen.patch``), with the reference model, its tests and the testbench. The gate-level change (``eco/overflow_seen.gates``) binds three NOR2, two NAND2, two OAI21, an AOI21, two inverters and an SDFH of spare groups 1, 2 and 5. The flag's flip-flop moves to a free ``reg_clk`` leaf and joins chain 16, which holds 616 flip-flops with inversion 0.
 - No cell is added, removed, moved or resized, and 30 nets are routed again. The 12 masks V1 to M7 change; the base layers and V7, M8, V8 and M9 do not (``make GRADE=revb1 revb1-masks``).
 - Sign-off figures: setup +69.2 ps at SS (revision B: +69.3), +768.1 ps in shift (+820.6, now on the flag's crossing path), hold +7.0 ps at FF (+7.0), 29.17 mW of standard cells at TT, 103.7 mW as sign-off counts it, IR 2.14% on VSS. The touched paths keep +11.7 ps of hold at FF on a scan hop and +73.4 ps from the register port into the flag.
-- Release 1.0.1's, the ECO's, the grade's and revision B's routed DEFs still build byte for byte, and revision B1's DEF is checked by hash too. In a clean clone of 774a89c all five were rebuilt byte for byte in 14.5 minutes, and revision B1's sign-off there gave SIGNOFF PASS with every own check passed.
+- Release 1.0.1's, the ECO's, the grade's and revision B's routed DEFs still build byte for byte, and revision B1's DEF is checked by hash too. In a clean clone of 774a89c all five were rebuilt byte for byte in 14.5 minutes, revision B1's sign-off there gave SIGNOFF PASS with every own check passed, and ``make GRADE=revb1 revb1-views`` (9 minutes) and ``make views`` (8 minutes) passed. ``make signoff`` in one piece, which signs off the four earlier layouts again, was not run from a clean clone for this release.
 - DRC: the 24 windows whose geometry differs from revision B's were each judged clean, by the release run's draw and seven further draws (``make GRADE=revb1 revb1-drc-changed``).
 - Peak power in the specification's accounting: 55.96 mW over the scatter peak (release 1.1's ECO layout: 56.6 mW).
 

@@ -279,12 +279,12 @@ From a clean clone
 
 In a clean clone of 774a89c beside the locked copy, with ``build/`` linked to an empty folder, the layouts were built in the order that ``make signoff`` builds them (``make gds``, ``make eco``, ``make GRADE=1200 grade``, ``make GRADE=revb revb``, ``make GRADE=revb1 revb1``: 242, 106, 227, 219 and 77 seconds, 14 minutes 31 seconds in all, beside a sign-off run and DRC draws). All five routed DEFs were rebuilt byte for byte: ``91c80d2c...`` (release 1.0.1), ``0efaf8c8...`` (release 1.1's ECO), ``feca806b...`` (the grade), ``fb4c2c27...`` (revision B) and ``c7bdb52c...`` (revision B1), each checked by hash where it is built. ``make GRADE=revb1 revb1-signoff`` then gave SIGNOFF PASS, 30 passed, with the lock compared and the record 19 of 19, and every own check passed (44 minutes, at a lower priority than the release run beside it). ``make signoff`` as a whole, which also signs off the four earlier layouts again, was not run from this clone; those four were signed off from a clean clone of 7681551 (runs record Release 1.3), and their DEFs are the same files.
 
-VIEWS_CLONE
+In the same clone, ``make GRADE=revb1 revb1-views`` passed in 8 minutes 57 seconds and ``make views`` (release 1.1's ECO layout) in 7 minutes 57 seconds. Revision B1's LEF, netlist, SPEF, Liberty, standalone SDC, bump map and activity files are byte for byte the working tree's; the GDS differs in its date stamps.
 
 CI
 --
 
-CI_RESULT
+``make ci`` gained a sixth chain for revision B1: the model tests of its patched copy (157 passed) and the sign-off command's design, bench, coverage and mutant checks of ``signoff/granadilla_revb1.toml``. Its layout is made from revision B's routed one, which CI does not build, so the layout checks stand in the release run. ``.ci/run`` with no HOME in a clean clone of 105bbfe, outside the project's usual folder (so the lock check read N/A), passed in 7 minutes 31 seconds with all six chains passed, beside the clean clone's views.
 
 Not run
 -------
