@@ -8,7 +8,7 @@ Clock insertion in the tables below is the late arrival, with 5% derate, at the 
 Release 1.4
 -----------
 
-Release 1.4 is revision B1 of the 1.06 GHz layout: ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, made on revision B's routed layout from 11 of its spare cells in metal alone (``make GRADE=revb1 revb1``). Release 1.4 is the commit tagged ``v1.4``. Its release run gave SIGNOFF PASS on commit 774a89c (``signoff run signoff/granadilla_revb1.toml --release``, 30 passed, record 19 of 19, ``frozen`` judged), and revision B1 replaces revision B as the 1.06 GHz hand-off. The commits after 774a89c change documents, run records and the targets of the further runs only. The runs record Release 1.4 gives every figure and its run.
+Release 1.4 is revision B1 of the 1.06 GHz layout: ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, made on revision B's routed layout from 11 of its spare cells in metal alone (``make GRADE=revb1 revb1``). Release 1.4 is the commit tagged ``v1.4``, commit bf41341. Its release run gave SIGNOFF PASS on commit 774a89c (``signoff run signoff/granadilla_revb1.toml --release``, 30 passed, record 19 of 19, ``frozen`` judged), and revision B1 replaces revision B as the 1.06 GHz hand-off. The commits after 774a89c change documents, run records and the targets of the further runs only. The runs record Release 1.4 gives every figure and its run.
 
 - The RTL change is a patch applied to a copy after release 1.1's (``eco/overflow_seen.patch``), with the reference model, its tests and the testbench. The gate-level change (``eco/overflow_seen.gates``) binds three NOR2, two NAND2, two OAI21, an AOI21, two inverters and an SDFH of spare groups 1, 2 and 5. The flag's flip-flop moves to a free ``reg_clk`` leaf and joins chain 16, which holds 616 flip-flops with inversion 0.
 - No cell is added, removed, moved or resized, and 30 nets are routed again. The 12 masks V1 to M7 change; the base layers and V7, M8, V8 and M9 do not (``make GRADE=revb1 revb1-masks``).

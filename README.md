@@ -8,7 +8,7 @@ Revision B (die 294 x 184 um) with its supply grid hidden: replication queues in
 
 ## Targets and results
 
-The 1.06 GHz part is handed off as revision B1 of its layout (release 1.4), whose release run gave SIGNOFF PASS on commit 774a89c. Revision B1 adds `STATUS.OVERFLOW_SEEN` to revision B (release 1.3, tag `v1.3`) in metal alone, from 11 of its spare cells: no cell is added, moved or resized, and the 12 masks V1 to M7 change. The 1.2 GHz grade of release 1.2 is signed off and handed off. Figures of B1 come from that release run unless the row names another run.
+The 1.06 GHz part is handed off as revision B1 of its layout (release 1.4, tag `v1.4` on bf41341), whose release run gave SIGNOFF PASS on commit 774a89c. Revision B1 adds `STATUS.OVERFLOW_SEEN` to revision B (release 1.3, tag `v1.3`) in metal alone, from 11 of its spare cells: no cell is added, moved or resized, and the 12 masks V1 to M7 change. The 1.2 GHz grade of release 1.2 is signed off and handed off. Figures of B1 come from that release run unless the row names another run.
 
 | Target | Specification | Revision B1 | Revision B | 1.2 GHz grade | Run (B1) | Run (B, grade) |
 |---|---|---|---|---|---|---|
