@@ -162,7 +162,43 @@ Each case was seen to fail on a bad register file in a scratch copy, each caught
 Mutants
 -------
 
-The release run's default draw (29 of 30 caught, 18 of 20 in control logic) drew four mutants in ``register_file``, all caught, and none in the new lines. The survivors are the three of release 1.0.1 (a sketch read enable stuck at 1 and two lane-buffer conditions). The new logic's faults were placed by hand instead, as listed under Tests, and every one failed ``overflow``. No seeded draw was run on revision B1 to reach the new lines.
+The release run's default draw (29 of 30 caught, 18 of 20 in control logic) drew four mutants in ``register_file``, all caught, and none in the new lines. The survivors are the three of release 1.0.1 (a sketch read enable stuck at 1 and two lane-buffer conditions). The new logic's faults were placed by hand instead, as listed under Tests, and every one failed ``overflow``.
+
+Six further draws (``signoff run signoff/granadilla_revb1.toml --only mutants --seed N -j 4``, seeds 2 to 7, on 840e2d9, 4 to 6 minutes each) were run to reach the new lines, and none drew a mutant there: the 18 mutants that fell in ``register_file.sv`` were on the port decode, the handshakes and the settings transfer, of which 14 were caught and 4 survived (below). The draws found weaknesses of the bench in other places, which stay open, each in want of a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All, caught
+     - Control, caught
+     - Survivors
+   * - 2
+     - 29 of 30
+     - 17 of 20
+     - ``row_input.sv:94``, ``register_file.sv:153`` (``u_config_sync.q[1]``, above), ``partition_buffer.sv:102``, ``lane_buffer.sv:61``
+   * - 3
+     - 29 of 30
+     - 20 of 20
+     - ``sram_queue.sv:10`` (a queue SRAM enable stuck at 1)
+   * - 4
+     - 24 of 30, under the 85% bar
+     - 18 of 20
+     - ``sketch_merge.sv:141``, ``estimator.sv:316`` (threshold bit 27 of a port), ``replication_queue.sv:85``, ``lane_buffer.sv:83``, ``clock_gate.sv:8`` (a partition write gate's clock inverted), the allocator's credit bit 2, ``partition_buffer.sv:165`` and ``:101``
+   * - 5
+     - 29 of 30
+     - 18 of 20
+     - ``engine_output.sv:29``, ``partition_buffer.sv:116``, ``register_file.sv:153`` (``config_request`` inverted in its hold term)
+   * - 6
+     - 28 of 30
+     - 19 of 20
+     - ``sketch_hash.sv:64`` and ``:26``, ``engine_output.sv:26``
+   * - 7
+     - 29 of 31
+     - 15 of 20
+     - ``partition_buffer.sv:96`` and ``:99`` (two), ``sketch_merge.sv:115``, ``sketch_update.sv:91``, ``register_file.sv:202`` (a constant of the core side's status reset) and ``:148`` (``config_pending`` inverted)
+
+Each of these lines is release 1.0.1's or release 1.1's, and the same bench runs on every layout, so the weaknesses are the bench's and not revision B1's. Two survivors of seed 7 in the register file point at cases the bench lacks: a spurious status transfer after a core reset would be seen by a second read of ``STATUS`` some cycles after the reset, and an inverted ``config_pending`` by a settings write whose transfer must follow. The sign-off draw, which the bars judge, passed.
 
 Release 1.1's survivor ``u_config_sync.q[1]`` stuck at 1 stays listed, now with the reason. The command names the mutated input by the register that drives it: the change is the input of ``!config_acknowledge_sync`` in the hold term of ``config_request`` (``config_request <= config_start``), while the flip-flop and the second reader, in ``config_start``, are unchanged. A stuck flip-flop would stop every settings transfer, and in a scratch copy it failed ``latency`` at once (``row_tready`` never rose). Under the mutant the settings request is high for one ``reg_clk`` cycle (4 ns) instead of three, and starts may follow 8 ns apart instead of 24. No port can tell it apart at the specified clocks:
 
@@ -290,6 +326,6 @@ Not run
 -------
 
 - ``make signoff`` in one piece from a clean clone, with the four earlier layouts' sign-off runs (see above).
-- A seeded mutant draw that reaches the new lines of ``register_file``; the default draw placed none there, and the new logic's faults were placed by hand.
+- A mutant draw that reaches the new lines of ``register_file``: the default draw and six seeded draws placed none there, and the new logic's faults were placed by hand. Better tests for the survivors of the seeded draws (section Mutants) were not written.
 - A change with fewer masks: the touched nets were routed on M2 to M7 as the flow routes any net, so 12 masks change. Routing them on the lower metals alone, or holding the upper signal metals as the power metals are held, was not tried.
 - Revision B1's DRC coverage of the unchanged windows (see DRC of the change), flat chip timing with the block inside, and power at corners other than TT.

@@ -77,7 +77,7 @@ Releases 1.0 to 1.4 are tagged `v1.0`, `v1.0.1`, `v1.1`, `v1.2`, `v1.3` and `v1.
 - DRC has judged 548 of the 570 windows (96.1%), clean, on release 1.0.1's layout and on the grade's, and 542 (95.1%) on revision B. The keep-out's 16 windows and six others (twelve on revision B) were reached by no judged draw, and the window grid is read from the command's window files (runs records DRC coverage, Release 1.2 and Release 1.3).
 - Worst hold inside the block is +7.0 ps at FF on revisions B and B1, +6.6 ps on the ECO layout (8.1 ps on release 1.0.1) and +5.4 ps on the grade. No flat timing of a chip with the block inside exists.
 - Revision B's spares are 1.37% of its placed cells, above the 1% aimed at, because the macro columns split the cell area into strips that each need groups. Its clock tree spreads the `clk` flip-flop insertion over 71 ps at SS (43 ps on release 1.1), from the row input registers moved up the tree.
-- Revision B1 changes 12 masks (V1 to M7): its touched nets were routed on all the signal metals, and a change limited to the lower metals was not tried. The sign-off's mutant draw placed none in the new logic; faults placed by hand there are each caught.
+- Revision B1 changes 12 masks (V1 to M7): its touched nets were routed on all the signal metals, and a change limited to the lower metals was not tried. No mutant draw placed one in the new logic; faults placed by hand there are each caught. Six further seeded draws left 1 to 8 survivors each in older logic, one of them under the 85% bar, which need better tests (runs record Release 1.4, section Mutants).
 - Release 1.0.1's and the ECO layout keep their 4,064 and 4,069 hold buffers; the causes and the fixes are in the runs record Release 1.3.
 - The sign-off RTL comparison leaves about 250 of 41,850 compare points (the key hash registers) to random runs of 20,000 cycles on every layout.
 - Three mutants survive the bench within the bars, as the specification's section Verification explains (a sketch read enable stuck at 1 and two lane-buffer conditions that no traffic reaches). Release 1.1's survivor `u_config_sync.q[1]` stuck at 1 stays listed: it shortens the settings request to one register cycle, which no port shows at the specified clocks (runs record Release 1.4, section Mutants).
