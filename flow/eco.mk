@@ -68,7 +68,7 @@ $(ECO_DIR)/final.ok: $(ECO_DIR)/final.gds
 
 # the ECO layout's netlist against the patched RTL, before sign-off proves it again
 eco-equivalence: $(ECO_DIR)/9_final.odb
-	$(EQUIVALENCE_SCRIPT) $(ECO_DIR)/granadilla_final.v $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/eqcheck $(ECO_RTL_FILES)
+	$(EQUIVALENCE_SCRIPT) $(ECO_DIR)/granadilla_final.v $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/equivalence $(ECO_RTL_FILES)
 
 # The frozen comparison's exceptions are the base cells that the ECO took out, as its script lists them.
 eco-frozen: $(ECO_DIR)/eco_3_global_route.odb

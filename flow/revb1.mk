@@ -101,7 +101,7 @@ revb1-paths: $(RESULTS)/9_final.odb
 
 # the netlist of revision B1 against the patched RTL, before sign-off proves it again
 revb1-equivalence: $(RESULTS)/9_final.odb $(SYNTH_NETLIST)
-	$(EQUIVALENCE_SCRIPT) $(RESULTS)/granadilla_final.v $(SYNTH_DIR)/stages $(GRADE_DIR)/eqcheck $(RTL_FILES)
+	$(EQUIVALENCE_SCRIPT) $(RESULTS)/granadilla_final.v $(SYNTH_DIR)/stages $(GRADE_DIR)/equivalence $(RTL_FILES)
 
 # the masks that revision B1 changes: GDS layers whose geometry differs from revision B's
 revb1-masks: $(RESULTS)/final.gds

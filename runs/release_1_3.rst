@@ -23,7 +23,7 @@ The goals were written from release 1.1's sign-off (the clean clone run of d4f3a
      - Derivation
    * - ``placed_cells``
      - at most 50,700
-     - the issue's bound, with spares and ties in (release 1.1: 51,701)
+     - the bound set for revision B, with spares and ties in (release 1.1: 51,701)
    * - ``setup_slack_ns``
      - at least 0.0516
      - release 1.1's setup at SS
