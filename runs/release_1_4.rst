@@ -320,7 +320,7 @@ In the same clone, ``make GRADE=revb1 revb1-views`` passed in 8 minutes 57 secon
 CI
 --
 
-``make ci`` gained a sixth chain for revision B1: the model tests of its patched copy (157 passed) and the sign-off command's design, bench, coverage and mutant checks of ``signoff/granadilla_revb1.toml``. Its layout is made from revision B's routed one, which CI does not build, so the layout checks stand in the release run. ``.ci/run`` with no HOME in a clean clone of 105bbfe, outside the project's usual folder (so the lock check read N/A), passed in 7 minutes 31 seconds with all six chains passed, beside the clean clone's views.
+``make ci`` gained a sixth chain for revision B1: the model tests of its patched copy (157 passed) and the sign-off command's design, bench, coverage and mutant checks of ``signoff/granadilla_revb1.toml``. Its layout is made from revision B's routed one, which CI does not build, so the layout checks stand in the release run. ``.ci/run`` with no HOME in a clean clone of 105bbfe, outside the project's usual folder (so the lock check read N/A), passed in 7 minutes 31 seconds with all six chains passed, beside the clean clone's views, and in a clean clone of a67ffca, after the last change to a make file, in 6 minutes 58 seconds.
 
 Not run
 -------
