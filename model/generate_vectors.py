@@ -87,6 +87,38 @@ def hash_keys():
     return keys
 
 
+# merged sums of the two full sketches: each estimate plus one has bit 27 set, and the two set every bit
+FULL_SKETCH_SUMS = (1482, 2206)
+FULL_SKETCH_PAIRS = (64, 160)
+
+
+def full_sketch_lanes(number, total):
+    # every register once at rank 23, but for a few lower ones that bring the merged sum to total, in
+    # 256 registers a lane. On every lane one register is written at rank 23 and again at rank 1 in the
+    # next row, and another in the row after next, so a lost forward lowers the merged sum's register.
+    generator = random.Random(SEED + 4 + number)
+    indices = list(range(model.REGISTERS))
+    generator.shuffle(indices)
+    ranks = dict.fromkeys(indices, model.MAX_RANK)
+    lowered = [index for position, index in enumerate(indices) if position % 256 >= len(FULL_SKETCH_PAIRS)]
+    extra = total - model.REGISTERS
+    for step in range(model.MAX_RANK - 1, 0, -1):
+        while extra >= (1 << step) - 1:
+            ranks[lowered.pop(generator.randrange(len(lowered)))] = model.MAX_RANK - step
+            extra -= (1 << step) - 1
+    lanes = []
+    for lane in range(4):
+        owned = indices[256 * lane:256 * (lane + 1)]
+        high = 0x48000000 | (number << 20) | (lane << 16)
+        keys = [key_for(index, ranks[index], high | index) for index in owned[len(FULL_SKETCH_PAIRS):]]
+        generator.shuffle(keys)
+        for spacing, (index, position) in enumerate(zip(owned, FULL_SKETCH_PAIRS), start=1):
+            keys[position:position] = [key_for(index, model.MAX_RANK, high | index)]
+            keys.insert(position + spacing, key_for(index, 1, high | 0x8000 | index))
+        lanes.append(keys)
+    return lanes
+
+
 def write(directory):
     directory.mkdir(parents=True, exist_ok=True)
 
@@ -108,6 +140,19 @@ def write(directory):
         for keys in lanes:
             lines += [f"{key:016x}\n" for key in keys]
     (directory / "estimate_cases.hex").write_text("".join(lines))
+
+    lines = [HEADER, f"{len(FULL_SKETCH_SUMS):016x}\n"]
+    for number, total in enumerate(FULL_SKETCH_SUMS):
+        lanes = full_sketch_lanes(number, total)
+        sketches = [model.Sketch().add_all(keys) for keys in lanes]
+        merged = model.Sketch.merge(sketches)
+        assert sum(1 << (model.MAX_RANK - value) for value in merged.registers) == total
+        lines.append(f"// full sketch of merged sum {total}\n")
+        lines.append(f"{len(lanes[0]):016x}\n{merged.estimate():016x}\n")
+        lines += [f"{sketch.estimate():016x}\n" for sketch in sketches]
+        for keys in lanes:
+            lines += [f"{key:016x}\n" for key in keys]
+    (directory / "full_sketch_cases.hex").write_text("".join(lines))
 
     cases = forwarding_cases()
     lines = [HEADER, f"{len(cases):016x}\n"]
