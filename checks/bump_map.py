@@ -9,16 +9,18 @@ import klayout.db as db
 TOLERANCE = 0.002
 
 
-def flow_settings(path, names):
+def flow_settings(paths, names):
+    """numeric settings as the flow reads them: a later file overrides an earlier one"""
     values = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r"^set\s+(\w+)\s+(-?[0-9.]+)\s*$", line)
-            if match and match.group(1) in names:
-                values[match.group(1)] = float(match.group(2))
+    for path in paths:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"^set\s+(\w+)\s+(-?[0-9.]+)\s*$", line)
+                if match and match.group(1) in names:
+                    values[match.group(1)] = float(match.group(2))
     missing = [name for name in names if name not in values]
     if missing:
-        raise ValueError(f"{path} does not set {missing}")
+        raise ValueError(f"{' '.join(paths)} set no {missing}")
     return values
 
 
@@ -63,12 +65,14 @@ def main():
     parser = argparse.ArgumentParser(description="hold the bump map to the M9 shapes of the layout's GDS")
     parser.add_argument("--map", required=True)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--settings", required=True, help="the flow's settings, for the bump grid and the keep-out")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the flow's settings and the grade's, in the order read, for the bump grid and the keep-out")
     parser.add_argument("--technology", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                              "platforms", "asap7", "KLayout", "asap7.lyt"))
     arguments = parser.parse_args()
 
-    settings = flow_settings(arguments.settings, ["bump_pitch", "bump_offset", "bump_width", "keepout_size"])
+    settings = flow_settings(arguments.settings, ["bump_pitch", "bump_offset_x", "bump_offset_y", "bump_width",
+                                                  "keepout_size"])
     layers = gds_layers(arguments.technology, ["M9", "DIEAREA"])
     bumps = read_map(arguments.map)
 
@@ -99,14 +103,22 @@ def main():
           + ", ".join(f"{len(shapes)} {net}" for net, shapes in sorted(straps.items())))
 
     failures = []
-    pitch, offset, pad = settings["bump_pitch"], settings["bump_offset"], settings["bump_width"]
+    pitch, pad = settings["bump_pitch"], settings["bump_width"]
+    offset_x, offset_y = settings["bump_offset_x"], settings["bump_offset_y"]
     keepout_x, keepout_y = die_x1 - settings["keepout_size"], die_y1 - settings["keepout_size"]
-    columns = int((die_x1 - die_x0 - offset) // pitch) + 1
-    rows = int((die_y1 - die_y0 - offset) // pitch) + 1
+    columns = int((die_x1 - die_x0 - offset_x) // pitch) + 1
+    rows = int((die_y1 - die_y0 - offset_y) // pitch) + 1
     grid = {}
     for column in range(columns):
         for row in range(rows):
-            grid[(round(die_x0 + offset + column * pitch, 3), round(die_y0 + offset + row * pitch, 3))] = (column + row) % 2
+            grid[(round(die_x0 + offset_x + column * pitch, 3), round(die_y0 + offset_y + row * pitch, 3))] = (column + row) % 2
+
+    # the monitor's supply needs exactly one pad wholly over the keep-out
+    wholly_over = [place for place in grid
+                   if place[0] - pad / 2 >= keepout_x and place[0] + pad / 2 <= die_x1
+                   and place[1] - pad / 2 >= keepout_y and place[1] + pad / 2 <= die_y1]
+    if len(wholly_over) != 1:
+        failures.append(f"{len(wholly_over)} bumps of the grid lie wholly over the keep-out, not one")
 
     # every bump of the grid listed once, VDD and VSS alternating with VDD at the first
     places = {(round(bump["x"], 3), round(bump["y"], 3)): name for name, bump in bumps.items()}

@@ -50,7 +50,17 @@ def window_tile(path, columns, rows, width, height):
     if not ranked:
         raise ValueError(f"{path}: no clipped layer fits a window")
     if len(ranked) > 1 and ranked[1][1] > 0.1 * ranked[0][1]:
-        raise ValueError(f"{path}: the clipped layers fit several windows: {ranked[:3]}")
+        # Cells that cross the window's edge are kept whole and may stick out past the margin, so the layers
+        # split their votes between two windows. The window is then the one that holds most of the clipped box.
+        def overlap(tile):
+            column, row = tile
+            box = db.DBox(column * tile_width, row * tile_height, (column + 1) * tile_width, (row + 1) * tile_height)
+            shared = box & clipped
+            return 0.0 if shared.empty() else shared.area()
+        areas = sorted(((overlap(tile), tile) for tile, _ in ranked[:2]), reverse=True)
+        if areas[1][0] > 0.5 * areas[0][0]:
+            raise ValueError(f"{path}: the clipped layers fit several windows: {ranked[:3]}")
+        ranked = [(areas[0][1], 0)]
     column, row = ranked[0][0]
     if not (0 <= column < columns and 0 <= row < rows):
         raise ValueError(f"{path}: window {column}, {row} lies outside the die")

@@ -1,4 +1,5 @@
-"""Windows of the sign-off DRC draws, and a choice of seeds that covers the die.
+"""Windows of the sign-off DRC draws, and a choice of seeds that covers the die (release 1.0.1's outline and its
+window grid unless --die, --columns and --rows give another).
 
   tiles FOLDER                 the die windows of one run's window files, as 'files tiles c,r ...' (windows without
                                wiring are left out, so tiles may be fewer than files)
@@ -49,7 +50,11 @@ def read_list(path):
 
 
 def main():
+    global COLUMNS, ROWS, WIDTH, HEIGHT
     parser = argparse.ArgumentParser()
+    parser.add_argument("--die", nargs=2, type=float, default=(WIDTH, HEIGHT), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--columns", type=int, default=COLUMNS)
+    parser.add_argument("--rows", type=int, default=ROWS)
     sub = parser.add_subparsers(dest="command", required=True)
     one = sub.add_parser("tiles")
     one.add_argument("folder")
@@ -61,6 +66,7 @@ def main():
     changed.add_argument("--windows", required=True)
     changed.add_argument("--judged", nargs="+", required=True)
     arguments = parser.parse_args()
+    (WIDTH, HEIGHT), COLUMNS, ROWS = arguments.die, arguments.columns, arguments.rows
 
     if arguments.command == "changed":
         wanted = []

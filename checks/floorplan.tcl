@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 
 set database $::env(CHECK_DB)
 read_db $database
@@ -158,10 +161,10 @@ if {[llength $misplaced] > 0} {
     pass "pins on their edges and in their lanes' and engines' spans"
 }
 
-# macros: twelve, upright, partition buffers clear below the keep-out, queues in two columns of two
+# macros: all of them, upright, partition buffers clear below the keep-out, queues in columns of two
 set wrong {}
 set queue_columns_seen {}
-if {$macro_count != 12} {
+if {$macro_count != $macros_expected} {
     lappend wrong "$macro_count macros"
 }
 foreach inst [$block getInsts] {
@@ -180,13 +183,14 @@ foreach inst [$block getInsts] {
         dict incr queue_columns_seen $x0
     }
 }
-if {[dict size $queue_columns_seen] != 2 || [lsort -unique [dict values $queue_columns_seen]] ne "2"} {
+set columns [llength $queue_columns]
+if {[dict size $queue_columns_seen] != $columns || [lsort -unique [dict values $queue_columns_seen]] ne "2"} {
     lappend wrong "queues in columns {$queue_columns_seen}"
 }
 if {[llength $wrong] > 0} {
     fail "macros: $wrong"
 } else {
-    pass "macros upright, queues in two columns of two, partition buffers at or below $partition_top um"
+    pass "$macro_count macros upright, queues in $columns columns of two, partition buffers at or below $partition_top um"
 }
 
 # routing layers: the flow's settings and every signal wire stay on M1 to M7

@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $free_core}]
 set without_taps [expr {100.0 * ($cell_area - $tap_area) / $free_core}]
-set verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance && $macro_count == 12 ? "PASS" : "FAIL"}]
+set verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance && $macro_count == $macros_expected ? "PASS" : "FAIL"}]
 result $verdict "utilization [format %.2f $utilization]% ([format %.0f $cell_area] um2 of cells, taps and $macro_count macros\
     over [format %.0f $free_core] um2; target $target_utilization% within $utilization_tolerance)"
 puts "NOTE utilization_without_taps [format %.2f $without_taps]%"

@@ -44,14 +44,18 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
-# replication queues, lanes 0 and 1 north, pins facing the channel between the columns
+# replication queues in their slots, pins facing the channel between each pair of columns
 set core_bottom $core_margin
 set queue_height 84.0
 set queue_rows [list [expr {$core_top - $queue_height}] $core_bottom]
-foreach name [instances_of fakeram7_256x256] lane {0 1 2 3} {
-    set column [expr {$lane % 2}]
-    set orientation [lindex {MY R0} $column]
-    place_on_grid $name [lindex $queue_columns $column] [lindex $queue_rows [expr {$lane / 2}]] $orientation
+set queue_macros [instances_of fakeram7_256x256]
+if {[llength $queue_macros] != [llength $queue_slots]} {
+    error "[llength $queue_macros] queue macros, [llength $queue_slots] slots"
+}
+foreach name $queue_macros slot $queue_slots {
+    lassign $slot column row
+    set orientation [lindex {MY R0} [expr {$column % 2}]]
+    place_on_grid $name [lindex $queue_columns $column] [lindex $queue_rows $row] $orientation
 }
 
 # sketches, centred in their lanes' quarters, pins facing east and clear of the row pins' M4 tracks
@@ -62,11 +66,11 @@ foreach name [instances_of fakeregfile_128x64] lane {0 1 2 3} {
     place_on_grid $name $sketch_x $y MY
 }
 
-# partition buffers, pins facing the output channel between the columns
-foreach name [instances_of fakeram7_64x256] output {0 1 2 3} {
-    set column [expr {$output % 2}]
-    set orientation [lindex {MY R0} $column]
-    place_on_grid $name [lindex $partition_columns $column] [lindex $partition_rows [expr {$output / 2}]] $orientation
+# partition buffers, pins facing the output channel; a single column faces west
+foreach name [instances_of fakeram7_64x256] slot $partition_slots {
+    lassign $slot column row
+    set orientation [lindex {MY R0} [expr {($column + [llength $partition_columns]) % 2}]]
+    place_on_grid $name [lindex $partition_columns $column] [lindex $partition_rows $row] $orientation
 }
 
 # soft blockages in narrow channels between macros that no macro's pins face

@@ -18,8 +18,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 12} {
-    error "[llength $macros] macros found, 12 expected"
+if {[llength $macros] != $macros_expected} {
+    error "[llength $macros] macros found, $macros_expected expected"
 }
 foreach inst $macros {
     set box [$inst getBBox]

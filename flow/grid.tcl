@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set core_box [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core_box xMin]]
 set core_y0 [ord::dbu_to_microns [$core_box yMin]]
-set crossbar_west [expr {[lindex $queue_columns 1] + 33.25 + $macro_row_halo}]
+set crossbar_west [expr {[lindex $queue_columns end] + 33.25 + $macro_row_halo}]
 set crossbar_east [expr {[lindex $partition_columns 0] - $staging_width}]
 
 proc vertical_straps {layer width spacing pitch from to} {
@@ -47,7 +47,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 # M9 beneath each bump column, pairs of straps centred on the bumps
 set m9_pitch [expr {2 * ($m9_width + $m9_gap)}]
 set group_span [expr {$m9_pairs * $m9_pitch - $m9_gap}]
-for {set bump_x $bump_offset} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+for {set bump_x $bump_offset_x} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
     add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap -pitch $m9_pitch \
         -offset [expr {$bump_x - $group_span / 2 - $core_x0}] -number_of_straps $m9_pairs -starts_with POWER \
         -extend_to_boundary
@@ -93,10 +93,10 @@ set sources [open $results/power_sources.toml w]
 puts $sources "\[power.sources\]"
 foreach net_name {VDD VSS} {
     set points {}
-    for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr column} {
-        for {set row 0} {$bump_offset + $row * $bump_pitch < $die_height} {incr row} {
-            set bump_x [expr {$bump_offset + $column * $bump_pitch}]
-            set bump_y [expr {$bump_offset + $row * $bump_pitch}]
+    for {set column 0} {$bump_offset_x + $column * $bump_pitch < $die_width} {incr column} {
+        for {set row 0} {$bump_offset_y + $row * $bump_pitch < $die_height} {incr row} {
+            set bump_x [expr {$bump_offset_x + $column * $bump_pitch}]
+            set bump_y [expr {$bump_offset_y + $row * $bump_pitch}]
             if {($column + $row) % 2 != ($net_name eq "VSS")} {
                 continue
             }

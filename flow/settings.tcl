@@ -28,15 +28,21 @@ set tap_distance 25.0
 set channel_blockage_gap 18.0
 
 # macro columns, lower left x of each column and y of each row
+set macros_expected 12
 set queue_columns {40.0 93.25}
 set sketch_x 10.0
 set partition_columns {206.5 255.75}
 set partition_rows {91.2 14.0}
 set partition_top 138.0
+# column and row of each queue and partition buffer, in the order of their instance names; queue row 0 is the
+# north one
+set queue_slots {{0 0} {1 0} {0 1} {1 1}}
+set partition_slots {{0 0} {1 0} {0 1} {1 1}}
 
 # power grid
 set bump_pitch 50.0
-set bump_offset 25.0
+set bump_offset_x 25.0
+set bump_offset_y 25.0
 set bump_width 16.0
 set m5_pitch 2.7
 set m6_pitch 5.4

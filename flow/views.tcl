@@ -7,6 +7,9 @@ proc microns {value} {
 
 if {$step eq "check"} {
     source [file join [file dirname [info script]] settings.tcl]
+    if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+        source $::env(FLOW_GRADE_SETTINGS)
+    }
     set failures 0
 
     proc result {verdict message} {
@@ -333,10 +336,10 @@ if {$step eq "check"} {
         puts $table [format "%-6s %7s %7s  %-8s %10s %14s %16s" bump x_um y_um net strap_x_um strap_width_um strap_y_um]
         set connected 0
         set unconnected 0
-        for {set row 0} {$bump_offset + $row * $bump_pitch < $die_y1 - $die_y0} {incr row} {
-            for {set column 0} {$bump_offset + $column * $bump_pitch < $die_x1 - $die_x0} {incr column} {
-                set bump_x [expr {$die_x0 + $bump_offset + $column * $bump_pitch}]
-                set bump_y [expr {$die_y0 + $bump_offset + $row * $bump_pitch}]
+        for {set row 0} {$bump_offset_y + $row * $bump_pitch < $die_y1 - $die_y0} {incr row} {
+            for {set column 0} {$bump_offset_x + $column * $bump_pitch < $die_x1 - $die_x0} {incr column} {
+                set bump_x [expr {$die_x0 + $bump_offset_x + $column * $bump_pitch}]
+                set bump_y [expr {$die_y0 + $bump_offset_y + $row * $bump_pitch}]
                 set name "c${column}r${row}"
                 set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
                 if {$bump_x > $die_x1 - $keepout_size && $bump_y > $die_y1 - $keepout_size} {
