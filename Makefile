@@ -43,9 +43,9 @@ ir: $(RESULTS)/reports/ir_drop.txt
 
 # every landing: model tests, synthesis and its constraints, the flow through the stitch with the
 # floorplan check, equivalence of the stitched netlist, and the sign-off command's early and bench runs.
-# Six chains run side by side, each line of their output marked with its chain: release 1.0.1's flow, the
-# sign-off command's RTL checks of release 1.0.1, those of the ECO, the 1.2 GHz grade, revision B, and the RTL
-# checks of revision B1. The ECO's
+# Seven chains run side by side, each line of their output marked with its chain: release 1.0.1's flow, the
+# sign-off command's RTL checks of release 1.0.1, those of the ECO, the 1.2 GHz grade, revision B, the RTL
+# checks of revision B1, and the derivative with 1,024-row queues. The ECO's
 # source copy, which the grade's copy needs and revision B builds from, is made first. CI fails when any chain
 # fails, and says which.
 .PHONY: ci ci-1060 ci-rtl ci-rtl-eco ci-revb
@@ -59,12 +59,14 @@ ci:
 	( $(MAKE) GRADE=1200 ci-grade 2>&1 | sed -u 's/^/[grade 1.2] /' ) & grade=$$!; \
 	( $(MAKE) GRADE=revb ci-revb 2>&1 | sed -u 's/^/[revision B] /' ) & revb=$$!; \
 	( $(MAKE) GRADE=revb1 ci-revb1 2>&1 | sed -u 's/^/[revision B1] /' ) & revb1=$$!; \
+	( $(MAKE) GRADE=q1k ci-q1k 2>&1 | sed -u 's/^/[derivative] /' ) & q1k=$$!; \
 	wait $$flow || { echo "ci: release 1.0.1's flow chain failed"; status=1; }; \
 	wait $$rtl || { echo "ci: release 1.0.1's RTL checks failed"; status=1; }; \
 	wait $$eco || { echo "ci: the ECO's RTL checks failed"; status=1; }; \
 	wait $$grade || { echo "ci: the 1.2 GHz grade's chain failed"; status=1; }; \
 	wait $$revb || { echo "ci: revision B's chain failed"; status=1; }; \
 	wait $$revb1 || { echo "ci: revision B1's RTL checks failed"; status=1; }; \
+	wait $$q1k || { echo "ci: the derivative's chain failed"; status=1; }; \
 	exit $$status
 
 ci-1060:
@@ -105,6 +107,18 @@ ci-revb:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
+
+# the derivative on every landing: synthesis and constraints, the flow through the stitch with the floorplan check,
+# equivalence, the early run, the model tests of its patched copy, and the sign-off command's lock, design, bench,
+# coverage and mutant checks
+.PHONY: ci-q1k
+ci-q1k:
+	$(MAKE) synth check-constraints
+	$(MAKE) ci-flow
+	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
+	python3 -m pytest -q $(SOURCE_DIR)/tests/model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_q1k
 
 # CI goes through the stitch after the first global placement, so the chains are judged too
 ci-flow: check-floorplan
@@ -193,13 +207,14 @@ $(RESULTS)/granadilla.png: $(RESULTS)/$(PICTURE_STAGE).odb flow/picture.tcl
 
 # the committed feed points must be the grid's own
 power-sources: $(RESULTS)/1_floorplan.odb
-	{ echo "# bump feed points, written by flow/grid.tcl into build/flow/power_sources.toml and copied here by make power-sources"; \
-	  cat $(RESULTS)/power_sources.toml; } > signoff/power_sources.toml.new
-	if cmp -s signoff/power_sources.toml.new signoff/power_sources.toml; then rm signoff/power_sources.toml.new; \
-	else mv signoff/power_sources.toml.new signoff/power_sources.toml; echo "signoff/power_sources.toml changed: commit it"; exit 1; fi
+	{ echo "# bump feed points, written by flow/grid.tcl into $(POWER_SOURCES_BUILT) and copied here by make power-sources"; \
+	  cat $(RESULTS)/power_sources.toml; } > $(POWER_SOURCES).new
+	if cmp -s $(POWER_SOURCES).new $(POWER_SOURCES); then rm $(POWER_SOURCES).new; \
+	else mv $(POWER_SOURCES).new $(POWER_SOURCES); echo "$(POWER_SOURCES) changed: commit it"; exit 1; fi
 
 # The whole block from a clean checkout: release 1.0.1 with the sign-off command and the own checks, then the
-# ECO layout of release 1.1 likewise, then the 1.2 GHz grade and revision B. All are run before the status is given.
+# ECO layout of release 1.1 likewise, then the 1.2 GHz grade, revisions B and B1 and the derivative with 1,024-row
+# queues. All are run before the status is given.
 ifeq ($(GRADE),1060)
 signoff: gds power-sources
 	@status=0; \
@@ -209,6 +224,7 @@ signoff: gds power-sources
 	$(MAKE) GRADE=1200 grade-signoff || status=1; \
 	$(MAKE) GRADE=revb revb-signoff || status=1; \
 	$(MAKE) GRADE=revb1 revb1-signoff || status=1; \
+	$(MAKE) GRADE=q1k q1k-signoff || status=1; \
 	exit $$status
 endif
 
@@ -288,6 +304,9 @@ include flow/grade.mk
 # revision B of the 1.06 GHz layout, likewise under GRADE=revb, and its metal-only change under GRADE=revb1
 include flow/revb.mk
 include flow/revb1.mk
+
+# the derivative with 1,024-row queues, in its own outline, under GRADE=q1k
+include flow/q1k.mk
 
 # spare cell groups of a routed layout: their list and their reach
 include flow/spares.mk

@@ -6,8 +6,13 @@ ACTIVITY_DB ?= $(VIEW_RESULTS)/9_final.odb
 ACTIVITY_BENCH := $(shell python3 -c "import json; d = json.load(open('$(VIEW_DESIGN)'))['bench']; print(' '.join(d['files']))")
 
 # The workload overflows its build in cycle 652 and the first row leaves in cycle 660. Every lane takes
-# rows until its build ends, first in cycle 1936, so the window lies between.
+# rows until its build ends, first in cycle 1936, so the window lies between. On the derivative the build
+# overflows near cycle 1,163, and every lane takes rows and every port sends them from cycle 1,300 to 2,400.
+ifeq ($(GRADE),q1k)
+ACTIVITY_START_workload := 1300
+else
 ACTIVITY_START_workload := 800
+endif
 ACTIVITY_CYCLES_workload := 1000
 
 # Scatter delivers its first probe row near cycle 1460, and every lane offers probe rows until near cycle 4400.

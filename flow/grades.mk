@@ -1,6 +1,7 @@
 # Speed grades and layouts. GRADE=1060 (the default) builds release 1.0.1's layout, on which the release 1.1 ECO is
 # made, GRADE=1200 the 1.2 GHz grade of release 1.1's function, GRADE=revb revision B of the 1.06 GHz layout,
-# release 1.1's function laid out afresh, and GRADE=revb1 its metal-only change to release 1.4's function. The grade chooses the design description, the
+# release 1.1's function laid out afresh, GRADE=revb1 its metal-only change to release 1.4's function, and GRADE=q1k
+# the derivative with 1,024-row queues in its own outline. The grade chooses the design description, the
 # constraint files of both modes, the flow settings added to flow/settings.tcl, and every build folder.
 GRADE ?= 1060
 
@@ -61,9 +62,33 @@ SIGNOFF_CONFIG ?= signoff/granadilla_revb1.toml
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_DESIGN ?= $(DESIGN)
 VIEWS_DIR ?= $(GRADE_DIR)/views
+else ifeq ($(GRADE),q1k)
+DESIGN ?= eco/design_q1k.json
+CONSTRAINTS ?= constraints/granadilla
+GRADE_SETTINGS ?= flow/q1k.tcl
+# the derivative's settings are revision B's with its own outline and macro places
+GRADE_INPUTS ?= flow/revb.tcl flow/south_pins_1_0_1.txt
+GRADE_DIR ?= build/q1k
+# release 1.4's patched copy with the deeper queues on it
+SOURCE_DIR ?= $(GRADE_DIR)/src
+SOURCE_PATCHES ?= eco/broadcast_guard.patch eco/overflow_seen.patch eco/queue_1k.patch
+RESULTS ?= $(GRADE_DIR)/flow
+SYNTH_DIR ?= $(GRADE_DIR)/synth
+CHECKS_DIR ?= $(GRADE_DIR)/checks
+SIGNOFF_CONFIG ?= signoff/granadilla_q1k.toml
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_DESIGN ?= $(DESIGN)
+VIEWS_DIR ?= $(GRADE_DIR)/views
+# the derivative's own bump grid
+POWER_SOURCES ?= signoff/power_sources_q1k.toml
+POWER_SOURCES_BUILT ?= build/q1k/flow/power_sources.toml
 else
-$(error GRADE is 1060, 1200, revb or revb1, not $(GRADE))
+$(error GRADE is 1060, 1200, revb, revb1 or q1k, not $(GRADE))
 endif
+
+# every other layout feeds its grid from release 1.0.1's bumps
+POWER_SOURCES ?= signoff/power_sources.toml
+POWER_SOURCES_BUILT ?= build/flow/power_sources.toml
 
 FUNC_SDC := $(CONSTRAINTS)_func.sdc
 SHIFT_SDC := $(CONSTRAINTS)_shift.sdc

@@ -132,14 +132,15 @@ view-check-liberty: $(VIEW_LIB_FILES) $(VIEWS_DIR)/granadilla.v
 view-check-sdc: $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),view-check-sdc-$(mode)-$(tag)))
 
 # the map against the GDS, and each broken copy of it in tests/cases refused
-view-check-bumps: $(VIEWS_DIR)/granadilla_bumps.txt $(VIEWS_DIR)/granadilla.gds flow/settings.tcl
-	python3 checks/bump_map.py --map $< --gds $(VIEWS_DIR)/granadilla.gds --settings flow/settings.tcl \
+BUMP_SETTINGS := flow/settings.tcl $(filter %.tcl,$(GRADE_INPUTS)) $(GRADE_SETTINGS)
+view-check-bumps: $(VIEWS_DIR)/granadilla_bumps.txt $(VIEWS_DIR)/granadilla.gds $(BUMP_SETTINGS)
+	python3 checks/bump_map.py --map $< --gds $(VIEWS_DIR)/granadilla.gds --settings $(BUMP_SETTINGS) \
 	    | tee $(VIEWS_RUN)/bump_map.txt
 	@for case in tests/cases/bump_map_*.sed; do \
 	    broken=$(VIEWS_RUN)/$$(basename $$case .sed).txt; \
 	    sed -f $$case $< > $$broken; \
 	    if cmp -s $< $$broken; then echo "$$case changes nothing in the bump map"; exit 1; fi; \
-	    python3 checks/bump_map.py --map $$broken --gds $(VIEWS_DIR)/granadilla.gds --settings flow/settings.tcl \
+	    python3 checks/bump_map.py --map $$broken --gds $(VIEWS_DIR)/granadilla.gds --settings $(BUMP_SETTINGS) \
 	        > $$broken.log 2>&1 && { echo "the bump map check passed $$case"; exit 1; }; \
 	    grep -q '^FAIL bump map' $$broken.log || { echo "the bump map check did not run on $$case"; tail -3 $$broken.log; exit 1; }; \
 	    echo "$$case refused: $$(grep -m1 '^FAIL' $$broken.log)"; \
@@ -156,6 +157,20 @@ views-check: view-check-release
 $(VIEWS_BASE_DIR)/granadilla.lef $(VIEWS_BASE_DIR)/granadilla_bumps.txt &: FORCE
 	$(MAKE) GRADE=1060 VIEW_RESULTS=build/flow VIEW_DESIGN=design.json VIEWS_DIR=$(VIEWS_BASE_DIR) $(VIEWS_BASE_DIR)/granadilla.lef
 
+ifeq ($(GRADE),q1k)
+# The derivative has an outline of its own: its pins keep release 1.0.1's edges and their order along each edge,
+# and its bump map is held to its own GDS (view-check-bumps). A pin moved out of order is refused.
+view-check-release: $(VIEWS_DIR)/granadilla.lef $(VIEWS_BASE_DIR)/granadilla.lef
+	python3 checks/lef_pins.py --order --base $(VIEWS_BASE_DIR)/granadilla.lef --changed $(VIEWS_DIR)/granadilla.lef \
+	    | tee $(VIEWS_RUN)/lef_pins.txt
+	@sed -f tests/cases/lef_pin_out_of_order.sed $(VIEWS_DIR)/granadilla.lef > $(VIEWS_RUN)/lef_pin_out_of_order.lef
+	@if cmp -s $(VIEWS_DIR)/granadilla.lef $(VIEWS_RUN)/lef_pin_out_of_order.lef; then \
+	    echo "tests/cases/lef_pin_out_of_order.sed changes nothing"; exit 1; fi
+	@if python3 checks/lef_pins.py --order --base $(VIEWS_BASE_DIR)/granadilla.lef --changed $(VIEWS_RUN)/lef_pin_out_of_order.lef \
+	    > $(VIEWS_RUN)/lef_pin_out_of_order.log; then echo "the pin order comparison passed tests/cases/lef_pin_out_of_order.sed"; exit 1; fi
+	@grep -q '^FAIL lef pin order' $(VIEWS_RUN)/lef_pin_out_of_order.log
+	@echo "tests/cases/lef_pin_out_of_order.sed refused: $$(cat $(VIEWS_RUN)/lef_pin_out_of_order.log)"
+else
 view-check-release: $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.txt \
         $(VIEWS_BASE_DIR)/granadilla.lef $(VIEWS_BASE_DIR)/granadilla_bumps.txt
 	python3 checks/lef_pins.py --base $(VIEWS_BASE_DIR)/granadilla.lef --changed $(VIEWS_DIR)/granadilla.lef \
@@ -167,4 +182,5 @@ view-check-release: $(VIEWS_DIR)/granadilla.lef $(VIEWS_DIR)/granadilla_bumps.tx
 	    > $(VIEWS_RUN)/lef_pin_moved.log; then echo "the pin comparison passed tests/cases/lef_pin_moved.sed"; exit 1; fi
 	@grep -q '^FAIL lef pins' $(VIEWS_RUN)/lef_pin_moved.log
 	@echo "tests/cases/lef_pin_moved.sed refused: $$(cat $(VIEWS_RUN)/lef_pin_moved.log)"
+endif
 endif

@@ -1,0 +1,82 @@
+include = ["signoff/granadilla_q1k.limits.toml", "signoff/power_sources_q1k.toml"]
+design = "eco/design_q1k.json"
+patience = 3
+
+# the derivative: release 1.4's function with 1,024-row replication queues, 16 macros, in its own outline
+[files]
+synth = "build/q1k/synth/granadilla.v"
+def = "build/q1k/flow/final.def"
+gds = "build/q1k/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/granadilla_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/granadilla_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan, the chains stitched after global placement and stitched again along the clock tree once it is built"
+
+# register clock and core clock handshakes of the register file
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_path.u_register_file.cfg_valid", "u_control_path.u_register_file.config_acknowledge", "u_control_path.u_register_file.config_request", "u_control_path.u_register_file.status_acknowledge", "u_control_path.u_register_file.status_request"]
+reason = "four-phase request and acknowledge of the two held-bus transfers, and the core's copy-valid flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_path.u_register_file.status_bus"]
+to = ["u_control_path.u_register_file.estimate_copy", "u_control_path.u_register_file.rows_copy", "u_control_path.u_register_file.status_copy", "u_control_path.u_register_file.overflow_seen"]
+reason = "status, estimates and row counts held by the core from its request until the acknowledge, and taken only after the synchronized request; overflow_seen is STATUS.OVERFLOW_SEEN, set from the held OVERFLOW bit under the same synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_path.u_register_file.snapshot"]
+to = ["u_control_path.u_register_file.broadcast_enable", "u_control_path.u_register_file.guard", "u_control_path.u_register_file.thresholds"]
+reason = "control word, guard and thresholds held by the register domain from its request until the acknowledge, and taken only after the synchronized request"
+
+# Power and drop over the derivative's own peak window of the workload run, cycles 1,300 to 2,300. The build
+# overflows near cycle 1,163 here, so release 1.0.1's window of cycles 800 to 1,800 lies mostly inside the build.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = 1226.135
+to_ns = 2169.135
+
+# the outline, frozen with the derivative's RTL: 350 x 219 um
+[[goal]]
+figure = "die_area_um2"
+max = 76650
+
+# the derivative's new logic: each fault, a change of its patch, must fail the bench once the copy is made again
+[[fault]]
+patch = "tests/faults/q1k_bank_select.patch"
+build = "make GRADE=q1k build/q1k/src/applied"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/q1k_overflow_row.patch"
+build = "make GRADE=q1k build/q1k/src/applied"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/q1k_queue_rows.patch"
+build = "make GRADE=q1k build/q1k/src/applied"
+fails = "bench"
