@@ -212,19 +212,41 @@ power-sources: $(RESULTS)/1_floorplan.odb
 	if cmp -s $(POWER_SOURCES).new $(POWER_SOURCES); then rm $(POWER_SOURCES).new; \
 	else mv $(POWER_SOURCES).new $(POWER_SOURCES); echo "$(POWER_SOURCES) changed: commit it"; exit 1; fi
 
-# The whole block from a clean checkout: release 1.0.1 with the sign-off command and the own checks, then the
-# ECO layout of release 1.1 likewise, then the 1.2 GHz grade, revisions B and B1 and the derivative with 1,024-row
-# queues. All are run before the status is given.
+# The whole block from a clean checkout: the six layouts are built one after another, each at the router's pinned
+# thread count, and then release 1.0.1, the ECO layout of release 1.1, the 1.2 GHz grade, revisions B and B1 and
+# the derivative with 1,024-row queues are signed off side by side, each with its own checks, on SIGNOFF_SIDE_JOBS
+# threads each. Every chain's output goes to its own log in build/signoff/logs, and all are run before the status
+# is given.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SIDE_JOBS ?= 3
+SIGNOFF_CHAINS := signoff-1060 eco-signoff GRADE=1200:grade-signoff GRADE=revb:revb-signoff GRADE=revb1:revb1-signoff \
+    GRADE=q1k:q1k-signoff
+.PHONY: signoff signoff-1060
 ifeq ($(GRADE),1060)
-signoff: gds power-sources
+signoff:
+	$(MAKE) gds power-sources
+	$(MAKE) eco eco-frozen
+	$(MAKE) GRADE=1200 grade
+	$(MAKE) GRADE=revb revb
+	$(MAKE) GRADE=revb1 revb1
+	$(MAKE) GRADE=q1k q1k
+	@mkdir -p build/signoff/logs
+	@status=0; pids=""; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	    log=build/signoff/logs/$$(echo $$chain | tr ':=' '__').log; \
+	    ( $(MAKE) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) $$(echo $$chain | tr ':' ' ') > $$log 2>&1 \
+	        || { echo "signoff: $$chain failed, see $$log"; exit 1; } ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	    echo "$$chain: $$(grep -h '^SIGNOFF ' build/signoff/logs/$$(echo $$chain | tr ':=' '__').log)"; \
+	done; \
+	exit $$status
+
+signoff-1060: gds power-sources
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) GRADE=1200 grade-signoff || status=1; \
-	$(MAKE) GRADE=revb revb-signoff || status=1; \
-	$(MAKE) GRADE=revb1 revb1-signoff || status=1; \
-	$(MAKE) GRADE=q1k q1k-signoff || status=1; \
 	exit $$status
 endif
 

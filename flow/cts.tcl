@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 # Spare flip-flops left out of the tree are hung on the nearest leaf that clocks flip-flops. As sinks they drew
 # leaves and branches of their own into rows with no other flip-flops.
 if {$spare_clock_after_tree} {
+    set far_leaves {}
     set clock_port_net [[$block findBTerm clk] getNet]
     set leaves {}
     foreach inst [$block getInsts] {
@@ -67,6 +68,20 @@ if {$spare_clock_after_tree} {
             }
         }
         [$inst findITerm CLK] connect $best
+        if {$spare_leaf_reach ne "" && $best_distance > [ord::microns_to_dbu $spare_leaf_reach]} {
+            dict set far_leaves [$best getName] 1
+        }
+    }
+
+    # A spare far from its leaf's buffer lengthens the leaf's wire, so that buffer takes the largest tree
+    # buffer; detailed placement makes room for it below.
+    set largest [[ord::get_db] findMaster [lindex $cts_buffers end]]
+    foreach net_name [dict keys $far_leaves] {
+        set driver [[$block findNet $net_name] getFirstOutput]
+        [$driver getInst] swapMaster $largest
+    }
+    if {$spare_leaf_reach ne ""} {
+        puts "spares: [dict size $far_leaves] leaf buffers driving a spare beyond $spare_leaf_reach um swapped to [$largest getName]"
     }
 }
 

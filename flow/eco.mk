@@ -93,7 +93,7 @@ $(ECO_DIR)/granadilla.png: $(ECO_DIR)/9_final.odb flow/picture.tcl
 .PHONY: eco-signoff eco-checks
 eco-signoff: eco eco-frozen
 	@status=0; \
-	signoff run signoff/granadilla_eco.toml -j 8 || status=1; \
+	signoff run signoff/granadilla_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 

@@ -58,11 +58,15 @@ foreach name $queue_macros slot $queue_slots {
     place_on_grid $name [lindex $queue_columns $column] [lindex $queue_rows $row] $orientation
 }
 
-# sketches, centred in their lanes' quarters, pins facing east and clear of the row pins' M4 tracks
+# sketches in their lanes' quarters, centred unless the settings give a gap to the quarter's top, pins facing
+# east and clear of the row pins' M4 tracks
 set sketch_height 33.6
 foreach name [instances_of fakeregfile_128x64] lane {0 1 2 3} {
     set quarter_top [expr {$die_height - $lane * $lane_pin_span}]
     set y [expr {$quarter_top - ($lane_pin_span + $sketch_height) / 2}]
+    if {$sketch_top_gap ne ""} {
+        set y [expr {$quarter_top - $sketch_top_gap - $sketch_height}]
+    }
     place_on_grid $name $sketch_x $y MY
 }
 

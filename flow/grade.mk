@@ -18,7 +18,7 @@ $(RESULTS)/final.ok: $(RESULTS)/final.gds
 # sign-off of the grade, then the own checks on it
 grade-signoff: grade
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -13,7 +13,7 @@ q1k: gds power-sources
 # sign-off of the derivative, then the own checks on it
 q1k-signoff: q1k
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) q1k-checks || status=1; \
 	exit $$status
 

@@ -10,7 +10,7 @@ revb: gds power-sources
 # sign-off of revision B, then the own checks on it
 revb-signoff: revb
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) revb-checks || status=1; \
 	exit $$status
 

@@ -60,7 +60,7 @@ $(RESULTS)/granadilla_final.v $(RESULTS)/granadilla.spef $(RESULTS)/scan_chains.
 # sign-off of revision B1, then the own checks on it
 revb1-signoff: revb1 $(SYNTH_NETLIST)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) revb1-checks || status=1; \
 	exit $$status
 

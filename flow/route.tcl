@@ -45,4 +45,33 @@ for {set round 1} {$round <= $route_hold_rounds && [sta::worst_slack -min] < $ho
     }
 }
 
+# Setup misses that the hold rounds leave on the extracted routes are repaired, where the settings give a margin,
+# in one more incremental round that resizes and buffers without moving cells.
+if {$route_setup_margin ne ""} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results/route.spef
+    read_spef $results/route.spef
+    if {$extracted_port_budgets} {
+        read_constraints
+    }
+    report_worst_slack -max > $reports/route_setup_before_repair.txt
+    if {[sta::worst_slack -max] < $route_setup_margin} {
+        remove_fillers
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $reports/route_drc.rpt
+        set filler_masters {}
+        foreach flavour $vt_flavours {
+            foreach cell $filler_cells {
+                lappend filler_masters ${cell}_ASAP7_75t_$flavour
+            }
+        }
+        filler_placement $filler_masters
+        global_connect
+    }
+}
+
 save_stage

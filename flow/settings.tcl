@@ -31,6 +31,8 @@ set channel_blockage_gap 18.0
 set macros_expected 12
 set queue_columns {40.0 93.25}
 set sketch_x 10.0
+# gap from a sketch's top to its lane's quarter's top (empty: the sketch is centred in the quarter)
+set sketch_top_gap ""
 set partition_columns {206.5 255.75}
 set partition_rows {91.2 14.0}
 set partition_top 138.0
@@ -78,6 +80,8 @@ set spare_cells {}
 set spare_prefix ""
 # spare flip-flops hung on the tree's nearest leaf after it is built, instead of being its sinks
 set spare_clock_after_tree 0
+# a leaf buffer that drives a spare flip-flop farther than this takes the largest tree buffer (empty: never)
+set spare_leaf_reach ""
 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -98,6 +102,8 @@ set hold_margin 5
 set cts_hold_margin $hold_margin
 set global_route_hold_margin $hold_margin
 set route_hold_rounds 1
+# setup margin of one repair round on the extracted routes after the hold rounds (empty: none)
+set route_setup_margin ""
 # Port budgets count from the register nearest the mean clock arrival, which each session picks when it reads
 # the constraints. Picked again on the extraction, it is the register that sign-off picks on its own.
 set extracted_port_budgets 0
