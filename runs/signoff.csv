@@ -47,6 +47,23 @@ granadilla_eco,setup_slack_ns,0.051598
 granadilla_eco,synth_cells,43424
 granadilla_eco,timed_endpoints,58060
 granadilla_eco,wire_length_um,586602
+granadilla_q1k,bench_broadcast_build_rows,4096
+granadilla_q1k,bench_broadcast_rows_per_cycle,1
+granadilla_q1k,bench_scatter_latency_cycles,6
+granadilla_q1k,bench_scatter_rows_per_cycle,3.017
+granadilla_q1k,cell_area_um2,8572.18
+granadilla_q1k,core_area_um2,75409.6
+granadilla_q1k,die_area_um2,76650
+granadilla_q1k,excepted_endpoints,1776
+granadilla_q1k,exceptions,10
+granadilla_q1k,hold_slack_ns,0.007536
+granadilla_q1k,max_delays_ns,0.943
+granadilla_q1k,period_ns,0.943
+granadilla_q1k,power_mw,128.873
+granadilla_q1k,setup_slack_ns,0.048291
+granadilla_q1k,synth_cells,44661
+granadilla_q1k,timed_endpoints,60256
+granadilla_q1k,wire_length_um,671237
 granadilla_revb,bench_broadcast_rows_per_cycle,1
 granadilla_revb,bench_scatter_latency_cycles,6
 granadilla_revb,bench_scatter_rows_per_cycle,3.017
