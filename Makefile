@@ -214,11 +214,13 @@ power-sources: $(RESULTS)/1_floorplan.odb
 
 # The whole block from a clean checkout: the six layouts are built one after another, each at the router's pinned
 # thread count, and then release 1.0.1, the ECO layout of release 1.1, the 1.2 GHz grade, revisions B and B1 and
-# the derivative with 1,024-row queues are signed off side by side, each with its own checks, on SIGNOFF_SIDE_JOBS
-# threads each. Every chain's output goes to its own log in build/signoff/logs, and all are run before the status
-# is given.
+# the derivative with 1,024-row queues are signed off side by side, SIGNOFF_SIDE_MAX at a time, each with its own
+# checks, on SIGNOFF_SIDE_JOBS threads each. Every chain's output goes to its own log in build/signoff/logs, and
+# all are run before the status is given.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_SIDE_JOBS ?= 3
+SIGNOFF_SIDE_JOBS ?= 4
+# A whole sign-off run holds up to about 8 GB, and six side by side ran out of 47 GB, so three run at a time.
+SIGNOFF_SIDE_MAX ?= 3
 SIGNOFF_CHAINS := signoff-1060 eco-signoff GRADE=1200:grade-signoff GRADE=revb:revb-signoff GRADE=revb1:revb1-signoff \
     GRADE=q1k:q1k-signoff
 .PHONY: signoff signoff-1060
@@ -231,13 +233,11 @@ signoff:
 	$(MAKE) GRADE=revb1 revb1
 	$(MAKE) GRADE=q1k q1k
 	@mkdir -p build/signoff/logs
-	@status=0; pids=""; \
-	for chain in $(SIGNOFF_CHAINS); do \
-	    log=build/signoff/logs/$$(echo $$chain | tr ':=' '__').log; \
-	    ( $(MAKE) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) $$(echo $$chain | tr ':' ' ') > $$log 2>&1 \
-	        || { echo "signoff: $$chain failed, see $$log"; exit 1; } ) & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; \
+	printf '%s\n' $(SIGNOFF_CHAINS) | xargs -P $(SIGNOFF_SIDE_MAX) -I CHAIN bash -c \
+	    'log=build/signoff/logs/$$(echo CHAIN | tr ":=" "__").log; \
+	     $(MAKE) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) $$(echo CHAIN | tr ":" " ") > $$log 2>&1 \
+	         || { echo "signoff: CHAIN failed, see $$log"; exit 1; }' || status=1; \
 	for chain in $(SIGNOFF_CHAINS); do \
 	    echo "$$chain: $$(grep -h '^SIGNOFF ' build/signoff/logs/$$(echo $$chain | tr ':=' '__').log)"; \
 	done; \
@@ -298,16 +298,18 @@ drc-pick:
 	    --judged $(wildcard build/signoff/granadilla) $(addprefix build/signoff/drc_seed,$(shell seq 1 42)) \
 	    --screened $(wildcard build/signoff/drc_screen/*.txt) | tee build/signoff/drc_pick.txt
 
-# the README's picture, of revision B's final layout, and a small one of each hand-off layout in runs/
+# the README's picture, of revision B's final layout, and a small one of each hand-off layout and of the derivative in runs/
 .PHONY: pictures
 pictures:
 	$(MAKE) build/eco/granadilla.png
 	$(MAKE) GRADE=1200 picture
 	$(MAKE) GRADE=revb picture
+	$(MAKE) GRADE=q1k picture
 	convert build/revb/flow/granadilla.png -resize 720x -colors 64 doc/layout.png
 	convert build/eco/granadilla.png -resize 360x -colors 64 runs/layout_release_1_1.png
 	convert build/grade_1200/flow/granadilla.png -resize 360x -colors 64 runs/layout_grade_1200.png
 	convert build/revb/flow/granadilla.png -resize 360x -colors 64 runs/layout_revb.png
+	convert build/q1k/flow/granadilla.png -resize 360x -colors 64 runs/layout_q1k.png
 
 # Hand-off views, after the results folder is set. They are release 1.1's, of the ECO layout; release 1.0.1's come
 # from make views VIEW_RESULTS=build/flow VIEW_DESIGN=design.json VIEWS_DIR=build/views_1_0_1.

@@ -23,6 +23,9 @@ def edges(size, pins):
     width, height = (float(value) for value in re.match(r"([0-9.]+)\s+BY\s+([0-9.]+)", size).groups())
     found = {"west": [], "east": [], "south": [], "north": []}
     for name, body in pins.items():
+        # supply pins are the grid's straps, not edge pins
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
         rect = re.search(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)", body)
         if not rect:
             raise ValueError(f"pin {name} has no rectangle")
