@@ -273,3 +273,78 @@ The cases below concern ``STATUS.OVERFLOW_SEEN`` and revision B1, the change mad
      - High
      - Signal routing stays on M2 to M7, and no cell is moved, added or resized (the script stops on any difference from the base).
      - Sign-off ``frozen`` (base layers, placement, ports, pins, outline, M8, V7, M9, V8) and ``make GRADE=revb1 revb1-masks``, which fails on a layer outside V1 to M7 and was seen to fail on a box added to Active in a scratch copy.
+
+Release 1.5
+-----------
+
+The cases below concern the derivative with 1,024-row queues. Each was found by reading the derivative's plan, its RTL and its bench against the interface, or by a test, and each is covered by a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lane's rows cross from the low queue macro to the high one at row 512. A read select that follows the address of the current cycle, not that of the read, returns the other macro's word, and a pair that spans the two macros would need both in one cycle.
+     - High
+     - The word address's bit 8 selects the macro, a pair is one word and lies in one macro, and the read select is the flip-flop ``read_high`` loaded with the address's bit 8 at every edge, so it holds the bank of the read in the cycle that uses its data.
+     - ``broadcast`` (builds on both sides of rows 511/512 and of the wrap, and a 1,024-row build on every lane); the sign-off fault ``q1k_bank_select`` (the select inverted) fails it, and a select from the wrong cycle failed ``broadcast`` and ``reset`` in a scratch copy.
+   * - 2
+     - The overflow compare stays at 512 rows, or moves to 1,023 or 1,025, so a build that fits the derivative's queues is scattered, or one that does not is held in broadcast and stalls its lane for ever.
+     - High
+     - ``phase_control`` compares the lane's row count with 1,024 when the next row is taken, so the 1,025th row sets the overflow.
+     - ``overflow``: 1,025 rows on lane 2 scatter and set ``OVERFLOW`` and ``OVERFLOW_SEEN``, and exactly 1,024 rows on lane 0 stay broadcast; the sign-off fault ``q1k_overflow_row`` (at 1,024) fails it, and the compare at 1,025 failed it in a scratch copy.
+   * - 3
+     - A queue filled to its last row while its first unread row is the high half of a word. The queue writes whole words, so the last row's word is written over the unread row, the build's first row of that lane is lost and a stale row is sent twice. The released parts have the same fault at 512 rows.
+     - High
+     - An empty queue starts again at word 0, and with an odd read pointer the queue takes one row less. Release 1.0.1 to 1.4 keep the fault, which the interface lists as an erratum with its conditions.
+     - ``broadcast``: an exactly full build that starts at row 1, and an overflow held in the probe phase with every engine stalled, failed on the first derivative RTL ("received twice", "marker after 1023 of its 1024 build rows") and pass on the fixed one.
+   * - 4
+     - A broadcast build of more than the old 2,048 rows. The guard's margin, the estimate and the thresholds must still decide broadcast, and every row must reach every port once in lane order, with the one-row-a-cycle rate held across the bank crossings.
+     - High
+     - The thresholds reset to 4,096 distinct keys, the bench sets them to 8,192 for the full queues, and the drain path is unchanged.
+     - ``broadcast``: 4,096 rows seen whole at all four ports in lane order, ``FIGURE broadcast_build_rows 4096`` and ``broadcast_rows_per_cycle 1.000``; the sign-off goal ``bench_broadcast_build_rows`` of at least 4,096.
+   * - 5
+     - The broadcast figures are taken from the workload run if it prints them. On the derivative the workload's build overflows and is scattered, so a figure printed there would measure another build.
+     - Medium
+     - Only the broadcast run prints ``broadcast_rows_per_cycle`` and ``broadcast_build_rows``, measured over the 4,096-row build that fills the queues.
+     - Sign-off ``bench`` of the derivative; the figures appear once in the bench's log.
+   * - 6
+     - Release 1.0.1's peak window, cycles 800 to 1,800 of the workload, lies mostly in the build fill on the derivative, whose build overflows near cycle 1,163. Power and drop judged there would miss the scatter peak.
+     - High
+     - The derivative's window is cycles 1,300 to 2,300, where every lane takes rows and every port sends them, and the three candidate windows are measured.
+     - ``make GRADE=q1k q1k-power-runs``; sign-off ``power`` and ``ir`` over the derivative's window.
+   * - 7
+     - Four more queue macros at 3.0 mW each draw current in the west half, far from the north-east corner, and the longer die moves the bumps. The static drop could pass 2.4% at the queue columns.
+     - High
+     - Revision B's grid with the bump array set from the keep-out's centre; the drop is read per rail with the macro figures of all 16 macros.
+     - Sign-off ``ir`` at the derivative's peak window, which first read 2.68% on VSS at lane 3's sketch and then, with the sketches at the top of their quarters and doubled M7 straps in the west strip, 2.31% on VSS and 2.05% on VDD (release run of f37df67), limit 2.4%.
+   * - 8
+     - The longer die stretches the crossbar's M6 and M7 routes from four queue columns to the east outputs, over the wider-spaced straps of the crossbar column.
+     - Medium
+     - Lanes 0 and 2 in the west pair of columns and 1 and 3 in the east pair, each lane's macros facing one channel, keep the read buses short; the crossbar column keeps revision B's strap spacing.
+     - Global route of both trial placements (no overflow in either, 28% less wire with pairs); sign-off ``routing`` and ``drc``.
+   * - 9
+     - Software written for the released parts reads 512-row queues. On the derivative it would keep builds too small, or misjudge the overflow bit.
+     - Medium
+     - ``QUEUE_ROWS`` at 0x12 reads 0x400 on the derivative and 0 on the released parts, which software takes as 512.
+     - ``registers`` on every part (0x12 read with every address); the sign-off fault ``q1k_queue_rows`` (0x200) fails it on the derivative.
+   * - 10
+     - On a die 219 um high the released bump grid from the origin puts its rows at y 175 and 225, so no bump lies over the keep-out and the monitor loses its supply bump.
+     - High
+     - The derivative's grid is set from the keep-out's centre (330, 199), which puts one bump wholly over it.
+     - The bump map check of the derivative's views, which fails unless exactly one bump lies wholly over the keep-out, and failed on the origin-based grid.
+   * - 11
+     - A queue filled exactly, with its drain held, is the case in which the new fill rule acts; the hold repair on the derivative's layout put a delay cell on a sketch hash path 9 ps short of setup, and spare groups above the partition column hung on a leaf 80 um away.
+     - Medium
+     - A setup round on the extracted routes after the hold rounds, and the largest tree buffer for a leaf that reaches a spare beyond 40 um, each a setting of the derivative.
+     - Sign-off ``slack`` (+42.4 ps at SS) and ``clocks`` (16 of 16, slew at most 43.8 ps) of the release run.
+   * - 12
+     - The whole-design mutant draw seldom places a mutant in the few new lines, so the new logic's faults may go untested.
+     - Medium
+     - The new logic is aimed at by the configuration's faults (bank select, overflow row, ``QUEUE_ROWS``) and by seeded draws.
+     - Sign-off ``faults`` of the derivative (3 of 3) and the seeded draws in the runs record Release 1.5.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Granadilla-XR is delivered as one flat hard block, ``granadilla``, of 294 x 184 um in ASAP7. It is placed once in each join cluster, takes its supply from the chip's bump array on M9, and is timed at the chip level from the Liberty models described here. The ports and their behaviour are given in the interface document, and the design in the specification.
+Granadilla-XR is delivered as one flat hard block, ``granadilla``, in ASAP7, of 294 x 184 um for the released parts (releases 1.0.1 to 1.4) and 350 x 219 um for the derivative of release 1.5. It is placed once in each join cluster, takes its supply from the chip's bump array on M9, and is timed at the chip level from the Liberty models described here. The ports and their behaviour are given in the interface document, and the design in the specification.
 
 Release 1.1
 -----------
@@ -57,6 +57,151 @@ Revision B1 is made on revision B's routed layout in metal alone, from eleven of
 - Scan: the flag's flip-flop (``spare_1_SDFHx1_1``) is in chain 16 after ``snapshot[63]``, so chain 16 holds 616 flip-flops and shows at ``scan_out[16]`` the bit shifted in, not its complement (inversion 0, against 1 for revision B). A tester program for revision B must be given the new chain list (``build/revb1/flow/scan_chains.txt``).
 - Spares used: in group 1 (x = 144 um, y = 16 um) the NAND2, NOR2, INVx1, INVx2, AOI21, OAI21 and the second SDFH; in group 2 the NOR2 and the OAI21; in group 5 the NOR2 and the NAND2. Group 1 keeps its ties, one SDFH, the XOR2 and the BUFx2; groups 2 and 5 keep ten cells each; the other 53 groups are whole. ``build/revb1/flow/spares_used.txt`` lists the cells in use.
 - Timing, power and views: as for revision B, with the figures of the runs record Release 1.4.
+
+Release 1.5: the derivative with 1,024-row queues
+-------------------------------------------------
+
+Release 1.5 is a derivative of release 1.4 in which each lane's replication queue holds 1,024 rows, in two macros a lane, so the block holds 16 macros. It keeps release 1.4's ports, clocks, modes, reset behaviour and registers, ``GUARD`` and ``OVERFLOW_SEEN`` included, and adds the read-only register ``QUEUE_ROWS``. A build overflows at its 1,025th row on a lane, against the 513th on the released parts. The derivative is laid out afresh in an outline of its own, so it does not drop into the released parts' place. The specification gives its design in section Derivative with 1,024-row queues.
+
+Outline, keep-out and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 350 x 219 um (76,650 um2). The keep-out is the 40 x 40 um square at the north-east corner (x 310 to 350, y 179 to 219), and it holds the cluster's monitor as on the released parts.
+
+The pins keep release 1.0.1's edges and order along each edge, and ``make GRADE=q1k q1k-views`` compares the LEF's pin order on each edge with release 1.0.1's. The row and engine pins are spread over the new edges. Each lane's 132 row pins lie over its quarter of the west edge, and each engine's 132 pins over a 35 um slot of the east edge below the keep-out, alternating between M4 and M6 as before. The register and test pins keep release 1.0.1's places on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Ports
+     - Edge
+     - Layers
+     - Quarter or slot (um)
+   * - ``row0_*``
+     - west
+     - M4, M6
+     - y 164.25 to 219.0
+   * - ``row1_*``
+     - west
+     - M4, M6
+     - y 109.5 to 164.25
+   * - ``row2_*``
+     - west
+     - M4, M6
+     - y 54.75 to 109.5
+   * - ``row3_*``
+     - west
+     - M4, M6
+     - y 0 to 54.75
+   * - ``engine0_*``
+     - east
+     - M4, M6
+     - y 144 to 179
+   * - ``engine1_*``
+     - east
+     - M4, M6
+     - y 109 to 144
+   * - ``engine2_*``
+     - east
+     - M4, M6
+     - y 74 to 109
+   * - ``engine3_*``
+     - east
+     - M4, M6
+     - y 39 to 74
+   * - ``clk``, ``rst_n``, ``reg_*``, ``scan_*``
+     - south
+     - As release 1.0.1
+     - As release 1.0.1 (see Outline and pins below)
+
+Bump map
+~~~~~~~~
+
+The grid is revision B's, but its bumps are set from the keep-out's centre (330, 199) rather than from the die's origin. Bumps lie at (30 + 50i, 49 + 50j) um, VDD and VSS alternating in a checkerboard with VDD at (30, 49). The bump at (330, 199) lies wholly over the keep-out and carries the monitor's own supply, and it is not connected to the block. A grid from the die's origin would leave no bump wholly over the keep-out on this height. ``granadilla_bumps.txt`` in the derivative's views lists each bump with its centre and net, in the same form as for the released parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - y (um)
+     - x 30
+     - x 80
+     - x 130
+     - x 180
+     - x 230
+     - x 280
+     - x 330
+   * - 199
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - monitor
+   * - 149
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 99
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 49
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+Telling the parts apart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``QUEUE_ROWS`` at word address 0x12 reads 0x00000400 on the derivative and ignores writes. On the released parts 0x12 is unmapped and reads 0, which software takes as 512. Software reads 0x12 to learn the queue depth, and with it the build size at which a lane overflows.
+
+Erratum of the released parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0.1 to 1.4, in all their layouts, can lose the first build row of a lane and send a stale row twice. It happens when a lane's queue holds exactly 512 rows at once while its read pointer is odd. That is a build of 512 rows or more on a lane that starts after an odd number of rows have passed through that lane's queue since the last core reset, unless the queue starts to drain before it fills, or an overflowed build whose drain is held by stalled engines until the queue fills. No workaround lies wholly under software's control. Builds kept under 512 rows a lane, with no engine stalled during an overflowed build, avoid it. No ECO of the released layouts has been made. The derivative does not have the erratum. The interface document gives it in section Erratum of the released parts.
+
+Views and figures
+~~~~~~~~~~~~~~~~~
+
+``make GRADE=q1k q1k-views`` writes the derivative's views into ``build/q1k/views``, with the same files and names as the list in Views below: the GDS, the LEF, the timing models of the functional and scan shift modes at SS, TT and FF, the netlist, the SPEF, the standalone SDC files, the bump map, and the activity of the ``workload`` and ``scatter`` runs over their peak windows (cycles 1,300 to 2,300 and 1,800 to 3,400). The figures below come from the derivative's release run on commit f37df67 and from ``make GRADE=q1k q1k-checks`` and ``q1k-power-runs`` on its layout (runs record Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Derivative
+   * - Setup slack at SS, ``func``
+     - +42.4 ps
+   * - Hold slack at FF, ``func``
+     - +7.7 ps
+   * - Clock insertion at the flip-flops, ``clk``, SS and FF
+     - 244.5 to 322.3 ps at SS, 161.0 to 226.0 ps at FF
+   * - Utilization of the core less the keep-out, routed
+     - 52.15%
+   * - SLVT cells
+     - 1.78% of placed cells
+   * - Peak power at TT as the specification counts it
+     - 69.1 mW, estimate (workload window)
+   * - Power at TT as sign-off counts it, ``workload`` window
+     - 128.8 mW, estimate
+   * - Worst static drop at peak
+     - 2.31% on VSS, 2.05% on VDD, estimate
 
 Spare cells
 -----------

@@ -3,6 +3,25 @@ Interface
 
 Granadilla-XR is seen from outside as four row input lanes, four engine output ports, a register port on its own clock and a scan port. This document gives what is observed at those ports, cycle by cycle where it matters, and is the reference for the testbench and the reference model. Where two requests can meet on one address or resource, the outcome is given, or the order is stated to be free.
 
+The block is made with two queue depths. Releases 1.0.1 to 1.4, the released parts, have replication queues of 512 rows a lane. The derivative of release 1.5 has release 1.4's function with queues of 1,024 rows a lane. At the ports and registers the derivative differs from release 1.4 only in the queue depth, the build row that overflows a build and ``QUEUE_ROWS``, and the rest of this document holds for both depths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Part
+     - Queue rows a lane
+     - Overflow row
+     - ``QUEUE_ROWS`` (0x12)
+   * - Released parts, releases 1.0.1 to 1.4
+     - 512
+     - 513th
+     - Unmapped, reads 0
+   * - Derivative, release 1.5
+     - 1,024
+     - 1,025th
+     - 0x00000400
+
 Ports
 -----
 
@@ -153,7 +172,7 @@ Rows and builds
 
 The block works on one build at a time, and every lane takes part in every build. After a reset every lane has an open build. A lane ends its build with a row coded 10, with a marker coded 11, or with a probe row, which ends the build exactly as a marker would and is then a probe row of that build. A lane with no build rows sends only the marker. Code 10 and code 11 on a lane whose build is already ended start the lane's next build: code 10 is then a one-row build, and 11 an empty one. Code 00 on such a lane starts the next build with that row.
 
-The build's rows are stored in the lanes' replication queues, 512 rows a lane. When every lane has ended its build, the block takes its decision from the sketches (see `Decision`_) and then delivers the build in one of two modes.
+The build's rows are stored in the lanes' replication queues, 512 rows a lane on the released parts and 1,024 on the derivative. When every lane has ended its build, the block takes its decision from the sketches (see `Decision`_) and then delivers the build in one of two modes.
 
 Broadcast
   Every build row goes to all four engine ports, lane 0's rows first, then lane 1's, lane 2's and lane 3's, each lane's rows in arrival order. Each port then receives one marker. The probe rows of the build that follow go each to exactly one port, the least loaded (see `Least-loaded allocation`_).
@@ -161,7 +180,7 @@ Broadcast
 Scatter
   Every build row and every probe row goes to engine port ``hashA[1:0]``, where ``hashA`` is the CRC-32 of its key. Each port receives one marker after the last build row that it receives and before its first probe row.
 
-A build that reaches a 513th build row on any lane is delivered in scatter mode, whatever the decision. From that row on, every queue delivers its rows by hash while the build goes on, and rows arrive at the engine ports before the build ends.
+A build that reaches a build row past the queue on any lane (the 513th, or the 1,025th on the derivative) is delivered in scatter mode, whatever the decision. From that row on, every queue delivers its rows by hash while the build goes on, and rows arrive at the engine ports before the build ends.
 
 Ordering holds at every engine port:
 
@@ -179,6 +198,18 @@ Flow control follows from the one build in flight:
 - A probe row of the next build that follows a lane's empty next build waits at its row input until the next build has been delivered, as any probe row does.
 
 Delivery is lossless and never reorders what the rules above fix. ``engine<N>_tready`` held low by one engine stalls that port alone, until the buffers that feed it (a four-row staging FIFO and a 128-row partition buffer) are full. Then the rows that must go to that port wait, and the lanes that hold them stop accepting rows.
+
+Erratum of the released parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0.1 to 1.4, in all their layouts, can lose a build row. The queue writes whole words of two rows. When a lane's queue holds exactly 512 rows at once while its read pointer is odd, so that its first unread row is the high half of a word, the word of the last row is written over that unread row. The lane's first row of the build is then lost, and a stale row is sent twice.
+
+It happens in either of two cases:
+
+- a build of 512 rows or more on a lane that starts after an odd number of rows have passed through that lane's queue since the last core reset, unless the queue starts to drain before it fills,
+- an overflowed build whose drain is held by stalled engines until the queue fills.
+
+No workaround lies wholly under software's control. Builds kept under 512 rows a lane, with no engine stalled during an overflowed build, avoid it. No ECO of the released layouts has been made. The derivative does not have the erratum: an empty queue starts again at word 0, and while its read pointer is odd it takes at most 1,023 rows.
 
 Hashes
 ------
@@ -250,7 +281,7 @@ Decision
 When every lane has ended its build and every sketch update of the build has been written, the block merges the sketches, computes the merged estimate and each lane's estimate, and clears the sketches. With ``E`` the merged estimate and ``g`` the value of ``CONTROL.GUARD``, the build is broadcast when all of these hold, and scattered otherwise:
 
 - ``CONTROL.BROADCAST_EN`` is 1,
-- no lane reached a 513th build row in this build,
+- no lane reached a build row past the queue in this build (see `Rows and builds`_),
 - ``E + m`` is less than every ``THRESHOLD<N>``, where the margin ``m`` is 0 for ``g`` = 0 and ``floor(E / 2^(g+2))`` for ``g`` = 1 to 7.
 
 ``E`` is the estimate as saturated at 2^32 - 1 above. The sum ``E + m`` is formed in 33 bits and compared with each threshold without truncation, so it cannot wrap to a small value, and a saturated estimate is scattered at every value of ``g``. With ``g`` = 0 the rule is that of release 1.0.1. The margin is 12.5% of ``E`` at ``g`` = 1 and halves with each step, to about 0.2% at ``g`` = 7. The table gives the largest merged estimate that is broadcast with every threshold at its reset value.
@@ -313,7 +344,7 @@ Register map
      - ``STATUS``
      - RO, bit 2 W1C
      - 0x00000000
-     - Bit 0 ``BROADCAST``: the last decision was broadcast. Bit 1 ``OVERFLOW``: the last build reached a 513th row on some lane. Bit 2 ``OVERFLOW_SEEN``: some build since the flag was last cleared reached a 513th row, see below. Bits 31:16 ``DECISIONS``: decisions since the last core reset, modulo 65536. Other bits read 0.
+     - Bit 0 ``BROADCAST``: the last decision was broadcast. Bit 1 ``OVERFLOW``: the last build reached a row past the queue on some lane (the 513th, or the 1,025th on the derivative). Bit 2 ``OVERFLOW_SEEN``: some build since the flag was last cleared reached a row past the queue, see below. Bits 31:16 ``DECISIONS``: decisions since the last core reset, modulo 65536. Other bits read 0.
    * - 0x09
      - ``MERGED_ESTIMATE``
      - RO
@@ -329,6 +360,13 @@ Register map
      - RO
      - 0x00000000
      - Build rows (codes 00 and 10) of lane 0 to 3 in the last build, saturating at 2^32 - 1.
+   * - 0x12
+     - ``QUEUE_ROWS``
+     - RO
+     - 0x00000400
+     - Rows of each lane's replication queue, 0x00000400 (1,024) on the derivative. On the released parts 0x12 is unmapped and reads 0, which software takes as 512.
+
+``QUEUE_ROWS`` is new in release 1.5, and software tells the parts apart by reading it.
 
 ``CONTROL`` holds two fields:
 

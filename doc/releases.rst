@@ -5,6 +5,18 @@ Granadilla-XR is released as an annotated tag on a commit of this repository. Ea
 
 Clock insertion in the tables below is the late arrival, with 5% derate, at the flip-flop clock pins alone. Skew is the largest between two flip-flops joined by a path, with the clock uncertainty (28 ps setup on ``clk``, 120 ps on ``reg_clk``) and the common-path credit included. Clock gates and macros are left out of both, and the runs record Clock tree of the final layout says where the spread comes from.
 
+Release 1.5
+-----------
+
+Release 1.5 is the derivative with 1,024-row replication queues: release 1.4's function with two fakeram7_256x256 macros a lane, 16 macros in all, in its own outline of 350 x 219 um (``make GRADE=q1k q1k``). Release 1.5 is the commit tagged ``v1.5``. Its release run gave SIGNOFF PASS on commit f37df67 (``signoff run signoff/granadilla_q1k.toml --release``, 30 passed, record 19 of 19, faults 3 of 3). Revision B1 stays the 1.06 GHz hand-off of 512-row queues, and the derivative is handed off beside it. The runs record Release 1.5 gives every figure and its run.
+
+- The RTL change is a patch applied after release 1.4's (``eco/queue_1k.patch``), with the reference model, its tests and the testbench: the queue's two macros as low and high halves, the overflow at the 1,025th row of a lane, ``QUEUE_ROWS`` 0x400 at 0x12, and a queue that starts again at word 0 when empty and takes one row less with an odd read pointer. Without that rule a full queue whose first unread row is a word's high half rewrites it, which the released parts do at 512 rows (interface, section Erratum of the released parts).
+- Before the derivative, the bench gained tests for the survivors of release 1.4's seeded mutant draws (commit 14c1f82): six are now caught, the others are argued one by one, and seed 4 stays under the 85% bar at 83.3%. Every released layout's sign-off bench passes with them.
+- Sign-off figures: setup +42.4 ps at SS, +793.0 ps in shift, hold +7.7 ps at FF, IR 2.31% on VSS and 2.05% on VDD, 128.8 mW at TT as sign-off counts it, 50,922 placed cells, mutants 96.7% and 95%.
+- Release 1.0.1's, the ECO's, the grade's and revisions B's and B1's routed DEFs still build byte for byte with the flow of this release (commit f37df67).
+- DRC: 154 of the derivative's 770 windows judged clean by the release run's draw; further draws were not run.
+- ``make signoff`` of the six layouts from a clean clone ran out of memory with six sign-off runs side by side and was not completed; it now runs three at a time.
+
 Release 1.4
 -----------
 

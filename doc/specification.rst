@@ -1,9 +1,9 @@
 Granadilla-XR specification
 ===========================
 
-Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four AXI4-Stream lanes, hashes each key twice, keeps a HyperLogLog sketch of the build keys in every lane, and sends rows to four join engines. A small build whose distinct-key estimate fits the engines' tables is replicated to all four engines (broadcast), and the probe rows that follow go to the least-loaded engine. Any other build, and its probe, is partitioned by hash (scatter). The block is one flat level, ``granadilla``, in ASAP7, with a core clock of 1.06 GHz (0.943 ns), about 50,000 standard cells and 12 SRAM macros.
+Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four AXI4-Stream lanes, hashes each key twice, keeps a HyperLogLog sketch of the build keys in every lane, and sends rows to four join engines. A small build whose distinct-key estimate fits the engines' tables is replicated to all four engines (broadcast), and the probe rows that follow go to the least-loaded engine. Any other build, and its probe, is partitioned by hash (scatter). The block is one flat level, ``granadilla``, in ASAP7, with a core clock of 1.06 GHz (0.943 ns) and about 50,000 standard cells. Releases 1.0.1 to 1.4, the released parts, have 12 SRAM macros.
 
-This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0. Release 1.2 adds a 1.2 GHz grade of release 1.1 in the same outline and pins (see `Speed grades`_). Release 1.4 adds ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, to the 1.06 GHz part, made in metal alone on the spare cells of its layout revision B (see `Sticky overflow flag`_).
+This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0. Release 1.2 adds a 1.2 GHz grade of release 1.1 in the same outline and pins (see `Speed grades`_). Release 1.4 adds ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, to the 1.06 GHz part, made in metal alone on the spare cells of its layout revision B (see `Sticky overflow flag`_). Release 1.5 is a derivative of release 1.4 with 1,024-row replication queues and 16 macros, laid out in an outline of its own (see `Derivative with 1,024-row queues`_).
 
 What is seen at the ports and registers is given in the interface document, which this specification does not repeat.
 
@@ -33,7 +33,7 @@ Rows move west to east, and every stage boundary is a register.
      - Read-modify-write of the lane's sketch with forwarding, the clear after reset, and the merge read with clear.
    * - ``replication_queue``
      - 4
-     - 512-row SRAM queue, two rows a word, overflow, drain and FIFO operation, hash A recomputed at the read.
+     - SRAM queue of 512 rows (1,024 on the derivative), two rows a word, overflow, drain and FIFO operation, hash A recomputed at the read.
    * - ``lane_buffer``
      - 4
      - Four-entry buffer that presents its two oldest rows to the allocator.
@@ -233,7 +233,7 @@ Lanes and ``phase_control`` to ``control_path``:
    * - ``build_overflow``
      - to
      - 1
-     - Some lane reached a 513th build row in the build. Stable likewise.
+     - Some lane reached a build row past its queue in the build (the 513th, or the 1,025th on the derivative). Stable likewise.
    * - ``merge_rd_en``
      - from
      - 1
@@ -312,7 +312,7 @@ A lane's row at its row input is taken as follows. A build row or marker on a la
 
 Two rules keep the phases safe, and the phase protocol model fails without either. A probe row that has been taken but is still in the hash stage counts as held by its lane, so the mode cannot change under it. In broadcast, a lane's buffer always holds its queue's next row while the queue holds rows (a read is issued whenever two entries are free, and a lone last row is written to the macro before ``DRAIN``), so the lowest-lane grant gives lane order.
 
-The 513th build row of a lane in one build sets the build's overflow. In ``BUILD`` the lane buffers are empty, so ``mode_broadcast`` drops at once and every queue starts to drain by hash. A build ``g+1`` that overflows while the phase is still ``PROBE`` of ``g`` keeps its overflow until the phase changes to ``BUILD``, and its queues start to drain then. The row that overflowed waits at the row input until its queue has room.
+The 513th build row of a lane in one build sets the build's overflow on the released parts, and the 1,025th on the derivative. In ``BUILD`` the lane buffers are empty, so ``mode_broadcast`` drops at once and every queue starts to drain by hash. A build ``g+1`` that overflows while the phase is still ``PROBE`` of ``g`` keeps its overflow until the phase changes to ``BUILD``, and its queues start to drain then. The row that overflowed waits at the row input until its queue has room.
 
 Clocks and modes
 ----------------
@@ -429,6 +429,191 @@ Release 1.2 adds a second grade of the block at a core clock of 1.2 GHz. It has 
 
 The grade's macro figures are the full-rate figures scaled by 0.943 / 0.833 and rounded up, since a macro accessed every cycle draws the same energy per access. The crossing bound is derived as for the 1.06 GHz part: a held bus is launched with its request and taken at least one destination period after the request's first synchronizer stage could sample it, and the shorter destination period is the core's. The static drop limit, 2.4% at peak, is the same, and the grade's peak is taken from its own runs at 0.833 ns, cycles 800 to 1,800 of the workload run as for the 1.06 GHz part. The power figures are those of the runs record Release 1.2; the grade's grid doubles the M7 straps over the west 38 um of the core (see Power grid).
 
+Derivative with 1,024-row queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a derivative of release 1.4, with its function (``GUARD`` and ``STATUS.OVERFLOW_SEEN``), in which each lane's replication queue holds 1,024 rows of 128 bits, two rows a word, in two fakeram7_256x256 macros. The block then has 16 macros: 8 queue macros, 4 partition buffers and 4 sketches. Ports, clocks, modes, reset behaviour and the register map are those of release 1.4, with one read-only register added (``QUEUE_ROWS`` at 0x12).
+
+The derivative's RTL is a patch (``eco/queue_1k.patch``) applied to a copy of the frozen RTL after the patches of releases 1.1 and 1.4, and the same patch carries the changes to the reference model and the testbench. A patch is used because the released parts' RTL stays frozen and each part is built from committed files with make (``GRADE=q1k`` for the derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - Release 1.4, revision B1
+     - Derivative, release 1.5
+   * - Queue rows a lane
+     - 512
+     - 1,024
+   * - Queue macros (fakeram7_256x256)
+     - 4
+     - 8
+   * - Macros in all
+     - 12
+     - 16
+   * - Build row of a lane that overflows the build
+     - 513th
+     - 1,025th
+   * - ``QUEUE_ROWS`` at 0x12
+     - Unmapped, reads 0
+     - 0x00000400, read-only
+   * - Outline
+     - 294 x 184 um
+     - 350 x 219 um
+   * - Die area
+     - 54,096 um2
+     - 76,650 um2
+   * - Latency of a lone scatter probe row
+     - 6 cycles
+     - 6 cycles
+   * - Scatter and broadcast throughput
+     - At least 2.5 rows a cycle, one row a cycle to all four ports
+     - The same
+   * - Sources
+     - Frozen RTL with the patches of releases 1.1 and 1.4
+     - The same, with ``eco/queue_1k.patch`` applied after them
+
+The queue keeps the rates of the released parts. It takes one build row a cycle while it has room, drains one row a cycle to all four ports in broadcast, and drains by hash in scatter. A pending write goes ahead of a read, and the read waits a cycle, as before. A pointer that crosses from the low macro to the high one (row 511 to 512) or wraps (row 1,023 to 0) changes nothing at the ports, and a row held in the high macro takes no extra cycle.
+
+Bank organization
+^^^^^^^^^^^^^^^^^
+
+``sram_queue`` holds 512 words in two macros, split into halves by bit 8 of the word address. The low macro (``u_low``) holds words 0 to 255 (rows 0 to 511), and the high macro (``u_high``) words 256 to 511 (rows 512 to 1,023). Only the addressed macro is enabled in a cycle, so an access costs one macro access, as on the released parts. The read data are selected by one flip-flop (``read_high``), which is loaded with bit 8 of the address at each edge, since the data of a read are used only in the cycle after it.
+
+Halves were chosen over interleaving. Each macro keeps the released queue's map of 256 words, the read select is a single flip-flop known a cycle ahead, and a pair of rows (one word) lies in one macro, so the read of a pair needs one macro. Interleaving would gain nothing, because the queue keeps its single access a cycle, a write or a read.
+
+Queue fill rule
+^^^^^^^^^^^^^^^
+
+An empty queue starts again at word 0, with all its pointers returned to 0. While its read pointer is odd, the queue takes at most 1,023 rows.
+
+The rule is needed because the queue writes whole words. When a queue is filled to its last row while its first unread row is the high half of a word (odd read pointer), the word of the last row is written over that unread row. The first build row of that lane is then lost, and a stale row is sent twice. The derivative's testbench found this in a full-queue broadcast that started at an odd row, which reported a broadcast row out of lane order, a row received twice, and a marker after 1,023 of the lane's 1,024 build rows. A run of release 1.4's RTL in a scratch copy, with one row on a lane followed by 512 rows, failed in the same way. The fault is an erratum of releases 1.0.1 to 1.4, in all released layouts, and the interface document gives its conditions in section Erratum of the released parts. No ECO of the released layouts has been made.
+
+Floorplan of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The macros take 29,692 um2: 22,344 for the queues, 6,224 for the partition buffers and 1,124 for the sketches. The outline was sized at the chain stitch, where the floorplan check requires the placed cells to fill at least 51% of the core less the keep-out. The first trial outline, 348 x 218 um, was filled to 52.0%, and 352 x 220 um to 50.9%, under that floor. The outline is 350 x 219 um (76,650 um2, 1.60 to 1) with a core margin of 1.08 um, and its core less the 40 x 40 um keep-out is about 73,900 um2. The placed cells fill 51.4% of it at the stitch, aiming at 53% when routed, and the routed block fills 52.15% (``make GRADE=q1k q1k-checks`` on the released layout). The outline is frozen with the derivative's RTL.
+
+The queue macros (33.25 x 84.0 um) stand in four columns at x 32.0, 85.25, 122.5 and 175.75 um, and in two rows, the north row at the top of the core and the south row at its bottom. Columns 0 and 1 face each other across a 20 um channel (MY and R0), and so do columns 2 and 3. Columns 1 and 2 stand back to back 4 um apart, with a soft blockage between them. A lane's two macros sit side by side in the row of its half and face the channel between them, with the low macro in the west column of the pair and the high macro in the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Lane
+     - Row
+     - Low macro
+     - High macro
+   * - 0
+     - North
+     - Column 0
+     - Column 1
+   * - 1
+     - North
+     - Column 2
+     - Column 3
+   * - 2
+     - South
+     - Column 0
+     - Column 1
+   * - 3
+     - South
+     - Column 2
+     - Column 3
+
+The sketches are placed at x 10 um at the top of their lanes' quarters, 2 um below each quarter's top edge, which brings lane 3's sketch 8.5 um nearer the bump rows above it than a centred place. The partition buffers form one column of four at x 274.0 um (R0, pins facing west), at y 167.6, 112.1, 56.6 and 1.08 um, engine 0 at the top. The column stands west of the keep-out (x 310 to 350 um, y 179 to 219 um), because four buffers stacked (187 um) are taller than the east edge below the keep-out. The crossbar lies between the last queue column (x 209 um) and the staging FIFOs west of the partition column.
+
+Two placements of the queue macros were compared at global route on the trial outline of 348 x 218 um, with the flow run through global route. In the stacked placement each lane's two macros form one column, lanes 0 to 3 from west to east, with the low macro to the north. The bus wire lengths are half-perimeter sums at detailed placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Pairs (chosen)
+     - Stacked
+   * - Setup slack
+     - +60.1 ps
+     - +60.5 ps
+   * - Gcell edges over the adjusted capacity after repair, all with free tracks
+     - 171, by 177 tracks
+     - 292, by 298 tracks
+   * - Queue input nets
+     - 1,095 nets, 26,523 um
+     - 1,621 nets, 94,622 um
+   * - Queue read nets
+     - 2,048 nets, 39,261 um
+     - 135,974 um
+   * - Read select nets
+     - 50,675 um
+     - 42,115 um
+   * - All signal nets
+     - 605,836 um
+     - 774,697 um
+
+In both placements every gcell edge over its adjusted capacity kept free tracks, so neither overflowed, and setup was the same. Pairs were chosen because the two macros of a lane face each other across one channel, where the lane's write bus and its two read buses meet. Stacked macros 84 um apart made each read select gather its data from both ends of a column, with 3.5 times the read wire and 28% more wire in all.
+
+Row inputs lie on the west edge, with each lane's 132 pins over its quarter of the edge (54.75 um). Engine outputs lie on the east edge below the keep-out, 35 um a port from y 179 um down. Register and test pins lie on the south edge at release 1.0.1's places. Each edge keeps release 1.0.1's pin order, and the pin order of the LEF is compared by edge with release 1.0.1's. Row and engine pins alternate between M4 and M6 as on the released parts.
+
+Power grid and methods
+^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative takes revision B's power grid and settings. Its bumps lie on a 50 um grid set from the keep-out's centre (330, 199), at (30 + 50i, 49 + 50j) um, with VDD at (30, 49) and the nets alternating. The bump at (330, 199) lies wholly over the keep-out and carries the monitor's supply, and it is not connected. The released grid, from the die origin at (25 + 50i, 25 + 50j) um, would put bump rows at y 175 and 225 um on this height, the first 4 um short of the keep-out, so no bump would lie over it. The bump map check fails unless one bump, and only one, lies wholly over the keep-out. The grid doubles the M7 straps over the west 30 um of the core, west of the first queue column, as the 1.2 GHz grade does. The first sign-off of the derivative, with centred sketches and the plain grid, read 2.68% on VSS at lane 3's sketch, since the strip lies far from the bumps of that net. Doubled M7 alone gave 2.49%, doubled M5 and M7 2.47%, and doubled M7 with the sketches at the top of their quarters 2.31% (sign-off ``ir`` of each trial layout), which the derivative keeps. On the released layout the worst static drop is 2.31% on VSS (16.1 mV at lane 3's sketch macro) and 2.05% on VDD (14.4 mV beside lane 0's sketch), in the release run of commit f37df67.
+
+Revision B's methods are kept: hold repair after routing at its causes (with revision B's settings), early clocks for the clock gates of the row input registers (20 ps), spare cell groups within 25 um of each placed cell, and SLVT cells held to 3%. Two steps are added, each a setting that the other layouts leave off. One round of setup repair on the extracted routes follows the hold rounds, to a margin of 10 ps, since a hold delay cell placed on lane 0's sketch hash path left it 9 ps short at SS. A leaf buffer of the clock tree that drives a spare flip-flop more than 40 um away takes the largest tree buffer, since the spare groups in the strip above the partition column lie 80 um from their leaf, whose slew at TT ran to 67.4 ps against the 60 ps limit.
+
+Peak window
+^^^^^^^^^^^
+
+The workload run's build is 1,812 rows a lane (the queue depth plus 788), and on the derivative it overflows near cycle 1,163. Release 1.0.1's window, cycles 800 to 1,800, then lies mostly in the build fill, with no output. From cycle 1,300 to about 2,400 every lane takes rows and every port sends them, at about 60 rows per 100 cycles on each input and each output. The derivative's peak window is therefore cycles 1,300 to 2,300 of the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Run
+     - Window (cycles)
+     - Note
+   * - ``workload``
+     - 1,300 to 2,300
+     - The peak window
+   * - ``scatter``
+     - 1,800 to 3,400
+     - As on the released parts
+   * - ``broadcast``
+     - 2,600 to 4,100
+     - The drain of the 4,096-row build
+
+In the specification's accounting (standard cells plus the 16 macros at their full-rate figures, 38.4 mW) the workload window draws 69.07 mW, the scatter window 69.02 mW and the broadcast window 55.94 mW, estimates from the sign-off command's power check at TT on the released layout (runs record Release 1.5, section Power at the peak).
+
+Verification of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reference model takes the queue depth as a parameter (``queue_rows``, default 512), and its tests run at 512 and 1,024 rows (166 pass). The derivative's testbench has the same twelve runs, and all pass. The traffic of ``workload``, ``overflow`` and ``backtoback`` scales with the queue depth. The runs with new cases are listed below, with their lengths in simulator cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - Run
+     - Cases
+     - Cycles
+   * - ``broadcast``
+     - A broadcast build of 1,024 rows on each lane (4,096 rows) with the thresholds at 8,192, each row received at all four ports in lane order. Builds on both sides of rows 511 and 512 and of the wrap from 1,023 to 0, each lane wrapping at a different place, with the next builds following at once. A full build that starts at row 1. An overflow held in the probe phase with all engines stalled. Only this run prints ``FIGURE broadcast_rows_per_cycle 1.000`` and ``broadcast_build_rows 4096``.
+     - 23,502
+   * - ``overflow``
+     - 1,025 rows on lane 2 are scattered and set ``OVERFLOW`` and ``OVERFLOW_SEEN``. 1,024 rows on lane 0 stay broadcast.
+     - 39,023
+   * - ``reset``
+     - A core reset alone and a register reset alone with more than 612 rows a lane held. An access at the first edge of ``row<N>_tready`` and a read of 0x12 at the first ``reg_clk`` edge after the core reset. A read of 0x12 held through the register reset and taken at edge X+2.
+     - 36,923
+   * - ``registers``
+     - 0x12 reads 0x00000400 and ignores writes. On the released parts the same run reads 0x12 as 0, with the other unmapped addresses.
+     -
+
+Three faults are placed in the derivative's patch, and each fails the bench: the read select inverted, the overflow at the 1,024th row, and ``QUEUE_ROWS`` reading 512. They are the fault entries of the derivative's sign-off configuration. Further faults made in scratch copies were each caught: the read select from the wrong cycle and the overflow at 1,025 rows.
+
 Memories
 --------
 
@@ -445,7 +630,12 @@ Memories
      - fakeram7_256x256
      - 4
      - 33.25 x 84.0
-     - Replication queue, 512 rows of 128 bits, single port.
+     - Replication queue of the released parts, 512 rows of 128 bits, single port.
+   * - ``sram_queue`` (derivative)
+     - fakeram7_256x256
+     - 8
+     - 33.25 x 84.0
+     - Replication queue of the derivative, 1,024 rows of 128 bits in two macros a lane, single port.
    * - ``sram_partition``
      - fakeram7_64x256
      - 4
@@ -459,27 +649,27 @@ Memories
 
 A read returns data 218 ps after the clock edge. The macros have a typical view alone, so sign-off derates them by 10%, which leaves 240 ps, and all macro figures in timing and power are estimates. The single-port queues and partition buffers alternate a two-row write with a two-row read, which carries one row a cycle in and out. A read and a write of the same sketch word in one cycle return the old data, and ``sketch_update`` forwards the newest value of a word from its stages in flight. The macros need 50 ps of hold on every input, so their clock pins are placed about 40 ps ahead of the registers that drive them, which the read paths gain as well.
 
-The specification gives each macro's power at full rate: 3.0 mW for fakeram7_256x256, 2.0 mW for fakeram7_64x256 and 1.6 mW for fakeregfile_128x64, 26.4 mW for the twelve. The kit's Liberty views of the macros carry power of their own as well, about 3.0 to 3.2 mW for each 256x256 or 64x256 and 5.8 mW for each 128x64 two-port at the workload's activity, 47 to 48 mW for the twelve. Power and IR sign-off add the specification's figure to every macro on top of its Liberty power, whatever the measured access rate, so each macro is counted twice and the signed-off power and drop are conservative by the Liberty share. The block's power as the specification accounts it is its standard cells plus the 26.4 mW of macros at full rate.
+The specification gives each macro's power at full rate: 3.0 mW for fakeram7_256x256, 2.0 mW for fakeram7_64x256 and 1.6 mW for fakeregfile_128x64, 26.4 mW for the twelve macros of the released parts and 38.4 mW for the derivative's sixteen. The kit's Liberty views of the macros carry power of their own as well, about 3.0 to 3.2 mW for each 256x256 or 64x256 and 5.8 mW for each 128x64 two-port at the workload's activity, 47 to 48 mW for the twelve of the released parts. Power and IR sign-off add the specification's figure to every macro on top of its Liberty power, whatever the measured access rate, so each macro is counted twice and the signed-off power and drop are conservative by the Liberty share. The block's power as the specification accounts it is its standard cells plus its macros at full rate.
 
 Floorplan
 ---------
 
-The macros take 18,520 um2: 11,172 for the queues, 6,224 for the partition buffers and 1,124 for the sketches. At the plan's size the standard cells take about 8,300 um2 after scan, so cells and macros take about 26,800 um2, and at 53% utilization of the core less the 40 x 40 um keep-out that gives a core of about 50,600 um2 plus the keep-out. A die of about 290 x 180 um (1.61 to 1) holds it. The first full pass at ``STAGE_DEPTH`` 4 filled 56% of that core less the keep-out, so the outline was sized again to 298 x 186 um. The smaller netlist at ``STAGE_DEPTH`` 2 then filled only 50.4% at the chain stitch, and the outline was set to a die of 294 x 184 um (1.60 to 1, 54,096 um2), whose core less the keep-out (51,517 um2) the routed block fills to 53.4%. That outline is frozen with the RTL.
+On the released parts the macros take 18,520 um2: 11,172 for the queues, 6,224 for the partition buffers and 1,124 for the sketches. At the plan's size the standard cells take about 8,300 um2 after scan, so cells and macros take about 26,800 um2, and at 53% utilization of the core less the 40 x 40 um keep-out that gives a core of about 50,600 um2 plus the keep-out. A die of about 290 x 180 um (1.61 to 1) holds it. The first full pass at ``STAGE_DEPTH`` 4 filled 56% of that core less the keep-out, so the outline was sized again to 298 x 186 um. The smaller netlist at ``STAGE_DEPTH`` 2 then filled only 50.4% at the chain stitch, and the outline was set to a die of 294 x 184 um (1.60 to 1, 54,096 um2), whose core less the keep-out (51,517 um2) the routed block fills to 53.4%. That outline is frozen with the RTL. The derivative's outline and macro placement are given in `Floorplan of the derivative`_.
 
 Row inputs lie on the west edge, each lane's 132 pins spread evenly over its own quarter, about 0.34 um a pin. Engine outputs lie on the east edge below the keep-out, each port's 132 pins spread evenly over 35 um, about 0.25 um a pin. Both keep 1 um clear at each end of their span, take the order ``tvalid``, ``tready``, ``tdata[0]`` to ``tdata[127]``, ``tuser[0]``, ``tuser[1]`` from north to south, and alternate between M4 and M6, each pin on a track of its layer. ``clk``, ``rst_n``, ``reg_*`` and ``scan_*`` lie on the south edge. No pin, cell or wire lies within the keep-out, on any layer.
 
-The queues form two columns of two in the west half, lanes 0 and 1 in the north and lanes 2 and 3 in the south, and a lane's data crosses a macro only on M5 to M7. The sketches sit beside their lanes' hash logic. The partition buffers form two columns of two east of the staging FIFOs, with their tops at or below y = 138 um so that they clear the keep-out. Macros are placed upright (R0 or MY) with their M4 pins facing their logic, and never turned by 90 degrees, because their pins and supply stripes run on horizontal M4. Channels between macros carry soft placement blockages.
+On the released parts the queues form two columns of two in the west half, lanes 0 and 1 in the north and lanes 2 and 3 in the south, and a lane's data crosses a macro only on M5 to M7. The sketches sit beside their lanes' hash logic. The partition buffers form two columns of two east of the staging FIFOs, with their tops at or below y = 138 um so that they clear the keep-out. Macros are placed upright (R0 or MY) with their M4 pins facing their logic, and never turned by 90 degrees, because their pins and supply stripes run on horizontal M4. Channels between macros carry soft placement blockages.
 
 Signals are routed on M1 to M7. M8 and M9 carry power alone.
 
 Power grid
 ----------
 
-M1 and M2 rails follow the rows. M5 and M7 straps run north-south and M6 and M8 east-west, and M9 runs north-south under the bump columns. Bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um, VDD and VSS alternating in a checkerboard, and each lands on M9. The bump at (275, 175) um lies over the keep-out and carries the monitor's own supply, so it is not connected, and the grid near the north-east corner is made denser to carry that current from farther bumps. The M6 and M7 straps over the crossbar column are spaced wider, because the crossbar needs those tracks, and M8 and M9 carry the current across it.
+M1 and M2 rails follow the rows. M5 and M7 straps run north-south and M6 and M8 east-west, and M9 runs north-south under the bump columns. On the released parts, bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um, VDD and VSS alternating in a checkerboard, and each lands on M9. The bump at (275, 175) um lies over the keep-out and carries the monitor's own supply, so it is not connected, and the grid near the north-east corner is made denser to carry that current from farther bumps. The M6 and M7 straps over the crossbar column are spaced wider, because the crossbar needs those tracks, and M8 and M9 carry the current across it.
 
 The 1.2 GHz grade of release 1.2 doubles the M7 straps over the west 38 um of the core, from the core's west edge to the first queue column, since its drop map at the grade's power was highest there; the rest of its grid is the same.
 
-The limit is 3% static drop on each rail at 1.25 times peak power. Static drop scales with current, so sign-off holds it to 2.4% at peak, with the peak taken from cycles 800 to 1,800 of the workload run, which draws the most of the runs measured, and the macros counted as above. Every IR figure is an estimate, since the macro currents are not modelled.
+The limit is 3% static drop on each rail at 1.25 times peak power. Static drop scales with current, so sign-off holds it to 2.4% at peak, with the peak taken from cycles 800 to 1,800 of the workload run, which draws the most of the runs measured, and the macros counted as above. The derivative's peak is taken from cycles 1,300 to 2,300 of the same run (see `Peak window`_). Every IR figure is an estimate, since the macro currents are not modelled.
 
 Test
 ----
@@ -491,7 +681,7 @@ Release 1.1 adds nine flip-flops: ``control_guard`` and three snapshot bits on `
 RTL freeze
 ----------
 
-The RTL and the outline (die 294 x 184 um, 54,096 um2) are frozen as of the first passing whole sign-off run (commit 323dee6). A later change to either needs a reason from a report, a review or a failing test, named in its commit, and a functional change after freeze is made as an ECO on the routed database. ``GUARD`` is added in this way in release 1.1. The frozen RTL stays that of release 1.0.1, and the build applies the change to a copy of it for the ECO.
+The RTL and the outline (die 294 x 184 um, 54,096 um2) are frozen as of the first passing whole sign-off run (commit 323dee6). A later change to either needs a reason from a report, a review or a failing test, named in its commit, and a functional change after freeze is made as an ECO on the routed database. ``GUARD`` is added in this way in release 1.1. The frozen RTL stays that of release 1.0.1, and the build applies the change to a copy of it for the ECO. The derivative's RTL is likewise a patch applied to a copy, and its outline is frozen with that RTL.
 
 Verification
 ------------
@@ -509,15 +699,15 @@ The top-level testbench was written from the interface and this specification, n
    * - ``workload``
      - The peak case: every input offers a row every cycle, random keys and payloads, scatter behind an overflowed build, engines ready three cycles in four. Its activity over cycles 800 to 1,800 gives the power sign-off.
    * - ``scatter``
-     - Throughput over 2,000 cycles after fill, uniform random keys, engines always ready.
+     - Throughput over 2,000 cycles after fill, uniform random keys, engines always ready; it fails under 2.5 rows a cycle.
    * - ``broadcast``
-     - A broadcast build of 512 rows a lane; the least-loaded rule with stalled engines.
+     - A broadcast build of 512 rows a lane, failing if a port takes more cycles than rows; the least-loaded rule with stalled engines.
    * - ``latency``
      - Lone scatter probe rows, each exactly 6 cycles.
    * - ``overflow``
      - The 513th build row, scatter after 300 rows a lane. From release 1.4, ``STATUS.OVERFLOW_SEEN`` set and kept, cleared only by a write of 1 to bit 2, with the other bits of ``STATUS`` ignoring writes. A clearing write one edge before and at the first edge that reads a new overflowed status, found in seeded repeats of one build, and register and core resets in mid-traffic with a request at X+2.
    * - ``stall``
-     - Engines stalled across the end of a build, with the partition buffers holding build rows, the marker and probe rows.
+     - Engines stalled across the end of a build, with the partition buffers holding build rows, the marker and probe rows. Lone probe rows held in each partition buffer behind stalled engines, which must leave within 60 cycles of the release.
    * - ``backtoback``
      - Marker-only lanes starting the next build early, a long next build on one lane, and broadcast lane order with one row on lanes 0 and 1.
    * - ``review2``
@@ -525,11 +715,13 @@ The top-level testbench was written from the interface and this specification, n
    * - ``registers``
      - Every register's reset value and access, unmapped addresses, back-to-back requests, a decision inside a register reset. For each ``GUARD`` value, the merged estimate plus its margin one under and equal to the thresholds, on all four and on one alone. ``GUARD`` writes just before the end of a build and just after a decision, and a register reset in mid-build that returns ``GUARD`` to 0.
    * - ``reset``
-     - Each reset alone in mid-traffic, a transfer and a request in the first cycle after each reset, a ``GUARD`` write in the first register cycle after each reset, the sketch clear.
+     - Each reset alone in mid-traffic, a transfer and a request in the first cycle after each reset, a register reset followed by a core reset with every result still reading zero, a ``GUARD`` write in the first register cycle after each reset, the sketch clear.
    * - ``dense``
-     - Dense and strided keys with the estimates read back, and sketch updates of one register zero to three idle cycles apart in builds of 4,096 keys. The saturating keys at every ``GUARD`` from 1 to 7 with thresholds of 0xFFFFFFFF, which must scatter.
+     - Dense and strided keys with the estimates read back, and sketch updates of one register zero to three idle cycles apart in builds of 4,096 keys. Two full-sketch builds with every threshold at the merged estimate plus one, which must broadcast, and a register raised to rank 23 and lowered in the next row and one row later on every lane. The saturating keys at every ``GUARD`` from 1 to 7 with thresholds of 0xFFFFFFFF, which must scatter.
    * - ``recovery``
      - A register reset of one and of four ``reg_clk`` cycles landing on every edge of both held-bus transfers, at five phases between the clocks at their specified periods: reset values reach the core (the next build is broadcast), results read zero or one whole set, a request held through the reset is taken at edge X+2, and the next decision arrives in time. ``CONTROL`` written from 0x0000000E to 0x00000003 at 28 successive ``reg_clk`` edges around a decision, which must scatter each time.
+
+These are the runs of the released parts. The derivative runs the same twelve with its own cases, given in `Verification of the derivative`_.
 
 The bench also runs at ``STAGE_DEPTH`` 4 outside the sign-off command (``tests/bench_depth.sh``).
 

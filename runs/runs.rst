@@ -295,5 +295,50 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0 in its draw
      - 26,844
+   * - Derivative, pairs trial, 348 x 218 um
+     - 08278ea (trial settings)
+     - global route
+     - +60.1
+     - 0
+     - -0.6
+     - 0
+     - not run
+     - 38,469
+   * - Derivative, stacked trial, 348 x 218 um
+     - 08278ea (trial settings)
+     - global route
+     - +60.5
+     - 0
+     - -0.1
+     - 0
+     - not run
+     - 38,535
+   * - Derivative, first whole sign-off, 350 x 219 um
+     - 08278ea
+     - whole sign-off, SIGNOFF FAIL (``ir`` 2.68% VSS, no record)
+     - +48.6
+     - 0
+     - +7.4
+     - 0
+     - 0 in its draw
+     - 38,289
+   * - Derivative, sketches at their quarters' tops, west M7 doubled, setup round (``--record``)
+     - bb01a8f without the leaf change
+     - whole sign-off, SIGNOFF FAIL (``clocks``, one leaf's slew at TT), record written
+     - +48.3
+     - 0
+     - +7.5
+     - 0
+     - 0 in its draw
+     - 38,264
+   * - Derivative, release run (``--release``)
+     - f37df67
+     - whole sign-off, SIGNOFF PASS, record compared
+     - +42.4
+     - 0
+     - +7.7
+     - 0
+     - 0 in its draw
+     - 38,251
 
-The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2, Release 1.3 and Release 1.4.
+The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2, Release 1.3, Release 1.4 and Release 1.5.
