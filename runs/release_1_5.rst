@@ -340,6 +340,11 @@ Slack by mode and corner (sign-off ``slack``, ps):
 
 The goals held: scatter 3.017 rows a cycle, broadcast 1.000, ``bench_broadcast_build_rows`` 4,096 (at least 4,096), scatter latency 6 cycles, ``die_area_um2`` 76,650 (at most 76,650). IR drop at the workload window, cycles 1,300 to 2,300: VSS 2.305% (16.1 mV at lane 3's sketch macro, 14.17, 35.66 um), VDD 2.051% (14.4 mV at ``clkbuf_leaf_51_clk``, 20.95, 215.19 um, beside lane 0's sketch), against 2.4%. Power at TT as sign-off counts it: 128.81 mW, of which clock 5.97, sequential 12.25 and combinational 12.45 mW of standard cells (30.67 mW) and 98.14 mW of macros. 50,922 placed cells, 44,661 synthesized. Coverage 99.61% of lines and 99.09% of branches. Mutants: the default draw caught 29 of 30 (96.7%) and 19 of 20 in control logic (95%). Its survivors are the sketch read enable stuck at 1 that the specification lists, and ``partition_buffer.sv:117`` (``unread_count == 8'd1`` stuck at 1 in ``capture_count`` of port 1), which has no test yet and stays open. ``clocks``: slew at most 43.8 ps, skew 71.5 ps.
 
+Seeded draws on the derivative
+------------------------------
+
+Two seeded draws of the derivative's configuration (``signoff run signoff/granadilla_q1k.toml --only mutants --seed N -j 3``, on b2a3caf) placed mutants in the new logic, all caught: seed 2 a bank enable inverted (``sram_queue.sv:20``, by ``latency``), a fill pointer bit stuck at 0 and ``read_now`` stuck at 1 and at 0 (``replication_queue.sv:107``, ``:111``, ``:117``); seed 3 the high bank's enable stuck at 0 (``sram_queue.sv:29``, by ``workload``), a fill pointer bit inverted, the restart condition stuck at 1 (``replication_queue.sv:101``, by ``latency``) and its reset constant. Seed 2 caught 29 of 30 (96.7%) and 18 of 20 in control logic (90%); its survivors are ``row_input.sv:94``, ``u_config_sync.q[1]`` and ``partition_buffer.sv:102``, each argued above. Seed 3 caught 30 of 30 and 20 of 20.
+
 Own checks
 ----------
 
@@ -398,7 +403,7 @@ Not run
 
 - ``make signoff`` in one piece from a clean clone, with three sign-off runs at a time.
 - DRC draws of the derivative beyond the release run's, toward 95% of its windows.
-- Seeded mutant draws on the derivative. Its new logic is judged by the configuration's three faults and by the bench's cases, each seen to fail on a bad copy.
+- Seeded mutant draws on the derivative beyond seeds 2 and 3.
 - A test for the default draw's survivor ``partition_buffer.sv:117`` on the derivative.
 - An ECO of the released layouts for the queue's erratum.
 - Flat timing of a chip with the block inside, glitch power, power at SS and FF.
