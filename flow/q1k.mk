@@ -57,7 +57,7 @@ endif
 
 # Seeds of the derivative's further DRC draws, chosen from its screened lists, each for the most windows not yet
 # judged (make q1k-drc-pick). Only judged draws count, and every listed draw must be there (make q1k-drc-coverage).
-Q1K_DRC_SEEDS :=
+Q1K_DRC_SEEDS := 1 2
 Q1K_DRC_SCREEN_SEEDS ?= $(shell seq 1 120)
 Q1K_DRC_SCREEN_JOBS ?= 4
 q1k-drc-draws: $(addprefix q1k-drc-seed-,$(Q1K_DRC_SEEDS))

@@ -374,7 +374,7 @@ The workload window, cycles 1,300 to 2,300, draws the most in every accounting: 
 DRC
 ---
 
-The release run's draw judged 154 of the die's 770 windows (10 um, 35 x 22), every one clean, with 305,582 markers in 13 rules that stock blocks break too. Further draws were not run in this release, so 616 windows, 80%, stand unjudged; ``make q1k-drc-coverage`` prints the map of the judged windows, and ``q1k-drc-screen``, ``q1k-drc-pick`` and ``Q1K_DRC_SEEDS`` choose and run further draws as for revision B.
+The release run's draw judged 154 of the die's 770 windows (10 um, 35 x 22), every one clean, with 305,582 markers in 13 rules that stock blocks break too. Two further draws (``make q1k-drc-seed-1`` and ``q1k-drc-seed-2``, on b2a3caf's layout, 154 windows each) passed ``drc``, 3 of 3 each. ``make q1k-drc-coverage`` could not count their union: it stopped on ``window129.gds: the clipped layers fit several windows: [((1, 4), 4449), ((2, 4), 2296)]``, a window whose cut cells split the layers' votes more evenly than the script's tie rule allows. The share of the 770 windows judged is therefore not known beyond the release run's 154 (20%), and the draws toward 95% (``q1k-drc-screen``, ``q1k-drc-pick``) were not run.
 
 Views
 -----
@@ -402,7 +402,7 @@ Not run
 -------
 
 - ``make signoff`` in one piece from a clean clone, with three sign-off runs at a time.
-- DRC draws of the derivative beyond the release run's, toward 95% of its windows.
+- DRC draws of the derivative toward 95% of its windows, and a coverage count of the three judged draws.
 - Seeded mutant draws on the derivative beyond seeds 2 and 3.
 - A test for the default draw's survivor ``partition_buffer.sv:117`` on the derivative.
 - An ECO of the released layouts for the queue's erratum.

@@ -71,7 +71,7 @@ Releases 1.0 to 1.5 are tagged `v1.0` to `v1.5`. The [release history](doc/relea
 
 - Releases 1.0.1 to 1.4 can lose a lane's first build row when its queue fills to 512 rows with an odd read pointer (interface, section Erratum of the released parts). The derivative is fixed; no ECO of the released layouts was made.
 - `make signoff` of all six layouts from a clean clone ran out of the machine's memory with six sign-off runs side by side and was not completed; it now runs three at a time, which was not yet run. The five earlier DEFs rebuilt byte for byte with this release's flow. The derivative's functional and shift timing models differ in one `same_signal` line, which fails its views check (runs record Release 1.5, section Views).
-- DRC of the derivative was judged in 154 windows of 770 by the release run's draw; further draws toward 95% were not run. Revision B has 542 of 570 (95.1%) and the grade 548.
+- DRC of the derivative: the release run's draw and two further draws passed, 154 of 770 windows each, but their union was not counted (the coverage script could not place one window), and draws toward 95% were not run. Revision B has 542 of 570 (95.1%) and the grade 548.
 - Seeded mutant draws on revision B1: seed 4 stays under the 85% bar (83.3%); its survivors, and the others of seeds 2 to 7, have tests or step-by-step arguments (runs record Release 1.5). After a stall, a partition buffer moves two rows in three cycles, which no interface rule fixes.
 - Worst hold inside the block is +7.0 ps at FF on revisions B and B1 and +7.7 ps on the derivative. No flat timing of a chip with the block inside exists.
 - Revision B's spares are 1.37% of its placed cells, above the 1% aimed at, and its clock tree spreads the `clk` flip-flop insertion over 71 ps at SS.
