@@ -121,7 +121,7 @@ The cases below concern the ``GUARD`` field that release 1.1 adds to ``CONTROL``
    * - 4
      - ``GUARD`` is written from 0 to 3 after the last lane has ended its build and before the decision, with a merged estimate of 4,000 and every threshold at 4,096. ``GUARD`` 0 broadcasts and ``GUARD`` 3 scatters (4,000 + 125), and the interface gave no rule for which applies.
      - Medium
-     - ``GUARD`` follows the crossing rules of a threshold write. A write acknowledged before the last lane ends its build is used by that decision, one acknowledged after the decision by the next, and between the two either value may be used, but never a mix.
+     - ``GUARD`` follows the crossing rules of a threshold write. A write taken before the last lane ends its build is used by that decision, one taken after the decision by the next, and between the two either value may be used, but never a mix.
      - ``registers`` (a ``GUARD`` write acknowledged just before the last lane ends its build, and one just after the decision).
    * - 5
      - The ECO places nine flip-flops on the routed layout: three of ``control_guard`` and three snapshot bits on ``reg_clk``, and three of ``guard`` on ``clk``. As plain flip-flops outside the chains they would break full scan and escape the scan shift simulation. Once stitched, their scan hops can miss hold at FF, as hops between clock-gate branches do.

@@ -191,13 +191,13 @@ Ordering holds at every engine port:
 
 Flow control follows from the one build in flight:
 
-- A probe row waits at its row input, with ``row<N>_tready`` low, until every build row of its build has been sent to the engine ports and every port's marker has been sent. The one exception is the probe row that ends an open build: its transfer completes, as for the code 10 row or marker that would end the build, and it then waits inside the lane's input slice, with ``row<N>_tready`` low behind it.
+- A probe row waits at its row input, with ``row<N>_tready`` low, until every build row of its build and every port's marker have entered the staging FIFOs of the engine ports. The one exception is the probe row that ends an open build: its transfer completes, as for the code 10 row or marker that would end the build, and it then waits inside the lane's input slice, with ``row<N>_tready`` low behind it.
 - After any transfer that ends a lane's build (code 10, code 11, or a probe row on an open build), ``row<N>_tready`` is low until the lane may go on.
 - The first row or marker of a lane's next build waits at its row input until the current build's decision is taken and the lane's queue has delivered every row of the current build.
 - A lane may start its next build while other lanes still send probe rows of the current build. Rows of the next build then wait in the queues, and the next decision is applied only after every probe row of the current build has been sent to the engine ports.
 - A probe row of the next build that follows a lane's empty next build waits at its row input until the next build has been delivered, as any probe row does.
 
-Delivery is lossless and never reorders what the rules above fix. ``engine<N>_tready`` held low by one engine stalls that port alone, until the buffers that feed it (a four-row staging FIFO and a 128-row partition buffer) are full. Then the rows that must go to that port wait, and the lanes that hold them stop accepting rows.
+Delivery is lossless and never reorders what the rules above fix. ``engine<N>_tready`` held low by one engine stalls that port alone, until the buffers that feed it (a two-row staging FIFO and a 128-row partition buffer) are full. Then the rows that must go to that port wait, and the lanes that hold them stop accepting rows.
 
 Erratum of the released parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,9 +404,9 @@ The register domain sends ``CONTROL`` (``BROADCAST_EN`` and ``GUARD``) and the f
 
 The outcome of requests that meet on one value:
 
-- A threshold or control write that is acknowledged before the last lane ends its build is used by that build's decision. One acknowledged after the decision is used by the next one. Between the two, which value the decision uses is free.
+- A threshold or control write taken before the last lane ends its build is used by that build's decision. One taken after the decision is used by the next one. Between the two, which value the decision uses is free.
 - A decision takes ``BROADCAST_EN``, ``GUARD`` and the four thresholds from one transfer, as the registers held them at one edge of ``reg_clk``. It never combines fields from before a write with fields from after it. For example, with a merged estimate of 4,000 and every threshold at 4,096, a write that changes ``CONTROL`` from 0x0000000E to 0x00000003 between the end of the build and the decision leaves the build scattered, because both settings scatter it (``BROADCAST_EN`` 0 before, 4,000 + 500 after).
-- After a decision, ``STATUS``, the estimates and the row counts read the new values within 16 ``reg_clk`` cycles. ``STATUS.DECISIONS`` changes with them, so software can poll it.
+- After a decision, ``STATUS``, the estimates and the row counts read the new values within 16 ``reg_clk`` cycles of the decision, which is taken before the first row or marker of the build is valid at an engine port. ``STATUS.DECISIONS`` changes with them, so software can poll it.
 - A read of ``STATUS``, an estimate or a row count taken at the edge at which the new copy arrives returns the old value. The first read that returns the new ``DECISIONS`` is therefore taken one edge after the copy arrived.
 - A clearing write to ``STATUS`` taken at the edge at which a copy with ``OVERFLOW`` at 1 arrives leaves ``OVERFLOW_SEEN`` set, so no overflow is lost. A clearing write one edge later clears it.
 - A decision taken while the register domain is in reset, or whose transfer is still in flight when the register domain leaves reset, is either delivered whole or not delivered, and which is free. If the decision is not delivered, the registers read zero until the next decision. ``OVERFLOW_SEEN`` follows the status that is delivered.
@@ -426,8 +426,8 @@ Core reset (``rst_n``):
 
 Register domain reset (``reg_rst_n``):
 
-- The register domain's state is reset at edge R+2 and at every edge until X+1, counted on ``reg_clk``. ``reg_ack`` is low from edge R+2 and no request is taken until edge X+2. A request held through the reset is taken at edge X+2.
-- ``CONTROL`` (``BROADCAST_EN`` 1, ``GUARD`` 0) and the thresholds return to their reset values and are then sent to the core, which uses them from the next decision on. Traffic goes on meanwhile.
+- The register domain's state is reset at edge R+2 and at every edge until X+1, counted on ``reg_clk``. ``reg_ack`` is low from edge R+2 and no request is taken until edge X+2. A request taken at edge R+1 is acknowledged at edge R+2, and the reset undoes its write. A request held through the reset is taken at edge X+2.
+- ``CONTROL`` (``BROADCAST_EN`` 1, ``GUARD`` 0) and the thresholds return to their reset values and are then sent to the core. The reset values count as a write taken at edge X+2 (see Crossings between the clocks). Traffic goes on meanwhile.
 - The status, estimate and row count registers, ``OVERFLOW_SEEN`` included, read zero until the next decision.
 
 No port accepts a transfer while the logic behind it is in reset or clearing.
@@ -437,6 +437,6 @@ Throughput and latency
 
 With all engines always ready:
 
-- Scatter sustains at least 2.5 rows a cycle over the four engine ports, with all four inputs always valid and uniform random keys.
+- Scatter sustains at least 2.5 rows a cycle over the four engine ports with uniform random keys, while all four inputs are valid and in the delivery of a scattered build.
 - Broadcast delivers one row a cycle on every port from its first to its last build row.
 - A scatter probe row that meets no other row reaches its engine port exactly 6 cycles after its transfer at the row port: the transfer at the engine port completes 6 edges after the one at the row port. The specification's limit is 10, which leaves room for wire stages added at layout.
