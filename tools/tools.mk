@@ -4,9 +4,10 @@ ROUTER := laypnr -no_splash
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
-# Revision B's hold repair, which the derivative takes too, pads only the ends that miss its margin; by default the
-# router also pads ends that meet it narrowly, which placed more than twice the delay cells on the same routed layout
-ifneq ($(filter revb q1k,$(GRADE)),)
+# Revision B's hold repair, which revision C and the derivative take too, pads only the ends that miss its margin; by
+# default the router also pads ends that meet it narrowly, which placed more than twice the delay cells on the same
+# routed layout
+ifneq ($(filter revb revc q1k,$(GRADE)),)
 FLOW_SETUP_HOOK := tools/router_hold.tcl
 else
 FLOW_SETUP_HOOK :=
