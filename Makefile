@@ -41,84 +41,33 @@ gds: $(RESULTS)/final.gds
 picture: $(RESULTS)/granadilla.png
 ir: $(RESULTS)/reports/ir_drop.txt
 
-# every landing: model tests, synthesis and its constraints, the flow through the stitch with the
-# floorplan check, equivalence of the stitched netlist, and the sign-off command's early and bench runs.
-# Seven chains run side by side, each line of their output marked with its chain: release 1.0.1's flow, the
-# sign-off command's RTL checks of release 1.0.1, those of the ECO, the 1.2 GHz grade, revision B, the RTL
-# checks of revision B1, and the derivative with 1,024-row queues. The ECO's
-# source copy, which the grade's copy needs and revision B builds from, is made first. CI fails when any chain
-# fails, and says which.
-.PHONY: ci ci-1060 ci-rtl ci-rtl-eco ci-revb
+# every landing: for each handed-off layout, synthesis and its constraints, the flow through the stitch with the
+# floorplan check, equivalence of the stitched netlist, the sign-off command's early run, the model tests of its
+# patched copy, and the sign-off command's lock, design, bench, coverage and mutant checks. The three chains run
+# side by side, each line of their output marked with its chain: revision C of the 1.06 GHz layout, the 1.2 GHz
+# grade and the derivative with 1,024-row queues. The ECO's source copy, which holds the bench's vectors, is made
+# first. CI fails when any chain fails, and says which.
+.PHONY: ci ci-revc ci-grade ci-q1k
 ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) eco-source
 	@status=0; \
-	( $(MAKE) ci-1060 2>&1 | sed -u 's/^/[flow 1.06] /' ) & flow=$$!; \
-	( $(MAKE) ci-rtl 2>&1 | sed -u 's/^/[rtl 1.0.1] /' ) & rtl=$$!; \
-	( $(MAKE) ci-rtl-eco 2>&1 | sed -u 's/^/[rtl eco] /' ) & eco=$$!; \
+	( $(MAKE) GRADE=revc ci-revc 2>&1 | sed -u 's/^/[revision C] /' ) & revc=$$!; \
 	( $(MAKE) GRADE=1200 ci-grade 2>&1 | sed -u 's/^/[grade 1.2] /' ) & grade=$$!; \
-	( $(MAKE) GRADE=revb ci-revb 2>&1 | sed -u 's/^/[revision B] /' ) & revb=$$!; \
-	( $(MAKE) GRADE=revb1 ci-revb1 2>&1 | sed -u 's/^/[revision B1] /' ) & revb1=$$!; \
 	( $(MAKE) GRADE=q1k ci-q1k 2>&1 | sed -u 's/^/[derivative] /' ) & q1k=$$!; \
-	wait $$flow || { echo "ci: release 1.0.1's flow chain failed"; status=1; }; \
-	wait $$rtl || { echo "ci: release 1.0.1's RTL checks failed"; status=1; }; \
-	wait $$eco || { echo "ci: the ECO's RTL checks failed"; status=1; }; \
+	wait $$revc || { echo "ci: revision C's chain failed"; status=1; }; \
 	wait $$grade || { echo "ci: the 1.2 GHz grade's chain failed"; status=1; }; \
-	wait $$revb || { echo "ci: revision B's chain failed"; status=1; }; \
-	wait $$revb1 || { echo "ci: revision B1's RTL checks failed"; status=1; }; \
 	wait $$q1k || { echo "ci: the derivative's chain failed"; status=1; }; \
 	exit $$status
 
-ci-1060:
-	$(MAKE) synth check-constraints
-	$(MAKE) ci-flow
-	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
-
-ci-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-
-ci-rtl-eco:
-	python3 -m pytest -q $(ECO_SRC)/tests/model
-	signoff run signoff/granadilla_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
-
-# revision B1 on every landing: the model tests of its patched copy, and the sign-off command's design, bench,
-# coverage and mutant checks; its layout is made from revision B's routed one, which CI does not build
-.PHONY: ci-revb1
-ci-revb1:
-	$(MAKE) $(SOURCE_DIR)/applied
-	python3 -m pytest -q $(SOURCE_DIR)/tests/model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_revb1
-
-# the 1.2 GHz grade on every landing: synthesis and constraints at its clock, the flow through the stitch,
-# equivalence, the early run, and the sign-off command's lock, design and bench checks at 0.833 ns
-.PHONY: ci-grade
-ci-grade:
-	$(MAKE) synth check-constraints
-	$(MAKE) ci-flow
-	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1200
-
-# revision B on every landing: synthesis and constraints, the flow through the stitch, equivalence and the early
-# run; its RTL checks are the ECO's
-ci-revb:
-	$(MAKE) synth check-constraints
-	$(MAKE) ci-flow
-	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
-
-# the derivative on every landing: synthesis and constraints, the flow through the stitch with the floorplan check,
-# equivalence, the early run, the model tests of its patched copy, and the sign-off command's lock, design, bench,
-# coverage and mutant checks
-.PHONY: ci-q1k
-ci-q1k:
+# one handed-off layout on every landing
+ci-revc ci-grade ci-q1k:
 	$(MAKE) synth check-constraints
 	$(MAKE) ci-flow
 	$(MAKE) equivalence-placed PLACED_DB=$(RESULTS)/4_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_scan_stitch.def
 	python3 -m pytest -q $(SOURCE_DIR)/tests/model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_q1k
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_$(GRADE)
 
 # CI goes through the stitch after the first global placement, so the chains are judged too
 ci-flow: check-floorplan
@@ -212,25 +161,19 @@ power-sources: $(RESULTS)/1_floorplan.odb
 	if cmp -s $(POWER_SOURCES).new $(POWER_SOURCES); then rm $(POWER_SOURCES).new; \
 	else mv $(POWER_SOURCES).new $(POWER_SOURCES); echo "$(POWER_SOURCES) changed: commit it"; exit 1; fi
 
-# The whole block from a clean checkout: the six layouts are built one after another, each at the router's pinned
-# thread count, and then release 1.0.1, the ECO layout of release 1.1, the 1.2 GHz grade, revisions B and B1 and
-# the derivative with 1,024-row queues are signed off side by side, SIGNOFF_SIDE_MAX at a time, each with its own
-# checks, on SIGNOFF_SIDE_JOBS threads each. Every chain's output goes to its own log in build/signoff/logs, and
-# all are run before the status is given.
+# The handed-off layouts from a clean checkout: revision C of the 1.06 GHz layout, the 1.2 GHz grade and the
+# derivative with 1,024-row queues are built one after another, each at the router's pinned thread count, and then
+# signed off SIGNOFF_SIDE_MAX at a time, each with its own checks, on SIGNOFF_SIDE_JOBS threads each.
+# Every chain's output goes to its own log in build/signoff/logs, and all are run before the status is given.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_SIDE_JOBS ?= 4
-# A whole sign-off run holds up to about 8 GB, and six side by side ran out of 47 GB, so three run at a time.
-SIGNOFF_SIDE_MAX ?= 3
-SIGNOFF_CHAINS := signoff-1060 eco-signoff GRADE=1200:grade-signoff GRADE=revb:revb-signoff GRADE=revb1:revb1-signoff \
-    GRADE=q1k:q1k-signoff
-.PHONY: signoff signoff-1060
-ifeq ($(GRADE),1060)
+SIGNOFF_SIDE_JOBS ?= 8
+# A whole sign-off run holds up to about 8 GB and takes the cores that it is given, so they run one at a time.
+SIGNOFF_SIDE_MAX ?= 1
+SIGNOFF_CHAINS := GRADE=revc:revc-signoff GRADE=1200:grade-signoff GRADE=q1k:q1k-signoff
+.PHONY: signoff
 signoff:
-	$(MAKE) gds power-sources
-	$(MAKE) eco eco-frozen
+	$(MAKE) GRADE=revc revc
 	$(MAKE) GRADE=1200 grade
-	$(MAKE) GRADE=revb revb
-	$(MAKE) GRADE=revb1 revb1
 	$(MAKE) GRADE=q1k q1k
 	@mkdir -p build/signoff/logs
 	@status=0; \
@@ -243,6 +186,9 @@ signoff:
 	done; \
 	exit $$status
 
+# release 1.0.1's sign-off, outside make signoff since its layout is superseded
+.PHONY: signoff-1060
+ifeq ($(GRADE),1060)
 signoff-1060: gds power-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
@@ -298,17 +244,16 @@ drc-pick:
 	    --judged $(wildcard build/signoff/granadilla) $(addprefix build/signoff/drc_seed,$(shell seq 1 42)) \
 	    --screened $(wildcard build/signoff/drc_screen/*.txt) | tee build/signoff/drc_pick.txt
 
-# the README's picture, of revision B's final layout, and a small one of each hand-off layout and of the derivative in runs/
+# the README's picture, of revision C's final layout, and a small one of each handed-off layout in runs/; the
+# pictures of earlier layouts in runs/ were made by this target at their releases
 .PHONY: pictures
 pictures:
-	$(MAKE) build/eco/granadilla.png
+	$(MAKE) GRADE=revc picture
 	$(MAKE) GRADE=1200 picture
-	$(MAKE) GRADE=revb picture
 	$(MAKE) GRADE=q1k picture
-	convert build/revb/flow/granadilla.png -resize 720x -colors 64 doc/layout.png
-	convert build/eco/granadilla.png -resize 360x -colors 64 runs/layout_release_1_1.png
+	convert build/revc/flow/granadilla.png -resize 720x -colors 64 doc/layout.png
+	convert build/revc/flow/granadilla.png -resize 360x -colors 64 runs/layout_revc.png
 	convert build/grade_1200/flow/granadilla.png -resize 360x -colors 64 runs/layout_grade_1200.png
-	convert build/revb/flow/granadilla.png -resize 360x -colors 64 runs/layout_revb.png
 	convert build/q1k/flow/granadilla.png -resize 360x -colors 64 runs/layout_q1k.png
 
 # Hand-off views, after the results folder is set. They are release 1.1's, of the ECO layout; release 1.0.1's come
@@ -331,6 +276,9 @@ include flow/revb1.mk
 
 # the derivative with 1,024-row queues, in its own outline, under GRADE=q1k
 include flow/q1k.mk
+
+# revision C of the 1.06 GHz layout, under GRADE=revc
+include flow/revc.mk
 
 # spare cell groups of a routed layout: their list and their reach
 include flow/spares.mk

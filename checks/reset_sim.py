@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--bench", default=str(pathlib.Path(__file__).with_name("reset_tb.sv")))
     parser.add_argument("--simulate", default=os.environ.get("CHECK_SIMULATE", ""),
                         help="simulator command with {files} and {top}")
+    parser.add_argument("--plusarg", action="append", default=[], help="plusarg of the run, such as +one_edge")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
     if "{files}" not in args.simulate or "{top}" not in args.simulate:
@@ -39,7 +40,7 @@ def main():
     files = work / "files.f"
     files.write_text("".join(f"{pathlib.Path(source).resolve()}\n" for source in [*args.sources, args.bench]))
     log = work / "reset.log"
-    command = shlex.split(args.simulate.format(files=files.resolve(), top=TOP))
+    command = shlex.split(args.simulate.format(files=files.resolve(), top=TOP)) + args.plusarg
     with log.open("w") as output:
         result = subprocess.run(command, cwd=work, stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0:

@@ -46,6 +46,7 @@ module reset_tb;
   int unknown_while_valid [OUTPUTS];
   realtime first_unknown [OUTPUTS];
   bit checking = 1'b0;
+  bit checking_register = 1'b0;
 
   always_comb begin
     values[0] = {1'b0, row0_tready};
@@ -75,25 +76,48 @@ module reset_tb;
     end
   endtask
 
-  always @(negedge clk)
+  always @(negedge clk) begin
     if (checking)
-      sample(0, OUTPUTS - 1);
+      sample(0, OUTPUTS - 2);
+    if (checking_register)
+      sample(OUTPUTS - 1, OUTPUTS - 1);
+  end
 
-  // reset: both domains together, released each on its own clock
+  // Reset: both domains together, released each on its own clock. With +one_edge each reset is sampled low at
+  // exactly one edge of its clock (edge R), and each domain's outputs are judged from its edge R+2 on.
   initial begin
     for (int index = 0; index < OUTPUTS; index++) begin
       unknown_count[index] = 0;
       unknown_while_valid[index] = 0;
     end
-    repeat (RESET_CYCLES) @(posedge reg_clk);
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
-    checking = 1'b1;
+    if ($test$plusargs("one_edge")) begin
+      fork
+        begin
+          @(negedge clk);
+          rst_n = 1'b1;
+          repeat (2) @(posedge clk);
+          checking = 1'b1;
+        end
+        begin
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          repeat (2) @(posedge reg_clk);
+          checking_register = 1'b1;
+        end
+      join
+    end else begin
+      repeat (RESET_CYCLES) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      checking = 1'b1;
+      checking_register = 1'b1;
+    end
     $display("RESET released at %0.3f ns", $realtime);
     repeat (RUN_CYCLES) @(posedge clk);
     checking = 1'b0;
+    checking_register = 1'b0;
     for (int index = 0; index < OUTPUTS; index++)
       $display("RESET %s %0d %0d %0.3f %b", names[index], unknown_count[index], unknown_while_valid[index],
                unknown_count[index] ? first_unknown[index] : 0.0, values[index]);

@@ -4,15 +4,15 @@ GRADE_TARGETS := grade grade-signoff grade-checks grade-views grade-power-runs g
 .PHONY: $(GRADE_TARGETS)
 
 # the grade's routed DEF, as a clean checkout rebuilds it
-GRADE_DEF_SHA256 := feca806b7e7417a79b5d8fa94c88696fc16f88091703cd34e08589f91f51d9d5
+GRADE_DEF_SHA256 := f4d40d4125919d3a683cb148ef6040b737f1267032173ff9d135dbada1c83306
 
 ifeq ($(GRADE),1200)
 grade: $(RESULTS)/final.ok power-sources
 
-# the grade's result must be release 1.2's routed layout, byte for byte
+# the grade's result must be release 1.6's routed layout, byte for byte
 $(RESULTS)/final.ok: $(RESULTS)/final.gds
 	@if [ "$$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1)" != "$(GRADE_DEF_SHA256)" ]; then \
-	    echo "grade: $(RESULTS)/final.def is not the routed layout of release 1.2 (sha256 $$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1))"; exit 1; fi
+	    echo "grade: $(RESULTS)/final.def is not the routed layout of release 1.6 (sha256 $$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1))"; exit 1; fi
 	sha256sum $(RESULTS)/final.def > $@
 
 # sign-off of the grade, then the own checks on it

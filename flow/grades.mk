@@ -1,9 +1,14 @@
-# Speed grades and layouts. GRADE=1060 (the default) builds release 1.0.1's layout, on which the release 1.1 ECO is
-# made, GRADE=1200 the 1.2 GHz grade of release 1.1's function, GRADE=revb revision B of the 1.06 GHz layout,
-# release 1.1's function laid out afresh, GRADE=revb1 its metal-only change to release 1.4's function, and GRADE=q1k
-# the derivative with 1,024-row queues in its own outline. The grade chooses the design description, the
+# Speed grades and layouts. GRADE=1060 (the default) builds release 1.0.1's layout, whose pins and bump map every
+# later layout keeps, GRADE=revc revision C of the 1.06 GHz layout, GRADE=1200 the 1.2 GHz grade and GRADE=q1k the
+# derivative with 1,024-row queues in its own outline; these three are handed off. GRADE=revb and GRADE=revb1
+# build the superseded revisions B and B1 of the 1.06 GHz layout. The grade chooses the design description, the
 # constraint files of both modes, the flow settings added to flow/settings.tcl, and every build folder.
 GRADE ?= 1060
+
+# Release 1.6's mends, on every handed-off part: the 512-row queue starts again at word 0 when empty and takes one
+# row less with an odd read pointer, the engine port slice stays in reset until the stage behind it has left it,
+# and the testbench cases that show both
+DELIVERY_PATCHES := eco/queue_restart.patch eco/port_reset.patch eco/delivery_tests.patch
 
 ifeq ($(GRADE),1060)
 DESIGN ?= design.json
@@ -21,8 +26,9 @@ GRADE_SETTINGS ?= flow/grade_1200.tcl
 # files that the grade's settings read, inputs of every stage as the settings are
 GRADE_INPUTS ?= flow/south_pins_1_0_1.txt
 GRADE_DIR ?= build/grade_1200
+# release 1.1's function with the mends of release 1.6
 SOURCE_DIR ?= $(GRADE_DIR)/src
-SOURCE_PATCHES ?= eco/broadcast_guard.patch
+SOURCE_PATCHES ?= eco/broadcast_guard.patch $(DELIVERY_PATCHES)
 RESULTS ?= $(GRADE_DIR)/flow
 SYNTH_DIR ?= $(GRADE_DIR)/synth
 CHECKS_DIR ?= $(GRADE_DIR)/checks
@@ -62,6 +68,23 @@ SIGNOFF_CONFIG ?= signoff/granadilla_revb1.toml
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_DESIGN ?= $(DESIGN)
 VIEWS_DIR ?= $(GRADE_DIR)/views
+else ifeq ($(GRADE),revc)
+DESIGN ?= eco/design_revc.json
+CONSTRAINTS ?= constraints/granadilla
+# revision C is laid out afresh with revision B's settings and its own
+GRADE_SETTINGS ?= flow/revc.tcl
+GRADE_INPUTS ?= flow/revb.tcl flow/south_pins_1_0_1.txt
+GRADE_DIR ?= build/revc
+# release 1.4's function with the mends of release 1.6
+SOURCE_DIR ?= $(GRADE_DIR)/src
+SOURCE_PATCHES ?= eco/broadcast_guard.patch eco/overflow_seen.patch $(DELIVERY_PATCHES)
+RESULTS ?= $(GRADE_DIR)/flow
+SYNTH_DIR ?= $(GRADE_DIR)/synth
+CHECKS_DIR ?= $(GRADE_DIR)/checks
+SIGNOFF_CONFIG ?= signoff/granadilla_revc.toml
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_DESIGN ?= $(DESIGN)
+VIEWS_DIR ?= $(GRADE_DIR)/views
 else ifeq ($(GRADE),q1k)
 DESIGN ?= eco/design_q1k.json
 CONSTRAINTS ?= constraints/granadilla
@@ -69,9 +92,9 @@ GRADE_SETTINGS ?= flow/q1k.tcl
 # the derivative's settings are revision B's with its own outline and macro places
 GRADE_INPUTS ?= flow/revb.tcl flow/south_pins_1_0_1.txt
 GRADE_DIR ?= build/q1k
-# release 1.4's patched copy with the deeper queues on it
+# release 1.4's patched copy with the deeper queues on it, whose queue restarts already, and the port reset mend
 SOURCE_DIR ?= $(GRADE_DIR)/src
-SOURCE_PATCHES ?= eco/broadcast_guard.patch eco/overflow_seen.patch eco/queue_1k.patch
+SOURCE_PATCHES ?= eco/broadcast_guard.patch eco/overflow_seen.patch eco/queue_1k.patch $(filter-out eco/queue_restart.patch,$(DELIVERY_PATCHES))
 RESULTS ?= $(GRADE_DIR)/flow
 SYNTH_DIR ?= $(GRADE_DIR)/synth
 CHECKS_DIR ?= $(GRADE_DIR)/checks
@@ -83,7 +106,7 @@ VIEWS_DIR ?= $(GRADE_DIR)/views
 POWER_SOURCES ?= signoff/power_sources_q1k.toml
 POWER_SOURCES_BUILT ?= build/q1k/flow/power_sources.toml
 else
-$(error GRADE is 1060, 1200, revb, revb1 or q1k, not $(GRADE))
+$(error GRADE is 1060, revc, 1200, q1k, revb or revb1, not $(GRADE))
 endif
 
 # every other layout feeds its grid from release 1.0.1's bumps

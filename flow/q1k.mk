@@ -7,8 +7,17 @@ Q1K_TARGETS := q1k q1k-signoff q1k-checks q1k-views q1k-paths q1k-hold-classes q
 # the sign-off command's window grid on the derivative's die, 10 um windows
 Q1K_DRC_GRID := --die 350 219 --columns 35 --rows 22
 
+# the routed DEF, as a clean checkout rebuilds it
+Q1K_DEF_SHA256 := 3887dd2581814e05c0c4acafdbe852b94d316ad26a0aea687e609c9f7e6934a5
+
 ifeq ($(GRADE),q1k)
-q1k: gds power-sources
+q1k: $(RESULTS)/final.ok power-sources
+
+# the result must be release 1.6's routed layout, byte for byte
+$(RESULTS)/final.ok: $(RESULTS)/final.gds
+	@if [ "$$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1)" != "$(Q1K_DEF_SHA256)" ]; then \
+	    echo "q1k: $(RESULTS)/final.def is not the routed layout of release 1.6 (sha256 $$(sha256sum < $(RESULTS)/final.def | cut -d' ' -f1))"; exit 1; fi
+	sha256sum $(RESULTS)/final.def > $@
 
 # sign-off of the derivative, then the own checks on it
 q1k-signoff: q1k

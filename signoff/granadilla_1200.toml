@@ -7,3 +7,19 @@ mode = "func"
 workload = "test=workload"
 from_ns = 666.608
 to_ns = 1499.608
+
+# release 1.6's mends: each fault undoes one of them in the patched copy, and the bench must fail
+[[fault]]
+patch = "tests/faults/queue_restart_dropped.patch"
+build = "make GRADE=1200 build/grade_1200/src/applied"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_slice_reset.patch"
+build = "make GRADE=1200 build/grade_1200/src/applied"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mode_assertion_reset.patch"
+build = "make GRADE=1200 build/grade_1200/src/applied"
+fails = "bench"

@@ -80,3 +80,14 @@ fails = "bench"
 patch = "tests/faults/q1k_queue_rows.patch"
 build = "make GRADE=q1k build/q1k/src/applied"
 fails = "bench"
+
+# release 1.6's mends: each fault undoes one of them in the patched copy, and the bench must fail
+[[fault]]
+patch = "tests/faults/port_slice_reset.patch"
+build = "make GRADE=q1k build/q1k/src/applied"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mode_assertion_reset.patch"
+build = "make GRADE=q1k build/q1k/src/applied"
+fails = "bench"
