@@ -301,7 +301,7 @@ The cases below concern the derivative with 1,024-row queues. Each was found by 
    * - 3
      - A queue filled to its last row while its first unread row is the high half of a word. The queue writes whole words, so the last row's word is written over the unread row, the build's first row of that lane is lost and a stale row is sent twice. The released parts have the same fault at 512 rows.
      - High
-     - An empty queue starts again at word 0, and with an odd read pointer the queue takes one row less. Release 1.0.1 to 1.4 keep the fault, which the interface lists as an erratum with its conditions.
+     - An empty queue starts again at word 0, and with an odd read pointer the queue takes one row less. Release 1.6 gives the parts with 512-row queues the same rule (Release 1.6, case 1).
      - ``broadcast``: an exactly full build that starts at row 1, and an overflow held in the probe phase with every engine stalled, failed on the first derivative RTL ("received twice", "marker after 1023 of its 1024 build rows") and pass on the fixed one.
    * - 4
      - A broadcast build of more than the old 2,048 rows. The guard's margin, the estimate and the thresholds must still decide broadcast, and every row must reach every port once in lane order, with the one-row-a-cycle rate held across the bank crossings.
@@ -348,3 +348,44 @@ The cases below concern the derivative with 1,024-row queues. Each was found by 
      - Medium
      - The new logic is aimed at by the configuration's faults (bank select, overflow row, ``QUEUE_ROWS``) and by seeded draws.
      - Sign-off ``faults`` of the derivative (3 of 3) and the seeded draws in the runs record Release 1.5.
+
+Release 1.6
+-----------
+
+The cases below concern the mends of release 1.6 on every handed-off part. Each was found in simulation on legal input or by reading the reset path, and each is covered by a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - On the parts with 512-row queues, a queue filled to 512 rows while its read pointer is odd writes the last row's word over its first unread row. A one-row build followed by a full build reaches it, and so does a full build after an overflowed build during which the lane's rows went straight to the lane buffer while its empty queue drained, which software cannot see.
+     - High
+     - The derivative's rule at 512 rows: an empty queue starts again at word 0, and with an odd read pointer it takes at most 511 rows (``eco/queue_restart.patch``).
+     - ``broadcast``: both inputs, every row of the full lane at all four ports in order. The sign-off fault ``queue_restart_dropped`` (the patch left out) fails it with 56 errors, the first "broadcast row out of lane order".
+   * - 2
+     - A core reset of one edge while rows sit behind the engine ports. The port slice is reset at R+1 alone and loads the partition buffers at R+2, the edge at which they are first reset, so an old build or probe row is offered and transferred.
+     - High
+     - The slice is held in reset while either the once-registered or the twice-registered core reset is low (``eco/port_reset.patch``).
+     - ``reset``: one-edge core resets with broadcast build rows and with scatter probe rows in flight, and a check in every run that no port offers a row after a core reset before a row is taken. The sign-off fault ``port_slice_reset`` fails it ("engine0_tvalid not low 3 cycles after core reset was sampled low, offering build row 5 of row0").
+   * - 3
+     - At power-up, with ``rst_n`` and ``reg_rst_n`` each low for one edge, an engine port offers the partition buffers' power-up contents.
+     - High
+     - The fix of case 2.
+     - The four-state reset check after one-edge resets: ``engine0_tvalid`` to ``engine3_tvalid`` unknown at 2.832 ns on release 1.4's RTL, all 13 control outputs known with the fix. The ``reset`` run starts from one-edge resets, which the netlist runs of sign-off ``gatesim`` take from random and all-ones starts; the RTL runs start at zero and cannot show it.
+   * - 4
+     - ``mode_change_when_empty`` fires at R+3 after a one-edge core reset, since its twice-registered reset is low at R+2 alone and the mode returns to its reset value at the reset edge while lane buffers hold rows of the discarded build.
+     - Medium
+     - The assertion leaves out the first edge after its reset (``$past(reset_n)`` in its antecedent).
+     - ``reset`` in Verilator with assertions on; the sign-off fault ``mode_assertion_reset`` fails it at ``phase_control.sv:141``.
+   * - 5
+     - Seven other assertions (in ``lane``, ``lane_buffer``, ``allocator``, ``output_staging`` and ``partition_buffer``) also check the edge at which their reset rises, on state from before the reset. They failed only from an all-unknown or random start, never on two-state traffic.
+     - Low
+     - None in the RTL. The four-state reset check after one-edge resets runs without assertions (Tools, section Make include).
+     - Listed as a weakness. In the one-edge four-state run the register handshake's synchronizers, which have no reset, also keep an unknown circulating, so ``row<N>_tready`` stays low there; two-state runs from zeros, ones and random starts pass.
+

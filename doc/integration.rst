@@ -170,11 +170,6 @@ Telling the parts apart
 
 ``QUEUE_ROWS`` at word address 0x12 reads 0x00000400 on the derivative and ignores writes. On the released parts 0x12 is unmapped and reads 0, which software takes as 512. Software reads 0x12 to learn the queue depth, and with it the build size at which a lane overflows.
 
-Erratum of the released parts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Releases 1.0.1 to 1.4, in all their layouts, can lose the first build row of a lane and send a stale row twice. It happens when a lane's queue holds exactly 512 rows at once while its read pointer is odd. That is a build of 512 rows or more on a lane that starts after an odd number of rows have passed through that lane's queue since the last core reset, unless the queue starts to drain before it fills, or an overflowed build whose drain is held by stalled engines until the queue fills. No workaround lies wholly under software's control. Builds kept under 512 rows a lane, with no engine stalled during an overflowed build, avoid it. No ECO of the released layouts has been made. The derivative does not have the erratum. The interface document gives it in section Erratum of the released parts.
-
 Views and figures
 ~~~~~~~~~~~~~~~~~
 

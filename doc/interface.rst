@@ -199,18 +199,6 @@ Flow control follows from the one build in flight:
 
 Delivery is lossless and never reorders what the rules above fix. ``engine<N>_tready`` held low by one engine stalls that port alone, until the buffers that feed it (a two-row staging FIFO and a 128-row partition buffer) are full. Then the rows that must go to that port wait, and the lanes that hold them stop accepting rows.
 
-Erratum of the released parts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Releases 1.0.1 to 1.4, in all their layouts, can lose a build row. The queue writes whole words of two rows. When a lane's queue holds exactly 512 rows at once while its read pointer is odd, so that its first unread row is the high half of a word, the word of the last row is written over that unread row. The lane's first row of the build is then lost, and a stale row is sent twice.
-
-It happens in either of two cases:
-
-- a build of 512 rows or more on a lane that starts after an odd number of rows have passed through that lane's queue since the last core reset, unless the queue starts to drain before it fills,
-- an overflowed build whose drain is held by stalled engines until the queue fills.
-
-No workaround lies wholly under software's control. Builds kept under 512 rows a lane, with no engine stalled during an overflowed build, avoid it. No ECO of the released layouts has been made. The derivative does not have the erratum: an empty queue starts again at word 0, and while its read pointer is odd it takes at most 1,023 rows.
-
 Hashes
 ------
 

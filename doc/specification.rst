@@ -3,7 +3,7 @@ Granadilla-XR specification
 
 Granadilla-XR is the build/probe exchange router of one join cluster. It takes rows from four AXI4-Stream lanes, hashes each key twice, keeps a HyperLogLog sketch of the build keys in every lane, and sends rows to four join engines. A small build whose distinct-key estimate fits the engines' tables is replicated to all four engines (broadcast), and the probe rows that follow go to the least-loaded engine. Any other build, and its probe, is partitioned by hash (scatter). The block is one flat level, ``granadilla``, in ASAP7, with a core clock of 1.06 GHz (0.943 ns) and about 50,000 standard cells. Releases 1.0.1 to 1.4, the released parts, have 12 SRAM macros.
 
-This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0. Release 1.2 adds a 1.2 GHz grade of release 1.1 in the same outline and pins (see `Speed grades`_). Release 1.4 adds ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, to the 1.06 GHz part, made in metal alone on the spare cells of its layout revision B (see `Sticky overflow flag`_). Release 1.5 is a derivative of release 1.4 with 1,024-row replication queues and 16 macros, laid out in an outline of its own (see `Derivative with 1,024-row queues`_).
+This specification describes release 1.1, which adds the ``GUARD`` field of ``CONTROL``, a margin on the merged estimate at the broadcast decision (see `Decision`_). Release 1.0.1 lacks ``GUARD`` and decides as release 1.1 does with ``GUARD`` at 0. Release 1.2 adds a 1.2 GHz grade of release 1.1 in the same outline and pins (see `Speed grades`_). Release 1.4 adds ``STATUS.OVERFLOW_SEEN``, a sticky overflow flag, to the 1.06 GHz part, made in metal alone on the spare cells of its layout revision B (see `Sticky overflow flag`_). Release 1.5 is a derivative of release 1.4 with 1,024-row replication queues and 16 macros, laid out in an outline of its own (see `Derivative with 1,024-row queues`_). Release 1.6 gives every handed-off part the derivative's queue fill rule and holds the engine port slices in reset until the stage behind them is reset (see `Queue fill rule`_ and `Resets inside the block`_), and lays out each part again: revision C of the 1.06 GHz part, the 1.2 GHz grade and the derivative.
 
 What is seen at the ports and registers is given in the interface document, which this specification does not repeat.
 
@@ -158,6 +158,8 @@ Resets inside the block
 
 ``rst_n`` and ``reg_rst_n`` are each registered once in ``granadilla`` and distributed to the units, and every unit registers its reset once more before use, so the state is reset at the second edge after the port is sampled low. Datapath registers have no reset. Every flip-flop is a scan flip-flop with a synchronous reset or none.
 
+The ``engine_output`` slices take the once-registered core reset, so that ``engine<N>_tvalid`` is low from edge R+2, and are held in reset while either the once-registered or the twice-registered reset is low. A core reset of one edge then holds them from R+1 to X+1, until the partition buffers behind them have been reset. Reset only up to edge X, a slice would load the partition buffers' old rows, or their power-up contents, at edge X+1, where a one-edge reset first reaches the buffers.
+
 Group interfaces
 ~~~~~~~~~~~~~~~~
 
@@ -260,6 +262,11 @@ Lanes and ``phase_control`` to ``control_path``:
      - The core holds ``CONTROL`` and the thresholds, sent since its last reset.
 
 ``control_path`` also holds the register port and both of its clock-domain crossings, and takes ``reg_clk`` and the registered ``reg_rst_n``.
+
+Queue fill rule
+~~~~~~~~~~~~~~~
+
+The replication queue writes whole words of two rows, and keeps a fill, a commit and a read pointer in rows. An empty queue starts again at word 0, with all its pointers returned to 0, so that a build that fills the queue starts on a word boundary. While its read pointer is odd, the queue takes one row less than its depth: 511 rows on the parts with 512-row queues and 1,023 on the derivative. Otherwise a queue filled to its last row while its first unread row is the high half of a word would write the last row's word over that unread row.
 
 Sketch read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,12 +389,12 @@ Sticky overflow flag
 
 The flag's data comes from the core's held ``status_bus`` through the qualified crossing of the status transfer. It is taken only when ``status_capture`` is high, after the synchronized request, as ``status_copy`` is, and the crossing entry of the sign-off configuration names the flag's flip-flop among its destinations. A flip-flop behind the copy's clock gate would miss the clearing write, and one behind the threshold or snapshot gates would miss the arriving status, so the flag hangs on a leaf of the free ``reg_clk`` tree that clocks ``reg_ack`` and ``reg_rdata``.
 
-In revision B1 the flag is made from eleven of revision B's spare cells: one SDFH, three NOR2, two NAND2, two OAI21, one AOI21 and two inverters, wired in metal and vias alone. The flip-flop keeps its spare's instance name and joins chain 16, which grows to 616 flip-flops. The gates, the spares used and the timing of the paths through them are given in the runs record Release 1.4.
+Revision B1 made the flag from eleven of revision B's spare cells in metal and vias alone (runs record Release 1.4). Revision C and the derivative synthesize it from the RTL with the rest of the block.
 
 Speed grades
 ~~~~~~~~~~~~
 
-Release 1.2 adds a second grade of the block at a core clock of 1.2 GHz. It has release 1.1's RTL (the ``GUARD`` patch applied to a copy), function, bench, outline, pins and bump map, and is synthesized, placed and routed afresh for its clock. The 1.06 GHz part is release 1.0.1's layout with the release 1.1 ECO on it, and is unchanged.
+Release 1.2 adds a second grade of the block at a core clock of 1.2 GHz. It has release 1.1's RTL (the ``GUARD`` patch applied to a copy), function, bench, outline, pins and bump map, and is synthesized, placed and routed afresh for its clock. Release 1.6 lays it out again with the mends of release 1.6 on the same copy. The figures in the table below are those of releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +448,8 @@ The derivative's RTL is a patch (``eco/queue_1k.patch``) applied to a copy of th
    :widths: 28 36 36
 
    * -
-     - Release 1.4, revision B1
-     - Derivative, release 1.5
+     - 1.06 GHz part, revision C
+     - Derivative
    * - Queue rows a lane
      - 512
      - 1,024
@@ -471,8 +478,8 @@ The derivative's RTL is a patch (``eco/queue_1k.patch``) applied to a copy of th
      - At least 2.5 rows a cycle, one row a cycle to all four ports
      - The same
    * - Sources
-     - Frozen RTL with the patches of releases 1.1 and 1.4
-     - The same, with ``eco/queue_1k.patch`` applied after them
+     - Frozen RTL with the patches of releases 1.1, 1.4 and 1.6
+     - Frozen RTL with the patches of releases 1.1, 1.4, 1.5 and 1.6, without the queue patch of release 1.6, whose rule ``eco/queue_1k.patch`` carries
 
 The queue keeps the rates of the released parts. It takes one build row a cycle while it has room, drains one row a cycle to all four ports in broadcast, and drains by hash in scatter. A pending write goes ahead of a read, and the read waits a cycle, as before. A pointer that crosses from the low macro to the high one (row 511 to 512) or wraps (row 1,023 to 0) changes nothing at the ports, and a row held in the high macro takes no extra cycle.
 
@@ -482,13 +489,6 @@ Bank organization
 ``sram_queue`` holds 512 words in two macros, split into halves by bit 8 of the word address. The low macro (``u_low``) holds words 0 to 255 (rows 0 to 511), and the high macro (``u_high``) words 256 to 511 (rows 512 to 1,023). Only the addressed macro is enabled in a cycle, so an access costs one macro access, as on the released parts. The read data are selected by one flip-flop (``read_high``), which is loaded with bit 8 of the address at each edge, since the data of a read are used only in the cycle after it.
 
 Halves were chosen over interleaving. Each macro keeps the released queue's map of 256 words, the read select is a single flip-flop known a cycle ahead, and a pair of rows (one word) lies in one macro, so the read of a pair needs one macro. Interleaving would gain nothing, because the queue keeps its single access a cycle, a write or a read.
-
-Queue fill rule
-^^^^^^^^^^^^^^^
-
-An empty queue starts again at word 0, with all its pointers returned to 0. While its read pointer is odd, the queue takes at most 1,023 rows.
-
-The rule is needed because the queue writes whole words. When a queue is filled to its last row while its first unread row is the high half of a word (odd read pointer), the word of the last row is written over that unread row. The first build row of that lane is then lost, and a stale row is sent twice. The derivative's testbench found this in a full-queue broadcast that started at an odd row, which reported a broadcast row out of lane order, a row received twice, and a marker after 1,023 of the lane's 1,024 build rows. A run of release 1.4's RTL in a scratch copy, with one row on a lane followed by 512 rows, failed in the same way. The fault is an erratum of releases 1.0.1 to 1.4, in all released layouts, and the interface document gives its conditions in section Erratum of the released parts. No ECO of the released layouts has been made.
 
 Floorplan of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -674,7 +674,7 @@ The limit is 3% static drop on each rail at 1.25 times peak power. Static drop s
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Chains 0 to 15 shift on ``clk`` and are balanced within 1% of each other. Chain 16 shifts on ``reg_clk``, holds the register domain's flip-flops, and is no longer than the others. Chains are stitched by location after a first global placement, each within one clock domain, so that placement sees their wires. Once the clock tree is built they are stitched again from the same ports: the flip-flops of each tree leaf stay together, and the leaves of each clock gate's branch, so that a hop from QN to SI crosses between leaves only where a chain moves on. A hop between branches carries the nominal skew between them and the derate on the tree that the two flip-flops do not share, which the common-path credit does not remove, and needs hold buffers in functional mode, where SI is timed too. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at every stage that takes QN, and the scan shift simulation expects the pattern that the stitch records. Clock gates are the kit's integrated clock gates with their test enable on ``scan_en``. A shift simulation drives a pattern through every chain, and a four-state simulation shows that no control output is unknown after reset.
+Every flip-flop is a scan flip-flop. Chains 0 to 15 shift on ``clk`` and are balanced within 1% of each other. Chain 16 shifts on ``reg_clk``, holds the register domain's flip-flops, and is no longer than the others. Chains are stitched by location after a first global placement, each within one clock domain, so that placement sees their wires. Once the clock tree is built they are stitched again from the same ports: the flip-flops of each tree leaf stay together, and the leaves of each clock gate's branch, so that a hop from QN to SI crosses between leaves only where a chain moves on. A hop between branches carries the nominal skew between them and the derate on the tree that the two flip-flops do not share, which the common-path credit does not remove, and needs hold buffers in functional mode, where SI is timed too. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at every stage that takes QN, and the scan shift simulation expects the pattern that the stitch records. Clock gates are the kit's integrated clock gates with their test enable on ``scan_en``. A shift simulation drives a pattern through every chain, and a four-state simulation shows that no control output is unknown after resets of eight cycles, and from edge R+2 after resets of one edge of each clock.
 
 Release 1.1 adds nine flip-flops: ``control_guard`` and three snapshot bits on ``reg_clk``, and the core copy ``guard`` on ``clk``. They are scan flip-flops, and the ECO stitches each after the nearest flip-flop of its clock, so the six on ``reg_clk`` join chain 16 and the three on ``clk`` join chains 0 to 15, which stay within 1% of each other. The ECO repairs hold on them as the flow does on the rest.
 
@@ -701,7 +701,7 @@ The top-level testbench was written from the interface and this specification, n
    * - ``scatter``
      - Throughput over 2,000 cycles after fill, uniform random keys, engines always ready; it fails under 2.5 rows a cycle.
    * - ``broadcast``
-     - A broadcast build of 512 rows a lane, failing if a port takes more cycles than rows; the least-loaded rule with stalled engines.
+     - A broadcast build of 512 rows a lane, failing if a port takes more cycles than rows; the least-loaded rule with stalled engines. A queue filled after an odd number of rows have passed through it: a one-row build then a full one on lane 0, and a full build on lane 1 after an overflowed build during which its rows arrived while its empty queue drained. Every row of the full lane must reach all four ports in order.
    * - ``latency``
      - Lone scatter probe rows, each exactly 6 cycles.
    * - ``overflow``
@@ -715,13 +715,13 @@ The top-level testbench was written from the interface and this specification, n
    * - ``registers``
      - Every register's reset value and access, unmapped addresses, back-to-back requests, a decision inside a register reset. For each ``GUARD`` value, the merged estimate plus its margin one under and equal to the thresholds, on all four and on one alone. ``GUARD`` writes just before the end of a build and just after a decision, and a register reset in mid-build that returns ``GUARD`` to 0.
    * - ``reset``
-     - Each reset alone in mid-traffic, a transfer and a request in the first cycle after each reset, a register reset followed by a core reset with every result still reading zero, a ``GUARD`` write in the first register cycle after each reset, the sketch clear.
+     - The run starts from resets of one edge of each clock. Core resets of one edge with broadcast build rows at the engine ports and with scatter probe rows in flight, each followed by a new build delivered whole. Each reset alone in mid-traffic, a transfer and a request in the first cycle after each reset, a register reset followed by a core reset with every result still reading zero, a ``GUARD`` write in the first register cycle after each reset, the sketch clear.
    * - ``dense``
      - Dense and strided keys with the estimates read back, and sketch updates of one register zero to three idle cycles apart in builds of 4,096 keys. Two full-sketch builds with every threshold at the merged estimate plus one, which must broadcast, and a register raised to rank 23 and lowered in the next row and one row later on every lane. The saturating keys at every ``GUARD`` from 1 to 7 with thresholds of 0xFFFFFFFF, which must scatter.
    * - ``recovery``
      - A register reset of one and of four ``reg_clk`` cycles landing on every edge of both held-bus transfers, at five phases between the clocks at their specified periods: reset values reach the core (the next build is broadcast), results read zero or one whole set, a request held through the reset is taken at edge X+2, and the next decision arrives in time. ``CONTROL`` written from 0x0000000E to 0x00000003 at 28 successive ``reg_clk`` edges around a decision, which must scatter each time.
 
-These are the runs of the released parts. The derivative runs the same twelve with its own cases, given in `Verification of the derivative`_.
+In every run, no engine port may present a row after a core reset until a row has been taken at the row ports. These are the runs of the parts with 512-row queues. The derivative runs the same twelve with its own cases, given in `Verification of the derivative`_, and the cases of release 1.6 at its depth.
 
 The bench also runs at ``STAGE_DEPTH`` 4 outside the sign-off command (``tests/bench_depth.sh``).
 
