@@ -93,8 +93,8 @@ tool-versions:
 # the simulator without timing checks, for the scan shift and reset simulations of checks/checks.mk
 CHECK_SIMULATE ?= $(SIMULATOR) sim --threads 4 --build-threads 4 -nospecify --seed 1 -f {files} --top {top}
 
-# The same without assertions, for the reset simulation after resets of one edge: from an all-unknown start the
-# RTL's assertions read the unknown state of the edge at which their reset rises, and fail on it.
+# The same without assertions, for the reset simulation after a core reset of one edge: from an all-unknown start
+# the RTL's assertions read the unknown state of the edge at which their reset rises, and fail on it.
 CHECK_SIMULATE_UNASSERTED ?= $(CHECK_SIMULATE) --no-assert
 
 # the simulator for the workload activity of flow/activity.mk, two runs side by side on two threads each;
