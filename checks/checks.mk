@@ -35,17 +35,17 @@ scan-sim: $(CHECK_CELLS)
 	    --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_sim $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) \
 	    $(if $(CHECK_SPARES_USED),--spares-used $(CHECK_SPARES_USED)) | tee $(CHECKS_DIR)/scan_sim.txt
 
-# the RTL and the routed netlist, each after resets of eight cycles and after resets of one edge, all run whatever
-# the first gives; the one-edge runs leave out the RTL's assertions (tools/tools.mk)
+# the RTL and the routed netlist, each after resets of eight cycles and after a core reset of one edge, all run
+# whatever the first gives; the one-edge runs leave out the RTL's assertions (tools/tools.mk)
 reset-sim: $(CHECK_CELLS)
 	@status=0; \
 	python3 checks/reset_sim.py --label rtl --work $(CHECKS_DIR)/reset_rtl \
 	    $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(RTL_FILES) > $(CHECKS_DIR)/reset_sim.txt || status=1; \
 	python3 checks/reset_sim.py --label netlist --work $(CHECKS_DIR)/reset_netlist \
 	    $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_NETLIST) >> $(CHECKS_DIR)/reset_sim.txt || status=1; \
-	python3 checks/reset_sim.py --label rtl_one_edge --plusarg +one_edge --simulate "$(CHECK_SIMULATE_UNASSERTED)" --work $(CHECKS_DIR)/reset_rtl_one_edge \
+	python3 checks/reset_sim.py --label rtl_core_one_edge --plusarg +one_edge_core --simulate "$(CHECK_SIMULATE_UNASSERTED)" --work $(CHECKS_DIR)/reset_rtl_core_one_edge \
 	    $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(RTL_FILES) >> $(CHECKS_DIR)/reset_sim.txt || status=1; \
-	python3 checks/reset_sim.py --label netlist_one_edge --plusarg +one_edge --simulate "$(CHECK_SIMULATE_UNASSERTED)" --work $(CHECKS_DIR)/reset_netlist_one_edge \
+	python3 checks/reset_sim.py --label netlist_core_one_edge --plusarg +one_edge_core --simulate "$(CHECK_SIMULATE_UNASSERTED)" --work $(CHECKS_DIR)/reset_netlist_core_one_edge \
 	    $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_NETLIST) >> $(CHECKS_DIR)/reset_sim.txt || status=1; \
 	cat $(CHECKS_DIR)/reset_sim.txt; \
 	exit $$status

@@ -83,14 +83,16 @@ module reset_tb;
       sample(OUTPUTS - 1, OUTPUTS - 1);
   end
 
-  // Reset: both domains together, released each on its own clock. With +one_edge each reset is sampled low at
-  // exactly one edge of its clock (edge R), and each domain's outputs are judged from its edge R+2 on.
+  // Reset: both domains together, released each on its own clock. With +one_edge_core the core reset is sampled low
+  // at exactly one edge (edge R), and the core's outputs are judged from edge R+2 on. The register reset keeps its
+  // eight cycles there: after one edge of each reset the handshake's synchronizers, which have no reset, carry an
+  // unknown around the four-phase loop in a four-state run, which a two-state start resolves.
   initial begin
     for (int index = 0; index < OUTPUTS; index++) begin
       unknown_count[index] = 0;
       unknown_while_valid[index] = 0;
     end
-    if ($test$plusargs("one_edge")) begin
+    if ($test$plusargs("one_edge_core")) begin
       fork
         begin
           @(negedge clk);
@@ -99,9 +101,9 @@ module reset_tb;
           checking = 1'b1;
         end
         begin
+          repeat (RESET_CYCLES) @(posedge reg_clk);
           @(negedge reg_clk);
           reg_rst_n = 1'b1;
-          repeat (2) @(posedge reg_clk);
           checking_register = 1'b1;
         end
       join

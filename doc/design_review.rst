@@ -377,7 +377,7 @@ The cases below concern the mends of release 1.6 on every handed-off part. Each 
      - At power-up, with ``rst_n`` and ``reg_rst_n`` each low for one edge, an engine port offers the partition buffers' power-up contents.
      - High
      - The fix of case 2.
-     - The four-state reset check after one-edge resets: ``engine0_tvalid`` to ``engine3_tvalid`` unknown at 2.832 ns on release 1.4's RTL, all 13 control outputs known with the fix. The ``reset`` run starts from one-edge resets, which the netlist runs of sign-off ``gatesim`` take from random and all-ones starts; the RTL runs start at zero and cannot show it.
+     - The four-state reset check after a core reset of one edge: ``engine0_tvalid`` to ``engine3_tvalid`` unknown at 2.832 ns on release 1.4's RTL, all 13 control outputs known with the fix. The ``reset`` run starts from one-edge resets, which the netlist runs of sign-off ``gatesim`` take from random and all-ones starts; the RTL runs start at zero and cannot show it.
    * - 4
      - ``mode_change_when_empty`` fires at R+3 after a one-edge core reset, since its twice-registered reset is low at R+2 alone and the mode returns to its reset value at the reset edge while lane buffers hold rows of the discarded build.
      - Medium
@@ -386,6 +386,6 @@ The cases below concern the mends of release 1.6 on every handed-off part. Each 
    * - 5
      - Seven other assertions (in ``lane``, ``lane_buffer``, ``allocator``, ``output_staging`` and ``partition_buffer``) also check the edge at which their reset rises, on state from before the reset. They failed only from an all-unknown or random start, never on two-state traffic.
      - Low
-     - None in the RTL. The four-state reset check after one-edge resets runs without assertions (Tools, section Make include).
-     - Listed as a weakness. In the one-edge four-state run the register handshake's synchronizers, which have no reset, also keep an unknown circulating, so ``row<N>_tready`` stays low there; two-state runs from zeros, ones and random starts pass.
+     - None in the RTL. The four-state reset check after a core reset of one edge runs without assertions (Tools, section Make include).
+     - Listed as a weakness. With the register reset of one edge too, the register handshake's synchronizers, which have no reset, keep an unknown going round the four-phase loop in four states, and the 1.2 GHz grade's netlist gave ``row<N>_tready`` unknown from 125.6 ns. The four-state check therefore keeps the register reset at eight cycles in its one-edge run. Two-state runs of the bench's ``reset`` run from zeros, ones and random starts pass with both resets of one edge.
 

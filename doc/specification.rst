@@ -674,7 +674,7 @@ The limit is 3% static drop on each rail at 1.25 times peak power. Static drop s
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Chains 0 to 15 shift on ``clk`` and are balanced within 1% of each other. Chain 16 shifts on ``reg_clk``, holds the register domain's flip-flops, and is no longer than the others. Chains are stitched by location after a first global placement, each within one clock domain, so that placement sees their wires. Once the clock tree is built they are stitched again from the same ports: the flip-flops of each tree leaf stay together, and the leaves of each clock gate's branch, so that a hop from QN to SI crosses between leaves only where a chain moves on. A hop between branches carries the nominal skew between them and the derate on the tree that the two flip-flops do not share, which the common-path credit does not remove, and needs hold buffers in functional mode, where SI is timed too. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at every stage that takes QN, and the scan shift simulation expects the pattern that the stitch records. Clock gates are the kit's integrated clock gates with their test enable on ``scan_en``. A shift simulation drives a pattern through every chain, and a four-state simulation shows that no control output is unknown after resets of eight cycles, and from edge R+2 after resets of one edge of each clock.
+Every flip-flop is a scan flip-flop. Chains 0 to 15 shift on ``clk`` and are balanced within 1% of each other. Chain 16 shifts on ``reg_clk``, holds the register domain's flip-flops, and is no longer than the others. Chains are stitched by location after a first global placement, each within one clock domain, so that placement sees their wires. Once the clock tree is built they are stitched again from the same ports: the flip-flops of each tree leaf stay together, and the leaves of each clock gate's branch, so that a hop from QN to SI crosses between leaves only where a chain moves on. A hop between branches carries the nominal skew between them and the derate on the tree that the two flip-flops do not share, which the common-path credit does not remove, and needs hold buffers in functional mode, where SI is timed too. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at every stage that takes QN, and the scan shift simulation expects the pattern that the stitch records. Clock gates are the kit's integrated clock gates with their test enable on ``scan_en``. A shift simulation drives a pattern through every chain, and a four-state simulation shows that no control output is unknown after resets of eight cycles, and from edge R+2 after a core reset of one edge.
 
 Release 1.1 adds nine flip-flops: ``control_guard`` and three snapshot bits on ``reg_clk``, and the core copy ``guard`` on ``clk``. They are scan flip-flops, and the ECO stitches each after the nearest flip-flop of its clock, so the six on ``reg_clk`` join chain 16 and the three on ``clk`` join chains 0 to 15, which stay within 1% of each other. The ECO repairs hold on them as the flow does on the rest.
 
