@@ -14,6 +14,7 @@ NO_ARCS = {
 CLOCKS = ("clk", "reg_clk")
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
+SAME_SIGNAL = re.compile(r'(pin\("([^"]+)"\)\s*\{\s*direction : output;)(\s*same_signal : "([^"]*)";)')
 
 
 class Group:
@@ -259,9 +260,17 @@ def main():
             result("FAIL", f"no {tag} model to compare with {path}")
             continue
         texts = []
+        equal_pins = []
         for file in (mine[0][1], path):
             with open(file) as handle:
-                texts.append(re.sub(r"library\s*\(\s*\S+?\s*\)", "library ()", handle.read()))
+                text = re.sub(r"library\s*\(\s*\S+?\s*\)", "library ()", handle.read())
+            # Outputs that the writer finds equal under the mode's case analysis carry same_signal, so the
+            # attribute may differ between the modes; it is listed and left out of the comparison.
+            equal_pins.append({(found[1], found[3]) for found in SAME_SIGNAL.findall(text)})
+            texts.append(SAME_SIGNAL.sub(r"\1", text))
+        for pin, other in sorted(equal_pins[0] ^ equal_pins[1]):
+            where = mine[0][1] if (pin, other) in equal_pins[0] else path
+            print(f"NOTE {tag} {pin} same_signal {other} in {where} alone, left out of the comparison")
         numbers_found = [[float(value) for value in NUMBER.findall(text)] for text in texts]
         shapes = [NUMBER.sub("#", text) for text in texts]
         if shapes[0] != shapes[1]:

@@ -128,6 +128,15 @@ view-check-liberty: $(VIEW_LIB_FILES) $(VIEWS_DIR)/granadilla.v
 	    cat $(VIEWS_RUN)/timing_views_$$mode.txt; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+	@sed -f tests/cases/liberty_shape_changed.sed $(VIEWS_DIR)/granadilla_shift_SS.lib > $(VIEWS_RUN)/liberty_shape_changed.lib
+	@if cmp -s $(VIEWS_DIR)/granadilla_shift_SS.lib $(VIEWS_RUN)/liberty_shape_changed.lib; then \
+	    echo "tests/cases/liberty_shape_changed.sed changes nothing"; exit 1; fi
+	@if python3 checks/timing_views.py --mode shift --netlist $(VIEWS_DIR)/granadilla.v \
+	    --liberty SS=$(VIEWS_RUN)/liberty_shape_changed.lib $(foreach tag,$(filter-out SS,$(VIEW_TAGS)),$(tag)=$(VIEWS_DIR)/granadilla_shift_$(tag).lib) \
+	    --against $(foreach tag,$(VIEW_TAGS),$(tag)=$(VIEWS_DIR)/granadilla_$(tag).lib) > $(VIEWS_RUN)/liberty_shape_changed.log; then \
+	    echo "the model comparison passed tests/cases/liberty_shape_changed.sed"; exit 1; fi
+	@grep -q '^FAIL SS model and .* differ in more than their figures' $(VIEWS_RUN)/liberty_shape_changed.log
+	@echo "tests/cases/liberty_shape_changed.sed refused: $$(grep -m1 '^FAIL SS model' $(VIEWS_RUN)/liberty_shape_changed.log)"
 
 view-check-sdc: $(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),view-check-sdc-$(mode)-$(tag)))
 
