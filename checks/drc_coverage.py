@@ -15,6 +15,10 @@ MARGIN_UM = 1.5
 ONE_CELL_UM = 2.0
 
 
+class AmbiguousWindow(ValueError):
+    """A window file whose clipped layers fit two windows about equally."""
+
+
 def window_tile(path, columns, rows, width, height):
     """The window (column, row) that a window file was cut from, or None for one without wiring."""
     layout = db.Layout()
@@ -59,7 +63,7 @@ def window_tile(path, columns, rows, width, height):
             return 0.0 if shared.empty() else shared.area()
         areas = sorted(((overlap(tile), tile) for tile, _ in ranked[:2]), reverse=True)
         if areas[1][0] > 0.5 * areas[0][0]:
-            raise ValueError(f"{path}: the clipped layers fit several windows: {ranked[:3]}")
+            raise AmbiguousWindow(f"{path}: the clipped layers fit several windows: {ranked[:3]}")
         ranked = [(areas[0][1], 0)]
     column, row = ranked[0][0]
     if not (0 <= column < columns and 0 <= row < rows):
@@ -109,6 +113,7 @@ def main():
     markers = set()
     failures = 0
     without_wiring = 0
+    unplaced = 0
     for item in arguments.runs:
         label, folder = item.split("=", 1)
         status, figures, drawn = run_result(folder)
@@ -116,7 +121,14 @@ def main():
                        key=lambda path: int(re.findall(r"\d+", os.path.basename(path))[0]))
         if not files:
             raise ValueError(f"{folder}: no window files")
-        placed = [window_tile(path, arguments.columns, arguments.rows, width, height) for path in files]
+        # A file that fits two windows about equally is counted for neither, so the share stays a lower bound.
+        placed = []
+        for path in files:
+            try:
+                placed.append(window_tile(path, arguments.columns, arguments.rows, width, height))
+            except AmbiguousWindow as reason:
+                print(f"NOTE {label}: {reason}; not placed, not counted")
+                unplaced += 1
         tiles = {tile for tile in placed if tile is not None}
         without = placed.count(None)
         without_wiring += without
@@ -130,6 +142,7 @@ def main():
               f" {'; '.join(drawn)}")
 
     print(f"{without_wiring} window files hold no wiring, only one cell from beside the keep-out: not placed, not counted")
+    print(f"{unplaced} window files fit two windows about equally: not placed, not counted")
     # map, north at the top; # checked, . not checked
     print(f"windows checked ({arguments.columns} x {arguments.rows}, north at the top):")
     for row in reversed(range(arguments.rows)):

@@ -28,7 +28,12 @@ def tiles(folder):
     files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     if not files:
         raise ValueError(f"{folder}: no window files")
-    found = {drc_coverage.window_tile(path, COLUMNS, ROWS, WIDTH, HEIGHT) for path in files}
+    found = set()
+    for path in files:
+        try:
+            found.add(drc_coverage.window_tile(path, COLUMNS, ROWS, WIDTH, HEIGHT))
+        except drc_coverage.AmbiguousWindow as reason:
+            print(f"NOTE {reason}; not placed", file=sys.stderr)
     # a window without wiring of its own is not placed (see drc_coverage.window_tile)
     found.discard(None)
     return len(files), sorted(found)

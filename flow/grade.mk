@@ -47,7 +47,8 @@ grade-drc-seed-%:
 	$(MAKE) GRADE=1200 $@
 endif
 
-# Seeds of the grade's further DRC draws, in the order in which they were started on the final layout. Each was the
+# Seeds of the grade's further DRC draws, in the order in which they were started on release 1.2's layout, which
+# reached 548 of 570 windows there; on release 1.6's layout none has been drawn yet. Each was the
 # seed whose windows would add most to those of the judged and running draws: windows of a seed as release 1.0.1's
 # judged draw of it gave them (runs/drc_windows.txt), since a seed draws nearly the same windows on both layouts
 # (checks/drc_screen.sh: seed 1 drew 106 and seed 2 104 of the same 114 windows on both grades), or, for seeds 327

@@ -60,10 +60,10 @@ revc-drc-seed-% revc-power-run-%:
 	$(MAKE) GRADE=revc $@
 endif
 
-# Seeds of revision C's further DRC draws, in the order counted: revision B's list, since a seed draws nearly the
-# same windows on every layout of this outline (checks/drc_screen.sh). Only judged draws count, and every listed
+# Seeds of revision C's further DRC draws, in the order counted, from revision B's list, since a seed draws nearly
+# the same windows on every layout of this outline (checks/drc_screen.sh). Only judged draws count, and every listed
 # draw must be there (make revc-drc-coverage).
-REVC_DRC_SEEDS :=
+REVC_DRC_SEEDS := 30
 REVC_DRC_SCREEN_SEEDS ?= $(REVB_DRC_SEEDS)
 REVC_DRC_GRID := --die 294 184 --columns 30 --rows 19
 revc-drc-draws: $(addprefix revc-drc-seed-,$(REVC_DRC_SEEDS))
