@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Granadilla-XR is delivered as one flat hard block, ``granadilla``, in ASAP7, of 294 x 184 um for the released parts (releases 1.0.1 to 1.4) and 350 x 219 um for the derivative of release 1.5. It is placed once in each join cluster, takes its supply from the chip's bump array on M9, and is timed at the chip level from the Liberty models described here. The ports and their behaviour are given in the interface document, and the design in the specification.
+Granadilla-XR is delivered as one flat hard block, ``granadilla``, in ASAP7, of 294 x 184 um for the 1.06 GHz part and the 1.2 GHz grade, and 350 x 219 um for the derivative with 1,024-row queues. It is placed once in each join cluster, takes its supply from the chip's bump array on M9, and is timed at the chip level from the Liberty models described here. The ports and their behaviour are given in the interface document, and the design in the specification.
 
 Release 1.1
 -----------
@@ -173,7 +173,7 @@ Telling the parts apart
 Views and figures
 ~~~~~~~~~~~~~~~~~
 
-``make GRADE=q1k q1k-views`` writes the derivative's views into ``build/q1k/views``, with the same files and names as the list in Views below: the GDS, the LEF, the timing models of the functional and scan shift modes at SS, TT and FF, the netlist, the SPEF, the standalone SDC files, the bump map, and the activity of the ``workload`` and ``scatter`` runs over their peak windows (cycles 1,300 to 2,300 and 1,800 to 3,400). The figures below come from the derivative's release run on commit f37df67 and from ``make GRADE=q1k q1k-checks`` and ``q1k-power-runs`` on its layout (runs record Release 1.5).
+``make GRADE=q1k q1k-views`` writes the derivative's views into ``build/q1k/views``, with the same files and names as the list in Views below: the GDS, the LEF, the timing models of the functional and scan shift modes at SS, TT and FF, the netlist, the SPEF, the standalone SDC files, the bump map, and the activity of the ``workload`` and ``scatter`` runs over their peak windows (cycles 1,300 to 2,300 and 1,800 to 3,400). The figures below come from the derivative's release run of release 1.6 on commit 3ac2782 and from ``make GRADE=q1k q1k-checks`` and ``q1k-power-runs`` on its layout (runs record Release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -182,39 +182,80 @@ Views and figures
    * - Figure
      - Derivative
    * - Setup slack at SS, ``func``
-     - +42.4 ps
+     - +58.7 ps
    * - Hold slack at FF, ``func``
-     - +7.7 ps
+     - +6.8 ps
    * - Clock insertion at the flip-flops, ``clk``, SS and FF
-     - 244.5 to 322.3 ps at SS, 161.0 to 226.0 ps at FF
+     - 230.1 to 308.9 ps at SS, 159.2 to 211.1 ps at FF
    * - Utilization of the core less the keep-out, routed
-     - 52.15%
+     - 52.08%
    * - SLVT cells
-     - 1.78% of placed cells
+     - 2.17% of placed cells
    * - Peak power at TT as the specification counts it
-     - 69.1 mW, estimate (workload window)
+     - 68.7 mW, estimate (workload window)
    * - Power at TT as sign-off counts it, ``workload`` window
-     - 128.8 mW, estimate
+     - 128.4 mW, estimate
    * - Worst static drop at peak
-     - 2.31% on VSS, 2.05% on VDD, estimate
+     - 2.30% on VSS, 2.06% on VDD, estimate
+
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of delivery in every handed-off part and lays out each part again. The ports, registers, pins, bump maps, outlines, clocks and constraints are unchanged.
+
+- A lane's 512-row queue takes at most 511 rows while its read pointer is odd (specification, section Queue fill rule), so the lane's ``row<N>_tready`` can fall at its 511th queued row. No rule of the interface changes.
+- After a core reset of one edge, ``engine<N>_tvalid`` stays low from edge R+2 until rows taken after the reset arrive, as the interface gives it, also at power-up.
+- Revision C replaces revision B1 as the 1.06 GHz hand-off. It is laid out afresh from release 1.4's function with the mends, so its netlist, SPEF, GDS, placement, clock tree, scan chain order and timing models are new, and a tester program needs its chain list (``build/revc/flow/scan_chains.txt``). ``OVERFLOW_SEEN`` is the synthesized flip-flop ``u_control_path.u_register_file.overflow_seen`` in chain 16 (616 flip-flops), not a spare. The LEF and bump map equal release 1.0.1's (``make GRADE=revc revc-views``), so it drops into the same place.
+- The 1.2 GHz grade and the derivative are laid out again with their own settings. Their outlines, pins and bump maps are unchanged, and their netlists, timing models and chain lists are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (release runs of release 1.6)
+     - Revision C
+     - 1.2 GHz grade
+   * - Setup slack at SS, ``func``
+     - +66.5 ps
+     - +26.8 ps
+   * - Hold slack at FF, ``func``
+     - +7.6 ps
+     - +6.3 ps
+   * - Clock insertion at the flip-flops, ``clk``, SS and FF
+     - 209.3 to 290.5 ps at SS, 143.0 to 191.5 ps at FF
+     - 228.1 to 266.1 ps at SS, 147.4 to 176.0 ps at FF
+   * - Clock insertion at the flip-flops, ``reg_clk``, SS
+     - 114.7 to 119.5 ps
+     - 107.4 to 116.8 ps
+   * - Peak power at TT as the specification counts it
+     - 55.9 mW, estimate (scatter window)
+     - 64.8 mW, estimate (scatter window)
+   * - Power at TT as sign-off counts it, ``workload`` window
+     - 103.9 mW, estimate
+     - 118.1 mW, estimate
+   * - Worst static drop at peak
+     - 2.15% on VSS, 1.79% on VDD, estimate
+     - 2.19% on VSS, 1.77% on VDD, estimate
+
+The clock figures are those of ``make GRADE=revc revc-checks`` and ``make GRADE=1200 grade-checks``, and the power figures those of the power runs (runs record Release 1.6).
 
 Spare cells
 -----------
 
-The block holds 56 spare cell groups for metal-only changes, on a grid that leaves every placed cell within 25 um of a group. Each group is one row of 12 cells: TIELOx1 and TIEHIx1, two SDFHx1 flip-flops, NAND2x1, NOR2x1, INVx1, INVx2, AOI21x1, OAI21x1, XOR2x1 and BUFx2, all LVT. ``runs/revb_spares.txt`` lists every spare by instance, cell, lower left corner and group, and ``make GRADE=revb spare-list`` writes it from the routed layout.
+The block holds 56 spare cell groups for metal-only changes, on a grid that leaves every placed cell within 25 um of a group. Each group is one row of 12 cells: TIELOx1 and TIEHIx1, two SDFHx1 flip-flops, NAND2x1, NOR2x1, INVx1, INVx2, AOI21x1, OAI21x1, XOR2x1 and BUFx2, all LVT. ``runs/revc_spares.txt`` lists every spare of revision C by instance, cell, lower left corner and group, at the places of revision B's, and ``runs/q1k_spares.txt`` the derivative's 62 groups. ``make GRADE=<grade> spare-list`` writes the list from the routed layout.
 
 The gates' inputs are tied to the group's TIEHIx1, and the flip-flops' D, SI and SE to its TIELOx1, so each spare flip-flop holds its state and stays out of shift. Outputs are open. Each spare flip-flop is clocked by ``clk`` from the nearest leaf of a branch without a clock gate. The spares are placed, locked and kept from repair, and the gates, ties and tie nets are set dont_touch in the layout database, which refuses a new connection to them until that is cleared.
 
-A metal-only change is made as release 1.4's was:
+A metal-only change is made as release 1.4's was, with the scripts that run at commit 9cf8ba1 adapted to the handed-off layout:
 
 1. Write the RTL change as a patch in ``eco/``, applied to a copy after the earlier patches, with its tests, and the gate-level change as a file like ``eco/overflow_seen.gates``: the base nets it joins, each found by a query, and one line for each gate or flip-flop with its spare type and pins.
-2. ``flow/revb1.tcl`` binds each gate to the nearest free spare of its type, releases its tied inputs, connects it, moves a flip-flop to the nearest leaf of the free tree that the file names, stitches it into the nearest chain of its clock, and routes the touched nets again on M2 to M7. It stops if any cell moved or changed. The next change starts from revision B1's routed layout, with the spares that ``spares_used.txt`` does not list.
+2. ``flow/revb1.tcl`` binds each gate to the nearest free spare of its type, releases its tied inputs, connects it, moves a flip-flop to the nearest leaf of the free tree that the file names, stitches it into the nearest chain of its clock, and routes the touched nets again on M2 to M7. It stops if any cell moved or changed. A change on revision C starts from its routed layout (``build/revc/flow/9_final.odb``), whose spares are all free.
 3. Close hold on the touched paths without new cells, by the choice of leaf and of the nets taken, by spare buffers, or by routing, and sign off again with a ``[frozen]`` table on the base's DEF.
 
 Views
 -----
 
-``make views`` writes the views below into ``build/views`` from the ECO layout of release 1.1 (``build/eco``). Release 1.0.1's are written by ``make views VIEW_RESULTS=build/flow VIEW_DESIGN=design.json VIEWS_DIR=build/views_1_0_1``. The block's own scripts and intermediate files stay in ``build/views/run``.
+``make GRADE=revc revc-views``, ``make GRADE=1200 grade-views`` and ``make GRADE=q1k q1k-views`` write the views below into ``build/revc/views``, ``build/grade_1200/views`` and ``build/q1k/views``. Release 1.0.1's, against which the pins and bump map are compared, are written into ``build/views_1_0_1`` by the same rules. The block's own scripts and intermediate files stay in each folder's ``run``.
 
 .. list-table::
    :header-rows: 1

@@ -5,12 +5,24 @@ Granadilla-XR is released as an annotated tag on a commit of this repository. Ea
 
 Clock insertion in the tables below is the late arrival, with 5% derate, at the flip-flop clock pins alone. Skew is the largest between two flip-flops joined by a path, with the clock uncertainty (28 ps setup on ``clk``, 120 ps on ``reg_clk``) and the common-path credit included. Clock gates and macros are left out of both, and the runs record Clock tree of the final layout says where the spread comes from.
 
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of delivery in every handed-off part and lays out each part again. A 512-row queue filled while its read pointer was odd wrote over its first unread row (releases 1.0.1 to 1.4), an engine port offered an old row, or its power-up contents, after a core reset of one edge, and ``mode_change_when_empty`` failed after such a reset (every part). The mends are patches applied after each part's earlier ones: ``eco/queue_restart.patch`` (the derivative's queue fill rule at 512 rows), ``eco/port_reset.patch`` (the engine port slices held in reset while either reset stage is low, and the assertion) and ``eco/delivery_tests.patch`` (the bench's cases). Release 1.6 is the commit tagged ``v1.6``. The runs record Release 1.6 gives every figure and its run.
+
+- Revision C of the 1.06 GHz part is release 1.4's function with the mends, laid out afresh with revision B's settings and leaf buffers sized for far spare flip-flops (``make GRADE=revc revc``). It replaces revision B1 as the 1.06 GHz hand-off, in the same outline, pins and bump map. Release run on commit 0dcac26: SIGNOFF PASS, 30 passed, setup +66.5 ps at SS, +783.2 ps in shift, hold +7.6 ps at FF, IR 2.15% on VSS and 1.79% on VDD, 103.9 mW at TT as sign-off counts it, 55.88 mW in the specification's accounting (scatter window), 49,187 placed cells, SLVT 1.70%, mutants 96.7% and 95%.
+- The 1.2 GHz grade keeps release 1.1's function and its settings, with the mends. Release run on commit 3ac2782: SIGNOFF PASS, 30 passed, setup +26.8 ps at SS (release 1.2's layout +43.8 ps), +693.4 ps in shift, hold +6.3 ps at FF, IR 2.19% on VSS and 1.77% on VDD, 118.1 mW as sign-off counts it, 64.84 mW in the specification's accounting, 51,369 placed cells, SLVT 3.29%.
+- The derivative keeps its settings and takes the port reset mend, its queue having the fill rule already. Release run on commit 3ac2782: SIGNOFF PASS, 30 passed, setup +58.7 ps at SS, +790.2 ps in shift, hold +6.8 ps at FF, IR 2.30% on VSS and 2.06% on VDD, 128.4 mW at TT as sign-off counts it, 68.70 mW in the specification's accounting (workload window), 50,575 placed cells, SLVT 2.17%, faults 5 of 5.
+- Each configuration's faults undo one mend and fail the bench (``faults`` 3 of 3 on revision C and the grade, 2 of 2 added on the derivative). The own four-state reset check gains a run after a core reset of one edge, which fails on release 1.4's RTL (``engine0_tvalid`` to ``engine3_tvalid`` unknown at 2.832 ns).
+- CI and ``make signoff`` cover the three handed-off layouts. Revisions B and B1, the ECO layout of release 1.1 and release 1.0.1's sign-off stay in the tree outside them and run at commit 9cf8ba1. Release 1.0.1's layout still builds byte for byte (91c80d2c) as the reference of the pins and bump map.
+- DRC: revision C has 263 of its 570 windows judged clean (the release run's draw and seeds 30, 270 and 22), the grade 114 of 570 and the derivative 153 of 770. Further draws were not run, and ``make signoff`` was not run from a clean clone.
+
 Release 1.5
 -----------
 
 Release 1.5 is the derivative with 1,024-row replication queues: release 1.4's function with two fakeram7_256x256 macros a lane, 16 macros in all, in its own outline of 350 x 219 um (``make GRADE=q1k q1k``). Release 1.5 is the commit tagged ``v1.5``. Its release run gave SIGNOFF PASS on commit f37df67 (``signoff run signoff/granadilla_q1k.toml --release``, 30 passed, record 19 of 19, faults 3 of 3). Revision B1 stays the 1.06 GHz hand-off of 512-row queues, and the derivative is handed off beside it. The runs record Release 1.5 gives every figure and its run.
 
-- The RTL change is a patch applied after release 1.4's (``eco/queue_1k.patch``), with the reference model, its tests and the testbench: the queue's two macros as low and high halves, the overflow at the 1,025th row of a lane, ``QUEUE_ROWS`` 0x400 at 0x12, and a queue that starts again at word 0 when empty and takes one row less with an odd read pointer. Without that rule a full queue whose first unread row is a word's high half rewrites it, which the released parts do at 512 rows (interface, section Erratum of the released parts).
+- The RTL change is a patch applied after release 1.4's (``eco/queue_1k.patch``), with the reference model, its tests and the testbench: the queue's two macros as low and high halves, the overflow at the 1,025th row of a lane, ``QUEUE_ROWS`` 0x400 at 0x12, and a queue that starts again at word 0 when empty and takes one row less with an odd read pointer. Without that rule a full queue whose first unread row is a word's high half rewrites it, which the parts of releases 1.0.1 to 1.4 do at 512 rows (specification, section Queue fill rule).
 - Before the derivative, the bench gained tests for the survivors of release 1.4's seeded mutant draws (commit 14c1f82): six are now caught, the others are argued one by one, and seed 4 stays under the 85% bar at 83.3%. Every released layout's sign-off bench passes with them.
 - Sign-off figures: setup +42.4 ps at SS, +793.0 ps in shift, hold +7.7 ps at FF, IR 2.31% on VSS and 2.05% on VDD, 128.8 mW at TT as sign-off counts it, 50,922 placed cells, mutants 96.7% and 95%.
 - Release 1.0.1's, the ECO's, the grade's and revisions B's and B1's routed DEFs still build byte for byte with the flow of this release (commit f37df67).

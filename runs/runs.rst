@@ -340,5 +340,50 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0 in its draw
      - 38,251
+   * - Revision C, first whole sign-off (release 1.6's RTL, revision B's settings)
+     - ac9b6d2 without the leaf change and the bench cases
+     - whole sign-off, SIGNOFF FAIL (``clocks``, slew 71.8 ps at TT at 19 spare flip-flops; no record)
+     - +62.0
+     - 0
+     - +6.7
+     - 0
+     - 0 in its draw
+     - 26,875
+   * - Revision C, release run (``--release``), leaves sized for far spares
+     - 0dcac26
+     - whole sign-off, SIGNOFF PASS, record compared
+     - +66.5
+     - 0
+     - +7.6
+     - 0
+     - 0 in its draw and those of seeds 30, 270 and 22
+     - 26,893
+   * - 1.2 GHz grade laid out again, first whole sign-off
+     - ac9b6d2's layout, without the bench cases
+     - whole sign-off, SIGNOFF FAIL (``record``: setup and wire length moved)
+     - +26.8
+     - 0
+     - +6.3
+     - 0
+     - 0 in its draw
+     - 27,077
+   * - 1.2 GHz grade, release run (``--release``)
+     - 3ac2782
+     - whole sign-off, SIGNOFF PASS, record compared
+     - +26.8
+     - 0
+     - +6.3
+     - 0
+     - 0 in its draw
+     - 27,077
+   * - Derivative laid out again, release run (``--release``)
+     - 3ac2782
+     - whole sign-off, SIGNOFF PASS, record compared
+     - +58.7
+     - 0
+     - +6.8
+     - 0
+     - 0 in its draw
+     - 38,204
 
-The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2, Release 1.3, Release 1.4 and Release 1.5.
+The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5 and Release 1.6.

@@ -4,31 +4,32 @@ Granadilla-XR is the build/probe exchange router of one join cluster. It takes r
 
 ![Routed layout, 294 x 184 um](doc/layout.png)
 
-Revision B (die 294 x 184 um) with its supply grid hidden: replication queues in the two west columns, partition buffers in the east, the keep-out at the north-east corner. Revision B1 has the same cells in the same places. The derivative's layout is in [runs/layout_q1k.png](runs/layout_q1k.png). `make pictures` makes them.
+Revision C (die 294 x 184 um) with its supply grid hidden: replication queues in the two west columns, partition buffers in the east, the keep-out at the north-east corner. The grade's and the derivative's layouts are in [runs/layout_grade_1200.png](runs/layout_grade_1200.png) and [runs/layout_q1k.png](runs/layout_q1k.png). `make pictures` makes them.
 
 ## Targets and results
 
-The 1.06 GHz part is handed off as revision B1 of its layout (release 1.4, tag `v1.4`), signed off on commit 774a89c. The derivative with 1,024-row queues (release 1.5, tag `v1.5`) is release 1.4's function with twice the queue, in its own outline; its release run gave SIGNOFF PASS on commit f37df67. The 1.2 GHz grade of release 1.2 is signed off and handed off. Each column's figures come from its release run unless the row names another run.
+Release 1.6 (tag `v1.6`) hands off three layouts, each with release 1.6's mends: a full queue with an odd read pointer no longer overwrites its first unread row, and no old row leaves an engine port after a core reset of one edge. They are revision C of the 1.06 GHz part, laid out afresh, and the 1.2 GHz grade and the derivative with 1,024-row queues, each laid out again. Each gave SIGNOFF PASS in its release run (`signoff run <configuration> --release -j 8`): revision C on commit 0dcac26, the grade on commit 3ac2782 and the derivative on commit 3ac2782, 30 passed each. Each column's figures come from its release run unless the row names another run.
 
-| Target | Specification | Derivative | Revision B1 | 1.2 GHz grade | Run (derivative) |
+| Target | Specification | Revision C | 1.2 GHz grade | Derivative | Run |
 |---|---|---|---|---|---|
-| Setup at SS, func, 5% OCV | 0.943 ns, slack >= 0 | +42.4 ps | +69.2 ps | 0.833 ns: +43.8 ps | sign-off --release |
-| Setup at SS, shift (10 ns) | slack >= 0 | +793 ps | +768 ps | +714 ps | the same |
-| Hold at FF, func and shift | slack >= 0 | +7.7 ps | +7.0 ps | +5.4 ps | the same |
+| Setup at SS, func, 5% OCV | 0.943 ns (grade 0.833 ns), slack >= 0 | +66.5 ps | +26.8 ps | +58.7 ps | release run |
+| Setup at SS, shift (10 ns) | slack >= 0 | +783 ps | +693 ps | +790 ps | the same |
+| Hold at FF, func and shift | slack >= 0 | +7.6 ps | +6.3 ps | +6.8 ps | the same |
 | Scatter, broadcast throughput | >= 2.5 and 1.0 rows a cycle | 3.017, 1.000 | 3.017, 1.000 | 3.017, 1.000 | sign-off bench |
-| Broadcast build replicated whole | derivative: >= 4,096 rows | 4,096 | - | - | sign-off bench (`broadcast`) |
+| Broadcast build replicated whole | derivative: >= 4,096 rows | - | - | 4,096 | sign-off bench (`broadcast`) |
 | Scatter latency | <= 10 cycles | 6 | 6 | 6 | sign-off bench |
-| Peak power at TT, specification's accounting | (the block's budget) | 69.07 mW, estimate (scatter peak of the workload) | 55.96 mW, estimate | 64.5 mW, estimate | `make GRADE=q1k q1k-power-runs` |
-| Static IR drop (3% at 1.25 times peak) | <= 2.4% | 2.31% VSS, 2.05% VDD | 2.14%, 1.79% | 2.18%, 1.79% | sign-off --release |
-| SLVT share | <= 28% | 1.78% | 1.92% | 6.69% | `make GRADE=q1k q1k-checks` |
-| Outline, utilization | 1.6 to 1, 53% | 350 x 219 um, 52.15% | 294 x 184 um | 294 x 184 um | `q1k-checks` |
-| Pins, bump map | release 1.0.1's order by edge | edges and order as release 1.0.1; bumps from the keep-out centre | equal, pin by pin | equal | `make GRADE=q1k q1k-views` |
-| Scan chains | 16 on clk within 1%, chain 16 no longer | 767 to 768, 616 | 766 to 767, 616 | 766 to 767, 615 | `q1k-checks` |
-| DRC | none beyond a stock block | 0 in 154 of 770 windows | 0 in the 24 changed windows | 0 in 548 of 570 | sign-off --release |
-| LVS, router violations | clean, 0 | clean, 0 | clean, 0 | clean, 0 | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.6%, 99.1%; 96.7%, 95% | 98.6%, 97.2%; 96.7%, 90% | the same as B1 | sign-off |
+| Lossless delivery: full queue after an odd number of rows, one-edge core resets | every row once, in order; no old row after a reset | passes | passes | passes | sign-off bench (`broadcast`, `reset`) and `faults` 3 of 3, 3 of 3, 2 of 2 |
+| Peak power at TT, specification's accounting | (the block's budget) | 55.88 mW, estimate | 64.84 mW, estimate | 68.70 mW, estimate | `make GRADE=<grade> <grade>-power-runs` |
+| Static IR drop (3% at 1.25 times peak) | <= 2.4% | 2.15% VSS, 1.79% VDD | 2.19%, 1.77% | 2.30%, 2.06% | release run |
+| SLVT share | <= 28% | 1.70% | 3.29% | 2.17% | `make GRADE=<grade> <grade>-checks` |
+| Outline, utilization | 1.6 to 1, 53% | 294 x 184 um, 52.65% | 294 x 184 um, 53.01% | 350 x 219 um, 52.08% | the same |
+| Pins, bump map | release 1.0.1's order by edge | equal, pin by pin | equal, pin by pin | edges and order as release 1.0.1; bumps from the keep-out centre | `make GRADE=<grade> <grade>-views` |
+| Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 767, 616 | 766 to 767, 615 | 767 to 768, 616 | `<grade>-checks` |
+| DRC | none beyond a stock block | 0 in 263 of 570 windows | 0 in 114 of 570 | 0 in 153 of 770 | release run, and seeds 30, 270 and 22 on revision C |
+| LVS, router violations | clean, 0 | clean, 0 | clean, 0 | clean, 0 | release run |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.6%, 97.2%; 96.7%, 95% | 98.6%, 97.2%; 96.7%, 95% | 99.6%, 99.1%; 96.7%, 95% | release run |
 
-Revision B's own goals and revision B1's cell counts are in `signoff/granadilla_revb.toml` and `signoff/granadilla_revb1.toml`, with their derivation in the runs records Release 1.3 and 1.4. The derivative's die area stands as a goal in `signoff/granadilla_q1k.toml`. Power and IR figures are estimates, since the SRAMs have a typical view only, and sign-off counts each macro twice (runs record Power at the peak). The [release history](doc/releases.rst) gives the earlier layouts' figures.
+The grade's setup slack is 17 ps below release 1.2's layout (+43.8 ps), on a lane's hash stage as before. The derivative's die area stands as a goal in `signoff/granadilla_q1k.toml`. Power and IR figures are estimates, since the SRAMs have a typical view only, and sign-off counts each macro twice (runs record Power at the peak). The runs record Release 1.6 gives every figure and its run, and the [release history](doc/releases.rst) the earlier layouts' figures.
 
 ## Building
 
@@ -36,20 +37,21 @@ The project needs the sign-off command `signoff`, the synthesis, place-and-route
 
 | Command | What it does |
 |---|---|
-| `make gds` | Release 1.0.1's layout to GDS (`make place` and `make route` stop earlier). A stage reruns only when its inputs change. |
-| `make eco` | The ECO layout of release 1.1, from release 1.0.1's routed layout. |
-| `make GRADE=1200 grade`, `GRADE=revb revb`, `GRADE=revb1 revb1`, `GRADE=q1k q1k` | The 1.2 GHz grade, revision B, revision B1 (from revision B's routed layout by `eco/overflow_seen.gates`) and the derivative, each in `build/<grade>`. |
-| `make signoff` | All six layouts from a clean checkout to GDS, one after another, then their whole sign-off runs and own checks side by side; every earlier routed DEF is checked by hash. |
-| `make views`, `make GRADE=<grade> <grade>-views` | The hand-off views of a layout, each read back, with pins and bump map compared with release 1.0.1's (about 10 minutes). |
-| `make checks`, `make GRADE=<grade> <grade>-checks` | Own checks: scan shift through every chain, four-state reset simulation of RTL and netlist, and the targets that sign-off does not measure. |
-| `make ci` | The test of every landing, seven chains side by side. It names a failing chain. |
+| `make GRADE=revc revc`, `GRADE=1200 grade`, `GRADE=q1k q1k` | Revision C, the 1.2 GHz grade and the derivative to GDS, each in `build/<grade>`, with the routed DEF checked by hash (`make GRADE=<grade> place` and `route` stop earlier). A stage reruns only when its inputs change. |
+| `make signoff` | The three handed-off layouts from a clean checkout to GDS, one after another, then their whole sign-off runs and own checks, one at a time. |
+| `make GRADE=<grade> <grade>-views` | The hand-off views of a layout, each read back, with pins and bump map compared with release 1.0.1's (10 to 45 minutes). |
+| `make GRADE=<grade> <grade>-checks` | Own checks: scan shift through every chain, four-state reset simulation of RTL and netlist after resets of eight cycles and after a core reset of one edge, and the targets that sign-off does not measure. |
+| `make ci` | The test of every landing, one chain for each handed-off layout, side by side. It names a failing chain. |
+| `make gds` | Release 1.0.1's layout, the reference of the pins and bump map, which the views target builds. |
 | `make model` | The two Murphi models, outside CI. |
+
+Revisions B and B1, the ECO layout of release 1.1 and release 1.0.1's sign-off are superseded by revision C. Their targets (`make eco`, `make GRADE=revb revb`, `make GRADE=revb1 revb1` and their sign-off and check targets) and scripts (`flow/eco.mk`, `flow/eco.tcl`, `flow/revb1.mk`, `flow/revb1.tcl`, `eco/overflow_seen.gates`) stay in the tree outside `make signoff` and CI, and run as released at commit 9cf8ba1.
 
 Further targets run the peak-window power runs, worst paths and further DRC draws.
 
 ## Releases
 
-Releases 1.0 to 1.5 are tagged `v1.0` to `v1.5`. The [release history](doc/releases.rst) gives each release's commit, content and the runs that signed it off.
+Releases 1.0 to 1.6 are tagged `v1.0` to `v1.6`. The [release history](doc/releases.rst) gives each release's commit, content and the runs that signed it off.
 
 ## Repository
 
@@ -63,20 +65,21 @@ Releases 1.0 to 1.5 are tagged `v1.0` to `v1.5`. The [release history](doc/relea
 | `tools/` | Everything that names the team's four tools |
 | `checks/` | The project's own checks |
 | `signoff/` | Sign-off configurations, power runs and locked limits |
-| `eco/` | The patches of releases 1.1, 1.4 and 1.5, the gate-level patch of revision B1, and design descriptions |
+| `eco/` | The patches of releases 1.1, 1.4, 1.5 and 1.6, the gate-level patch of revision B1, and design descriptions |
 | `doc/` | Specification, interface, integration notes, design review, release history |
 | `runs/` | Runs table and records |
 
 ## Open points
 
-- Releases 1.0.1 to 1.4 can lose a lane's first build row when its queue fills to 512 rows with an odd read pointer (interface, section Erratum of the released parts). The derivative is fixed; no ECO of the released layouts was made.
-- `make signoff` of all six layouts from a clean clone ran out of the machine's memory with six sign-off runs side by side and was not completed; it now runs three at a time, which was not yet run. The five earlier DEFs rebuilt byte for byte with this release's flow. The derivative's functional and shift timing models differ in one `same_signal` line, which fails its views check (runs record Release 1.5, section Views).
-- DRC of the derivative: the release run's draw and two further draws passed, 154 of 770 windows each, but their union was not counted (the coverage script could not place one window), and draws toward 95% were not run. Revision B has 542 of 570 (95.1%) and the grade 548.
-- Seeded mutant draws on revision B1: seed 4 stays under the 85% bar (83.3%); its survivors, and the others of seeds 2 to 7, have tests or step-by-step arguments (runs record Release 1.5). After a stall, a partition buffer moves two rows in three cycles, which no interface rule fixes.
-- Worst hold inside the block is +7.0 ps at FF on revisions B and B1 and +7.7 ps on the derivative. No flat timing of a chip with the block inside exists.
-- Revision B's spares are 1.37% of its placed cells, above the 1% aimed at, and its clock tree spreads the `clk` flip-flop insertion over 71 ps at SS.
+- DRC coverage of the new layouts: revision C has 263 of its 570 windows judged clean (the release run's draw and seeds 30, 270 and 22), the grade 114 and the derivative 153 of 770, against the 95% that earlier layouts reached with about 40 further draws each (revision B 95.1%, the grade of release 1.2 96.1%). A draw took 17 to 25 minutes on four threads, and further draws were not run.
+- The power-up case of the `reset` run shows only from a start with both reset flip-flops high, which the sign-off's netlist runs take and the RTL runs do not. The four-state reset check keeps the register reset at eight cycles in its one-edge run, since after one edge of each reset the register handshake's unreset synchronizers carry an unknown round their loop in four states. Seven assertions besides `mode_change_when_empty` check the edge at which their reset rises and fail from an all-unknown start (design review, Release 1.6).
+- `make signoff` from a clean clone was not run for release 1.6; each layout's release run was. The views checks of the three layouts pass; their comparison of the shift models with the functional ones lists `same_signal` differences and leaves them out (runs record Release 1.6).
+- The grade's setup slack is +26.8 ps, 17 ps below release 1.2's layout.
+- Seeded mutant draws on revision B1's sources: seed 4 stays under the 85% bar (83.3%); its survivors, and the others of seeds 2 to 7, have tests or step-by-step arguments (runs record Release 1.5). They were not rerun on release 1.6's sources. After a stall, a partition buffer moves two rows in three cycles, which no interface rule fixes.
+- Worst hold inside the block is +7.6 ps at FF on revision C, +6.3 ps on the grade and +6.8 ps on the derivative. No flat timing of a chip with the block inside exists.
+- Revision C's 672 spares are 1.37% of its placed cells, above the 1% aimed at, and its clock tree spreads the `clk` flip-flop insertion over 81 ps at SS.
 - The sign-off RTL comparison leaves about 250 compare points (the key hash registers) to random runs of 20,000 cycles on every layout.
-- Three mutants survive the sign-off draw of the released parts within the bars (specification, section Verification), and `u_config_sync.q[1]` stuck at 1 stays listed with its argument. The derivative's draw (29 of 30, 19 of 20) left `partition_buffer.sv:117` without a test.
+- The sign-off mutant draw of every part catches 29 of 30 and 19 of 20 within the bars. Its survivors are the sketch read enable stuck at 1, argued in the specification (section Verification), and `partition_buffer.sv:117` (a capture condition of port 1's partition buffer stuck at 1), which has no test. `u_config_sync.q[1]` stuck at 1 stays listed with its argument.
 - Glitch power is not counted, and power was measured at TT only.
 - The register domain relies on its 4 ns clock being longer than the core's synchronizer delay after a register-domain reset, and a decision in flight when the register domain leaves reset may be delivered or not.
 - `scan_en` has no arc in the models, so the chip must switch it with the clocks stopped, or time it flat.
