@@ -210,7 +210,7 @@ The peak windows are those of the earlier releases: the workload run's cycles 80
 CI and the record
 -----------------
 
-``.ci/run`` in a clean clone of 3ac2782 with an empty ``HOME`` passed in 17 minutes 20 seconds, beside the derivative's release run and two views runs; its three chains are one for each handed-off layout. ``make signoff`` was not run from a clean clone for this release.
+``.ci/run`` in a clean clone of 3ac2782 with an empty ``HOME`` passed in 17 minutes 20 seconds, beside the derivative's release run and two views runs, and in a clean clone of 4b179b4, the release's documents included, in 13 minutes 59 seconds beside nothing else. Its three chains are one for each handed-off layout. ``make signoff`` was not run from a clean clone for this release.
 
 Open after this release
 -----------------------
