@@ -15,7 +15,7 @@ Release 1.6 mends three faults of delivery in every handed-off part and lays out
 - The derivative keeps its settings and takes the port reset mend, its queue having the fill rule already. Release run on commit 3ac2782: SIGNOFF PASS, 30 passed, setup +58.7 ps at SS, +790.2 ps in shift, hold +6.8 ps at FF, IR 2.30% on VSS and 2.06% on VDD, 128.4 mW at TT as sign-off counts it, 68.70 mW in the specification's accounting (workload window), 50,575 placed cells, SLVT 2.17%, faults 5 of 5.
 - Each configuration's faults undo one mend and fail the bench (``faults`` 3 of 3 on revision C and the grade, 2 of 2 added on the derivative). The own four-state reset check gains a run after a core reset of one edge, which fails on release 1.4's RTL (``engine0_tvalid`` to ``engine3_tvalid`` unknown at 2.832 ns).
 - CI and ``make signoff`` cover the three handed-off layouts. Revisions B and B1, the ECO layout of release 1.1 and release 1.0.1's sign-off stay in the tree outside them and run at commit 9cf8ba1. Release 1.0.1's layout still builds byte for byte (91c80d2c) as the reference of the pins and bump map.
-- DRC: revision C has 263 of its 570 windows judged clean (the release run's draw and seeds 30, 270 and 22), the grade 114 of 570 and the derivative 153 of 770. Further draws were not run, and ``make signoff`` was not run from a clean clone.
+- DRC: revision C has 263 of its 570 windows judged clean (the release run's draw and seeds 30, 270 and 22), the grade 260 of 570 (the same seeds) and the derivative 238 of 770 (seed 1). Further draws were not run, and ``make signoff`` was not run from a clean clone.
 
 Release 1.5
 -----------

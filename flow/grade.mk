@@ -47,13 +47,10 @@ grade-drc-seed-%:
 	$(MAKE) GRADE=1200 $@
 endif
 
-# Seeds of the grade's further DRC draws, in the order in which they were started on release 1.2's layout, which
-# reached 548 of 570 windows there; on release 1.6's layout none has been drawn yet. Each was the
-# seed whose windows would add most to those of the judged and running draws: windows of a seed as release 1.0.1's
-# judged draw of it gave them (runs/drc_windows.txt), since a seed draws nearly the same windows on both layouts
-# (checks/drc_screen.sh: seed 1 drew 106 and seed 2 104 of the same 114 windows on both grades), or, for seeds 327
-# to 507, as screened on the grade's layout (make grade-drc-screen). Only judged draws count (make grade-drc-coverage).
-GRADE_DRC_SEEDS := 30 270 22 341 136 10 6 210 4 163 232 19 124 44 396 23 129 14 120 29 338 45 366 391 37 424 32 432 457 5 227 235 418 447 449 27 492 35 36 74 278 365 410 18
+# Seeds of the grade's further DRC draws on release 1.6's layout, the first three of the 44 that brought release 1.2's
+# layout to 548 of 570 windows (runs record Release 1.2, section DRC coverage), since a seed draws nearly the same
+# windows on every layout of this outline (checks/drc_screen.sh). Only judged draws count (make grade-drc-coverage).
+GRADE_DRC_SEEDS := 30 270 22
 .PHONY: grade-drc-draws grade-drc-coverage grade-drc-windows
 grade-drc-draws: $(addprefix grade-drc-seed-,$(GRADE_DRC_SEEDS))
 

@@ -66,8 +66,8 @@ endif
 
 # Seeds of the derivative's further DRC draws, chosen from its screened lists, each for the most windows not yet
 # judged (make q1k-drc-pick). Only judged draws count, and every listed draw must be there (make q1k-drc-coverage).
-# Seeds 1 and 2 were drawn on release 1.5's layout; none has been drawn on release 1.6's.
-Q1K_DRC_SEEDS :=
+# Seeds 1 and 2 were drawn on release 1.5's layout as well; seed 1 is drawn again on release 1.6's.
+Q1K_DRC_SEEDS := 1
 Q1K_DRC_SCREEN_SEEDS ?= $(shell seq 1 120)
 Q1K_DRC_SCREEN_JOBS ?= 4
 q1k-drc-draws: $(addprefix q1k-drc-seed-,$(Q1K_DRC_SEEDS))

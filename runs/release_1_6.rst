@@ -159,12 +159,12 @@ Slack by mode and corner (sign-off ``slack``, ps):
      - 47.5 ps, 74.0 ps
    * - DRC windows judged, clean
      - 114 of 570 in the run's draw, 263 with seeds 30, 270 and 22
-     - 114 of 570
-     - 153 of 770 from 154 window files, one of which fits two windows and is not counted
+     - 114 of 570 in the run's draw, 260 with seeds 30, 270 and 22
+     - 153 of 770 from 154 window files, one of which fits two windows and is not counted, 238 with seed 1
 
 The default mutant draw's survivors on revision C and the grade are the sketch read enable stuck at 1 (``sketch_update.sv:45``), which the specification lists, and ``partition_buffer.sv:117`` (``unread_count == 8'd1`` stuck at 1 in the capture condition of port 1's partition buffer), which the derivative's draw of release 1.5 also left. It has no test and stays open. The run of revision C's sources from a scratch folder (above) drew other control mutants, 18 of 20 caught, whose survivors were the two lane-buffer conditions that the specification lists.
 
-Three further DRC draws on revision C (``make GRADE=revc revc-drc-seed-N`` for seeds 30, 270 and 22, from revision B's list) took 17 to 25 minutes each on four threads beside other runs and were clean, 113, 114 and 113 windows. With the release run's draw they judged 263 of the 570 windows, 46.1% (``make GRADE=revc revc-drc-coverage``, which fails under its 95% goal). No further draws were run on the grade or the derivative, so DRC coverage of the three layouts stays open.
+Three further DRC draws on revision C (``make GRADE=revc revc-drc-seed-N`` for seeds 30, 270 and 22, from revision B's list) took 17 to 25 minutes each on four threads beside other runs and were clean, 113, 114 and 113 windows. With the release run's draw they judged 263 of the 570 windows, 46.1% (``make GRADE=revc revc-drc-coverage``, which fails under its 95% goal). The same three seeds on the grade (``make GRADE=1200 grade-drc-seed-N``) were clean and brought it to 260 of 570 (45.6%), and seed 1 on the derivative (``make GRADE=q1k q1k-drc-seed-1``, 154 windows, clean) to 238 of 770 (30.9%). DRC coverage of the three layouts stays open.
 
 Own checks, views and power
 ---------------------------
@@ -215,7 +215,7 @@ CI and the record
 Open after this release
 -----------------------
 
-- DRC coverage of the three layouts (revision C 263 of 570 windows, the grade 114 of 570, the derivative 153 of 770), against 95%.
+- DRC coverage of the three layouts (revision C 263 of 570 windows, the grade 260 of 570, the derivative 238 of 770), against 95%.
 - ``partition_buffer.sv:117`` survives the default mutant draw of every part without a test. Seeded draws were not rerun on release 1.6's sources, and seed 4 of release 1.4's stays under the bar.
 - The power-up case of the bench shows only from a start with both reset flip-flops high. The seven assertions that check their reset's rising edge were not changed.
 - The grade's setup slack fell from +43.8 to +26.8 ps with its new layout, on a lane's hash stage.
