@@ -3,7 +3,7 @@ Interface
 
 Granadilla-XR is seen from outside as four row input lanes, four engine output ports, a register port on its own clock and a scan port. This document gives what is observed at those ports, cycle by cycle where it matters, and is the reference for the testbench and the reference model. Where two requests can meet on one address or resource, the outcome is given, or the order is stated to be free.
 
-The block is made with two queue depths. Releases 1.0.1 to 1.4, the released parts, have replication queues of 512 rows a lane. The derivative of release 1.5 has release 1.4's function with queues of 1,024 rows a lane. At the ports and registers the derivative differs from release 1.4 only in the queue depth, the build row that overflows a build and ``QUEUE_ROWS``, and the rest of this document holds for both depths.
+Release 1.6 hands off three parts: revision C of the 1.06 GHz part and the 1.2 GHz grade, with replication queues of 512 rows a lane (the 512-row parts), and the derivative, with 1,024 rows a lane. The grade has release 1.1's registers, so bit 2 of ``STATUS`` reads 0 on it and ``STATUS`` ignores every write. At the ports and registers the derivative differs from revision C only in the queue depth, the build row that overflows a build and ``QUEUE_ROWS``, and the rest of this document holds for every part.
 
 .. list-table::
    :header-rows: 1
@@ -13,11 +13,11 @@ The block is made with two queue depths. Releases 1.0.1 to 1.4, the released par
      - Queue rows a lane
      - Overflow row
      - ``QUEUE_ROWS`` (0x12)
-   * - Released parts, releases 1.0.1 to 1.4
+   * - Revision C and the 1.2 GHz grade, release 1.6
      - 512
      - 513th
      - Unmapped, reads 0
-   * - Derivative, release 1.5
+   * - Derivative, release 1.6
      - 1,024
      - 1,025th
      - 0x00000400
@@ -172,7 +172,7 @@ Rows and builds
 
 The block works on one build at a time, and every lane takes part in every build. After a reset every lane has an open build. A lane ends its build with a row coded 10, with a marker coded 11, or with a probe row, which ends the build exactly as a marker would and is then a probe row of that build. A lane with no build rows sends only the marker. Code 10 and code 11 on a lane whose build is already ended start the lane's next build: code 10 is then a one-row build, and 11 an empty one. Code 00 on such a lane starts the next build with that row.
 
-The build's rows are stored in the lanes' replication queues, 512 rows a lane on the released parts and 1,024 on the derivative. When every lane has ended its build, the block takes its decision from the sketches (see `Decision`_) and then delivers the build in one of two modes.
+The build's rows are stored in the lanes' replication queues, 512 rows a lane on the 512-row parts and 1,024 on the derivative. When every lane has ended its build, the block takes its decision from the sketches (see `Decision`_) and then delivers the build in one of two modes.
 
 Broadcast
   Every build row goes to all four engine ports, lane 0's rows first, then lane 1's, lane 2's and lane 3's, each lane's rows in arrival order. Each port then receives one marker. The probe rows of the build that follow go each to exactly one port, the least loaded (see `Least-loaded allocation`_).
@@ -272,7 +272,7 @@ When every lane has ended its build and every sketch update of the build has bee
 - no lane reached a build row past the queue in this build (see `Rows and builds`_),
 - ``E + m`` is less than every ``THRESHOLD<N>``, where the margin ``m`` is 0 for ``g`` = 0 and ``floor(E / 2^(g+2))`` for ``g`` = 1 to 7.
 
-``E`` is the estimate as saturated at 2^32 - 1 above. The sum ``E + m`` is formed in 33 bits and compared with each threshold without truncation, so it cannot wrap to a small value, and a saturated estimate is scattered at every value of ``g``. With ``g`` = 0 the rule is that of release 1.0.1. The margin is 12.5% of ``E`` at ``g`` = 1 and halves with each step, to about 0.2% at ``g`` = 7. The table gives the largest merged estimate that is broadcast with every threshold at its reset value.
+``E`` is the estimate as saturated at 2^32 - 1 above. The sum ``E + m`` is formed in 33 bits and compared with each threshold without truncation, so it cannot wrap to a small value, and a saturated estimate is scattered at every value of ``g``. With ``g`` = 0 no margin is added. The margin is 12.5% of ``E`` at ``g`` = 1 and halves with each step, to about 0.2% at ``g`` = 7. The table gives the largest merged estimate that is broadcast with every threshold at its reset value.
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +352,9 @@ Register map
      - ``QUEUE_ROWS``
      - RO
      - 0x00000400
-     - Rows of each lane's replication queue, 0x00000400 (1,024) on the derivative. On the released parts 0x12 is unmapped and reads 0, which software takes as 512.
+     - Rows of each lane's replication queue, 0x00000400 (1,024) on the derivative. On the 512-row parts 0x12 is unmapped and reads 0, which software takes as 512.
 
-``QUEUE_ROWS`` is new in release 1.5, and software tells the parts apart by reading it.
+Software tells the queue depths apart by reading ``QUEUE_ROWS``.
 
 ``CONTROL`` holds two fields:
 
@@ -379,9 +379,7 @@ Register map
      - 0
      - Read 0. Writes are ignored.
 
-``GUARD`` is new in release 1.1. In release 1.0.1 bits 31:1 of ``CONTROL`` read 0 and ignore writes, and every decision is taken as with ``GUARD`` at 0.
-
-``STATUS.OVERFLOW_SEEN`` is set at the ``reg_clk`` edge at which the register domain takes a status transfer whose ``OVERFLOW`` bit is 1, and stays set through later decisions. A write to ``STATUS`` with bit 2 at 1 clears it. A write with bit 2 at 0 leaves it, and the other bits of ``STATUS`` ignore every write. A register domain reset clears it. A core reset leaves it, as it leaves the rest of the register domain's copy of the last status. ``OVERFLOW_SEEN`` is new in release 1.4. In earlier releases bit 2 of ``STATUS`` reads 0 and ``STATUS`` ignores writes.
+``STATUS.OVERFLOW_SEEN`` is set at the ``reg_clk`` edge at which the register domain takes a status transfer whose ``OVERFLOW`` bit is 1, and stays set through later decisions. A write to ``STATUS`` with bit 2 at 1 clears it. A write with bit 2 at 0 leaves it, and the other bits of ``STATUS`` ignore every write. A register domain reset clears it. A core reset leaves it, as it leaves the rest of the register domain's copy of the last status. The 1.2 GHz grade has no ``OVERFLOW_SEEN``, as the opening of this document says.
 
 The register port is a request and acknowledge handshake. A request is taken at a rising edge of ``reg_clk`` at which ``reg_req`` is high, ``reg_ack`` is low and the register domain is out of reset. ``reg_ack`` is high for the one cycle after that edge, and for a read ``reg_rdata`` then holds the register's value as of that edge. A write takes effect at that edge. The requester holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it sees ``reg_ack``, and then drops ``reg_req`` or presents its next request. Every request is acknowledged one cycle after it is taken, without waiting for the core clock, so a requester that keeps ``reg_req`` high is served every second cycle.
 
