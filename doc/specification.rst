@@ -707,7 +707,7 @@ The top-level testbench was written from the interface and this specification, n
    * - ``overflow``
      - The 513th build row, scatter after 300 rows a lane. From release 1.4, ``STATUS.OVERFLOW_SEEN`` set and kept, cleared only by a write of 1 to bit 2, with the other bits of ``STATUS`` ignoring writes. A clearing write one edge before and at the first edge that reads a new overflowed status, found in seeded repeats of one build, and register and core resets in mid-traffic with a request at X+2.
    * - ``stall``
-     - Engines stalled across the end of a build, with the partition buffers holding build rows, the marker and probe rows. Lone probe rows held in each partition buffer behind stalled engines, which must leave within 60 cycles of the release.
+     - Engines stalled across the end of a build, with the partition buffers holding build rows, the marker and probe rows. Lone probe rows held in each partition buffer behind stalled engines, which must leave within 60 cycles of the release. All four engines stalled with 128 probe rows held for each, whose k-th row must leave within 3k/2 + 8 cycles of the release, as the interface gives the drain rate.
    * - ``backtoback``
      - Marker-only lanes starting the next build early, a long next build on one lane, and broadcast lane order with one row on lanes 0 and 1.
    * - ``review2``

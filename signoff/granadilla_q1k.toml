@@ -91,3 +91,9 @@ fails = "bench"
 patch = "tests/faults/mode_assertion_reset.patch"
 build = "make GRADE=q1k build/q1k/src/applied"
 fails = "bench"
+
+# the drain after a stall: one row from each macro read halves the partition buffer's rate, and the bench must fail
+[[fault]]
+patch = "tests/faults/partition_capture_count.patch"
+build = "make GRADE=q1k build/q1k/src/applied"
+fails = "bench"
