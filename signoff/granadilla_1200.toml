@@ -24,7 +24,7 @@ patch = "tests/faults/mode_assertion_reset.patch"
 build = "make GRADE=1200 build/grade_1200/src/applied"
 fails = "bench"
 
-# the drain after a stall: one row from each macro read halves the partition buffer's rate, and the bench must fail
+# the drain after a stall: port 1's partition buffer taking one row from each macro read must fail the bench
 [[fault]]
 patch = "tests/faults/partition_capture_count.patch"
 build = "make GRADE=1200 build/grade_1200/src/applied"
