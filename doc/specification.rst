@@ -705,9 +705,9 @@ The top-level testbench was written from the interface and this specification, n
    * - ``latency``
      - Lone scatter probe rows, each exactly 6 cycles.
    * - ``overflow``
-     - The 513th build row, scatter after 300 rows a lane. From release 1.4, ``STATUS.OVERFLOW_SEEN`` set and kept, cleared only by a write of 1 to bit 2, with the other bits of ``STATUS`` ignoring writes. A clearing write one edge before and at the first edge that reads a new overflowed status, found in seeded repeats of one build, and register and core resets in mid-traffic with a request at X+2.
+     - The 513th build row, scatter after 300 rows a lane. From release 1.4, ``STATUS.OVERFLOW_SEEN`` set and kept, cleared only by a write of 1 to bit 2, with the other bits of ``STATUS`` ignoring writes. A clearing write one edge before and at the first edge that reads a new overflowed status, found in seeded repeats of one build, and register and core resets in mid-traffic with a request at X+2. Each lane in turn overflowing alone with a row offered every cycle, which must take 150 rows in the 200 cycles after its overflow row.
    * - ``stall``
-     - Engines stalled across the end of a build, with the partition buffers holding build rows, the marker and probe rows. Lone probe rows held in each partition buffer behind stalled engines, which must leave within 60 cycles of the release. All four engines stalled with 128 probe rows held for each, whose k-th row must leave within 3k/2 + 8 cycles of the release, as the interface gives the drain rate.
+     - Engines stalled across the end of a build, with the partition buffers holding build rows, the marker and probe rows. Lone probe rows held in each partition buffer behind stalled engines, which must leave within 60 cycles of the release. All four engines stalled with 128 probe rows held for each, whose k-th row must leave within 3k/2 + 8 cycles of the release, as the interface gives the drain rate. Rows passed one at a time through each lane's queue while engine 2 is stalled and full, so that on its release two one-row reads follow at once, the first from an odd read pointer and the second of a lone row written early, at two release phases.
    * - ``backtoback``
      - Marker-only lanes starting the next build early, a long next build on one lane, and broadcast lane order with one row on lanes 0 and 1.
    * - ``review2``

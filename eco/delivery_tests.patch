@@ -64,8 +64,8 @@ diff --git a/tb/granadilla_tb.sv b/tb/granadilla_tb.sv
        if (engine_valid_before[port] && !engine_ready_before[port]
            && !(core_reset_seen && cycle == core_reset_edge + RESET_QUIET_EDGE)) begin
          if (engine_tvalid[port] !== 1'b1)
-@@ -1903,6 +1923,72 @@ module granadilla_tb;
-     end
+@@ -2058,6 +2078,72 @@ module granadilla_tb;
+       end
    endtask
  
 +  // every build row of a full queue reached all four engines, in order as deliver() checks
@@ -137,7 +137,7 @@ diff --git a/tb/granadilla_tb.sv b/tb/granadilla_tb.sv
    task automatic run_back_to_back();
      int build;
      build = epoch_base;
-@@ -2326,12 +2412,57 @@ module granadilla_tb;
+@@ -2481,12 +2567,57 @@ module granadilla_tb;
      wait_decision();
    endtask
  
@@ -195,7 +195,7 @@ diff --git a/tb/granadilla_tb.sv b/tb/granadilla_tb.sv
      first_transfers = first_ready_transfers;
      for (int port = 0; port < PORTS; port++)
        ready_percent[port] = 75;
-@@ -2992,15 +3123,19 @@ module granadilla_tb;
+@@ -3147,15 +3278,19 @@ module granadilla_tb;
        "recovery": watchdog_cycles = 400000;
        default: watchdog_cycles = 40000;
      endcase
@@ -217,7 +217,7 @@ diff --git a/tb/granadilla_tb.sv b/tb/granadilla_tb.sv
          reg_rst_n = 1'b1;
        end
      join
-@@ -3008,7 +3143,10 @@ module granadilla_tb;
+@@ -3163,7 +3298,10 @@ module granadilla_tb;
      case (test_name)
        "workload": run_workload();
        "scatter": run_scatter();
@@ -227,5 +227,5 @@ diff --git a/tb/granadilla_tb.sv b/tb/granadilla_tb.sv
 +        run_odd_read_pointer();
 +      end
        "latency": run_latency();
-       "overflow": run_overflow();
-       "stall": run_stall();
+       "overflow": begin
+         run_overflow();
