@@ -729,4 +729,4 @@ Two Murphi models run by ``make model``. The phase model has two lanes, two port
 
 Release 1.1's survivor ``u_config_sync.q[1]`` stuck at 1 (the hold term of the settings request, which the command names by the register that drives it) shortens the request to one ``reg_clk`` cycle. At the specified clocks the core still takes every request and each decision reads the same settings, so no port shows it, and no bench case can catch it (runs record Release 1.4).
 
-The sign-off draw leaves two survivors within its bars. A sketch read enable stuck at 1 changes no output, because the read data is used only after an edge at which the enable was high. ``partition_buffer.sv:117``, a capture condition of port 1's partition buffer stuck at 1, has no test. Other draws leave two lane-buffer conditions, which act only on the fourth entry after a pop, which no traffic reaches, since a queue read reserves room for the rows in flight. In the phase model's case of a probe row in the hash stage, the RTL cannot show a fault at the ports, because the decision takes about 1,200 cycles, so the bench case passes even on a copy without the rule.
+The sign-off draw leaves one survivor within its bars. A sketch read enable stuck at 1 changes no output, because the read data is used only after an edge at which the enable was high. ``partition_buffer.sv:117``, a capture condition of port 1's partition buffer stuck at 1, slows that buffer's drain after a stall to one row in two cycles, which the drain case of ``stall`` fails. The seeded draws leave the high half's clock gate enable of a replication queue stuck at 1, which loads the same row that the design holds at every whole-word write, and mutants of the partition buffer's macro schedule that change only timing under engine back-pressure (runs record Release 1.6: tests for the surviving mutants). Other draws leave two lane-buffer conditions, which act only on the fourth entry after a pop, which no traffic reaches, since a queue read reserves room for the rows in flight. In the phase model's case of a probe row in the hash stage, the RTL cannot show a fault at the ports, because the decision takes about 1,200 cycles, so the bench case passes even on a copy without the rule.

@@ -385,5 +385,32 @@ Each row is one run of the flow, with the figures of the stage it reached. Setup
      - 0
      - 0 in its draw
      - 38,204
+   * - Revision C, ``make signoff`` from a clean clone, bench with the mutant cases
+     - ab9dbce
+     - whole sign-off and own checks, SIGNOFF PASS, record compared
+     - +66.5
+     - 0
+     - +7.6
+     - 0
+     - 0 in its draw
+     - 26,893
+   * - 1.2 GHz grade, ``make signoff`` from a clean clone
+     - ab9dbce
+     - whole sign-off and own checks, SIGNOFF PASS, record compared
+     - +26.8
+     - 0
+     - +6.3
+     - 0
+     - 0 in its draw
+     - 27,077
+   * - Derivative, ``make signoff`` from a clean clone
+     - ab9dbce
+     - whole sign-off and own checks, SIGNOFF PASS, record compared
+     - +58.7
+     - 0
+     - +6.8
+     - 0
+     - 0 in its draw
+     - 38,204
 
-The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5 and Release 1.6.
+The setup and hold of the first two rows are the flow's own reports; the others are the sign-off command's (``setup_slack_func_SS_ns``, ``hold_slack_ns``). Records in this folder of the runs that decided something: First full pass, First whole sign-off, Second whole sign-off, Scan-input hold and port pins, Third whole sign-off, Worst paths of the final layout, Release 1.0 from a clean clone, Clock tree of the final layout, Power at the peak, DRC coverage, Release 1.0.1, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5, Release 1.6 and Release 1.6: tests for the surviving mutants.
