@@ -17,7 +17,7 @@ Copies of revision C's RTL with the mutant in all four buffers and in port 1's a
 Seeded draws on release 1.6's sources
 -------------------------------------
 
-The seeded draws of release 1.4 were run again on revision C's sources with the drain case in (``signoff run signoff/granadilla_revc.toml --only mutants --seed N -j 3``, commit d74171b, 3 to 8 minutes each). Every seed is now over both 85% bars, seed 4 included, which stood at 83.3% on release 1.4's sources.
+The seeded draws of release 1.4 were run again on revision C's sources with the drain case in (``signoff run signoff/granadilla_revc.toml --only mutants --seed N -j 3``, commit d74171b, 3 to 8 minutes each). Every seed is now over both bars (85% of all mutants and 70% of control mutants), seed 4 included, which stood at 83.3% of all mutants on release 1.4's sources.
 
 .. list-table::
    :header-rows: 1
