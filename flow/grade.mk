@@ -47,10 +47,10 @@ grade-drc-seed-%:
 	$(MAKE) GRADE=1200 $@
 endif
 
-# Seeds of the grade's further DRC draws on release 1.6's layout, the first three of the 44 that brought release 1.2's
-# layout to 548 of 570 windows (runs record Release 1.2, section DRC coverage), since a seed draws nearly the same
-# windows on every layout of this outline (checks/drc_screen.sh). Only judged draws count (make grade-drc-coverage).
-GRADE_DRC_SEEDS := 30 270 22
+# Seeds of the grade's further DRC draws on release 1.6's layout, in the order counted, from revision B's list, since a
+# seed draws nearly the same windows on every layout of this outline (checks/drc_screen.sh). Only judged draws count
+# (make grade-drc-coverage).
+GRADE_DRC_SEEDS := 30 270 22 341 136 10 6 210 4
 .PHONY: grade-drc-draws grade-drc-coverage grade-drc-windows
 grade-drc-draws: $(addprefix grade-drc-seed-,$(GRADE_DRC_SEEDS))
 

@@ -63,7 +63,7 @@ endif
 # Seeds of revision C's further DRC draws, in the order counted, from revision B's list, since a seed draws nearly
 # the same windows on every layout of this outline (checks/drc_screen.sh). Only judged draws count, and every listed
 # draw must be there (make revc-drc-coverage).
-REVC_DRC_SEEDS := 30 270 22 341 136 10 6 210 4 163 232 124 396 129 120 338 366 37 410
+REVC_DRC_SEEDS := 30 270 22 341 136 10 6 210 4 163 232 19 124 44 396 23 129 120 338 366 37 410
 REVC_DRC_SCREEN_SEEDS ?= $(REVB_DRC_SEEDS)
 REVC_DRC_GRID := --die 294 184 --columns 30 --rows 19
 revc-drc-draws: $(addprefix revc-drc-seed-,$(REVC_DRC_SEEDS))

@@ -105,12 +105,12 @@ An earlier ``make signoff`` in a clean clone of d74171b, before the queue cases,
 DRC draws
 ---------
 
-Further DRC draws on revision C (``signoff run signoff/granadilla_revc.toml --only drc --seed N -j 4 --out build/signoff/revc_drc_seedN``, the command of ``make GRADE=revc revc-drc-seed-N``) took the seeds of revision B's list in order, since a seed draws nearly the same windows on every layout of this outline. Sixteen draws of 14 to 21 minutes each, beside the runs above, were each clean, and with the release run's draw and the three earlier seeds ``make GRADE=revc revc-drc-coverage`` counts 458 of the 570 windows judged (80.4%), against its goal of 95%. The seeds are ``REVC_DRC_SEEDS`` in ``flow/revc.mk``, in the order counted.
+Further DRC draws on revision C (``signoff run signoff/granadilla_revc.toml --only drc --seed N -j 4 --out build/signoff/revc_drc_seedN``, the command of ``make GRADE=revc revc-drc-seed-N``) took the seeds of revision B's list in order, since a seed draws nearly the same windows on every layout of this outline. Nineteen draws of 14 to 21 minutes each, beside the runs above, were each clean, and with the release run's draw and the three earlier seeds ``make GRADE=revc revc-drc-coverage`` counts 470 of the 570 windows judged (82.5%), against its goal of 95%. The seeds are ``REVC_DRC_SEEDS`` in ``flow/revc.mk``, in the order counted. The grade took the first six further seeds of the same list (``signoff run signoff/granadilla_1200.toml --only drc --seed N -j 4 --out build/signoff/grade_1200_drc_seedN``, the command of ``make GRADE=1200 grade-drc-seed-N``), 16 to 17 minutes each, all clean, and ``make GRADE=1200 grade-drc-coverage`` counts 363 of 570 (63.7%) with ``GRADE_DRC_SEEDS`` in ``flow/grade.mk``. The derivative had no further draws.
 
 Open
 ----
 
-- DRC coverage of the three layouts stays under 95%: revision C has 458 of 570 windows judged clean (80.4%), the grade 260 of 570 and the derivative 238 of 770 (section DRC draws).
+- DRC coverage of the three layouts stays under 95%: revision C has 470 of 570 windows judged clean (82.5%), the grade 363 of 570 (63.7%) and the derivative 238 of 770 (30.9%) (section DRC draws).
 - ``sketch_update.sv:45`` (argued in the specification, section Verification) survives the default draws, and ``replication_queue.sv:132`` survives seed 7, argued above.
 - Seeded draws of the grade and the derivative were not rerun on release 1.6's sources.
 - The odd-pointer case depends on ``STAGE_DEPTH`` 2 and a release phase.
