@@ -107,6 +107,8 @@ DRC draws
 
 Further DRC draws on revision C (``signoff run signoff/granadilla_revc.toml --only drc --seed N -j 4 --out build/signoff/revc_drc_seedN``, the command of ``make GRADE=revc revc-drc-seed-N``) took the seeds of revision B's list in order, since a seed draws nearly the same windows on every layout of this outline. Nineteen draws of 14 to 21 minutes each, beside the runs above, were each clean, and with the release run's draw and the three earlier seeds ``make GRADE=revc revc-drc-coverage`` counts 470 of the 570 windows judged (82.5%), against its goal of 95%. The seeds are ``REVC_DRC_SEEDS`` in ``flow/revc.mk``, in the order counted. The grade took the first six further seeds of the same list (``signoff run signoff/granadilla_1200.toml --only drc --seed N -j 4 --out build/signoff/grade_1200_drc_seedN``, the command of ``make GRADE=1200 grade-drc-seed-N``), 16 to 17 minutes each, all clean, and ``make GRADE=1200 grade-drc-coverage`` counts 363 of 570 (63.7%) with ``GRADE_DRC_SEEDS`` in ``flow/grade.mk``. The derivative had no further draws.
 
+``.ci/run`` in a clean clone of 619dfc7 with an empty ``HOME`` passed in 9 minutes 47 seconds on an otherwise idle machine, its three chains' bench, coverage and mutant checks included.
+
 Open
 ----
 
