@@ -425,7 +425,7 @@ With all engines always ready:
 
 - Scatter sustains at least 2.5 rows a cycle over the four engine ports with uniform random keys, while all four inputs are valid and in the delivery of a scattered build.
 - Broadcast delivers one row a cycle on every port from its first to its last build row.
-- A lane whose build has overflowed, offering a row every cycle while no other lane sends, takes at least 150 rows in the 200 cycles after the row that overflowed the build.
+- A lane whose build has overflowed, in a build that every lane has started, offering a row every cycle while no other lane sends, takes at least 150 rows in the 200 cycles after the row that overflowed the build.
 - A scatter probe row that meets no other row reaches its engine port exactly 6 cycles after its transfer at the row port: the transfer at the engine port completes 6 edges after the one at the row port. The specification's limit is 10, which leaves room for wire stages added at layout.
 
 After a stall, the rows held for engine port N leave at two rows in three cycles or faster once ``engine<N>_tready`` is high: the k-th of them completes its transfer within 3k/2 + 8 cycles of the first edge at which ``engine<N>_tready`` is high, with ``engine<N>_tready`` held high. This holds while no further row for port N is taken at the row ports until they have left. Rows that arrive for the port compete with the partition buffer's macro reads, and arriving at one row in two cycles they hold the drain to that rate.

@@ -61,6 +61,35 @@ Both cases were shown failing in the sign-off bench with the mutant in the named
 
 The calls of the two new tasks sit in the run dispatcher, and ``eco/delivery_tests.patch`` was made again on the new bench, since its context lines had moved. Each part's patched copy now applies without fuzz. The sign-off bench (``--only design,bench``) passed 16 of 16 on each part on commit ab9dbce's bench: ``overflow`` takes 43,269 cycles on revision C, 23,376 on the grade and 49,772 on the derivative, and ``stall`` 31,083, 31,323 and 35,189. The new overflow case raises its run's watchdog by 20,000 cycles.
 
+Overflow rate in a build that some lane has not started
+-------------------------------------------------------
+
+The lone overflowed lane's rate was first written in the interface for any build. It holds only in a build that every lane has started, and the interface's section Throughput and latency now says so. ``run_overflow_rate`` opens each build with a marker on the other three lanes, so its figures and the bench are unchanged.
+
+The case that the first wording missed was run as a scratch bench case in the simulator (seed 1, every engine ready) on the sources of the three parts at commit b3af058, and was not added to the bench. Every lane ends a build with a marker and the build is delivered. Then one lane sends rows of the next build, one offered every cycle, 773 on the 512-row parts and 1,285 on the derivative, with random keys and again with every key for port 1, while the other lanes send nothing until about 1,500 cycles after the overflow row and then send their markers. Each lane was run with both key patterns on each part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rows taken in the 200 cycles after the overflow row (each lane, both key patterns)
+     - Rows taken in the 200 cycles after the other lanes' markers
+     - Result
+   * - Revision C
+     - 2
+     - 195
+     - all 773 rows delivered in order, ``BENCH PASS``
+   * - 1.2 GHz grade
+     - 2
+     - 195
+     - all 773 rows delivered in order, ``BENCH PASS``
+   * - Derivative
+     - 2
+     - 195
+     - all 1,285 rows delivered in order, ``BENCH PASS``
+
+The design is right here. A lane may start its next build while the others still send probe rows of the current one (interface, section Rows and builds), and every row of the next build must reach each port after every probe row of the current build. A queue of a build that another lane has not started cannot drain by hash, so a lane whose queue is full must stop taking rows, as the specification describes for a build that overflows while the phase is still ``PROBE`` (section Phase control).
+
 Sign-off from a clean clone
 ---------------------------
 
