@@ -16,7 +16,7 @@ Release 1.6 mends three faults of delivery in every handed-off part and lays out
 - Each configuration's faults undo one mend and fail the bench (``faults`` 3 of 3 on revision C and the grade, 2 of 2 added on the derivative). The own four-state reset check gains a run after a core reset of one edge, which fails on release 1.4's RTL (``engine0_tvalid`` to ``engine3_tvalid`` unknown at 2.832 ns).
 - CI and ``make signoff`` cover the three handed-off layouts. Revisions B and B1, the ECO layout of release 1.1 and release 1.0.1's sign-off stay in the tree outside them and run at commit 9cf8ba1. Release 1.0.1's layout still builds byte for byte (91c80d2c) as the reference of the pins and bump map.
 - DRC: revision C has 263 of its 570 windows judged clean (the release run's draw and seeds 30, 270 and 22), the grade 260 of 570 (the same seeds) and the derivative 238 of 770 (seed 1). Further draws were not run, and ``make signoff`` was not run from a clean clone.
-- After the tag, the testbench gained cases for three mutants that had survived the draws on release 1.6's sources: the drain of a partition buffer after a stall, the rate of a lane whose build overflowed alone, and two one-row queue reads in a row from an odd read pointer. The interface gives the two rates. ``make signoff`` from a clean clone of commit ab9dbce rebuilt the three layouts byte for byte and gave SIGNOFF PASS on each, 30 passed, with every control mutant of the default draws caught (runs record Release 1.6: tests for the surviving mutants).
+- After the tag, the testbench gained cases for three mutants that had survived the draws on release 1.6's sources: the drain of a partition buffer after a stall, the rate of a lane whose build overflowed alone, and two one-row queue reads in a row from an odd read pointer. The interface gives the two rates. ``make signoff`` from a clean clone of commit ab9dbce rebuilt the three layouts byte for byte and gave SIGNOFF PASS on each, 30 passed, with every control mutant of the default draws caught. Further DRC draws, every one clean, brought revision C to 547 of its 570 windows judged (96.0%, 42 draws) and the grade to 546 (95.8%, 44 draws), past the 95% goal (runs record Release 1.6: tests for the surviving mutants).
 
 Release 1.5
 -----------

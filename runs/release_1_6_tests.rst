@@ -136,12 +136,36 @@ DRC draws
 
 Further DRC draws on revision C (``signoff run signoff/granadilla_revc.toml --only drc --seed N -j 4 --out build/signoff/revc_drc_seedN``, the command of ``make GRADE=revc revc-drc-seed-N``) took the seeds of revision B's list in order, since a seed draws nearly the same windows on every layout of this outline. Nineteen draws of 14 to 21 minutes each, beside the runs above, were each clean, and with the release run's draw and the three earlier seeds ``make GRADE=revc revc-drc-coverage`` counts 470 of the 570 windows judged (82.5%), against its goal of 95%. The seeds are ``REVC_DRC_SEEDS`` in ``flow/revc.mk``, in the order counted. The grade took the first six further seeds of the same list (``signoff run signoff/granadilla_1200.toml --only drc --seed N -j 4 --out build/signoff/grade_1200_drc_seedN``, the command of ``make GRADE=1200 grade-drc-seed-N``), 16 to 17 minutes each, all clean, and ``make GRADE=1200 grade-drc-coverage`` counts 363 of 570 (63.7%) with ``GRADE_DRC_SEEDS`` in ``flow/grade.mk``. The derivative had no further draws.
 
+The draws went on until revision C and the grade passed the coverage goal, four at a time (three on four threads and one on three) with the seeds chosen as each ended. Each next seed was the one that added the most windows not yet judged or in a running draw. Its windows were taken from its list screened on the same layout (``checks/drc_screen.sh``) where there was one, and else from its draw or screened list on revision C's layout or its draw on revision B's. Revision C's 48 screened seeds are ``REVC_DRC_SCREEN_SEEDS`` in ``flow/revc.mk`` and the grade's 38 ``GRADE_DRC_SCREEN_SEEDS`` in ``flow/grade.mk``. A seed's draw on one layout of this outline had 5 to 14 of its 114 windows outside its draw on another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Further draws
+     - Windows judged clean
+     - Commit of the seed list
+   * - Revision C
+     - 42 (20 new)
+     - 547 of 570 (96.0%)
+     - c08d2d3
+   * - 1.2 GHz grade
+     - 44 (35 new)
+     - 546 of 570 (95.8%)
+     - this record's commit
+   * - Derivative
+     - 1
+     - 238 of 770 (30.9%)
+     - unchanged
+
+Every new draw passed with 0 violations, in 14 to 23 minutes. ``make GRADE=revc revc-drc-coverage`` ends ``PASS drc coverage 96.0% (547 of 570 windows, goal 95%), 0 runs not passed`` and ``make GRADE=1200 grade-drc-coverage`` ends ``PASS drc coverage 95.8% (546 of 570 windows, goal 95%), 0 runs not passed``. The windows of every judged draw are kept in ``runs/revc_drc_windows.txt`` and ``runs/grade_1200_drc_windows_1_6.txt`` (``make GRADE=revc revc-drc-windows``, ``make GRADE=1200 grade-drc-windows``). Three of the grade's draws (seeds 129, 377 and 451) stopped when the disk filled during the run, without a report or with a failed one; their folders were removed and the three were drawn again, and only the second draws count. The derivative had no further draws and stays open.
+
 ``.ci/run`` in a clean clone of 619dfc7 with an empty ``HOME`` passed in 9 minutes 47 seconds on an otherwise idle machine, its three chains' bench, coverage and mutant checks included.
 
 Open
 ----
 
-- DRC coverage of the three layouts stays under 95%: revision C has 470 of 570 windows judged clean (82.5%), the grade 363 of 570 (63.7%) and the derivative 238 of 770 (30.9%) (section DRC draws).
+- DRC coverage of the derivative stays under 95%, at 238 of 770 windows judged clean (30.9%) (section DRC draws).
 - ``sketch_update.sv:45`` (argued in the specification, section Verification) survives the default draws, and ``replication_queue.sv:132`` survives seed 7, argued above.
 - Seeded draws of the grade and the derivative were not rerun on release 1.6's sources.
 - The odd-pointer case depends on ``STAGE_DEPTH`` 2 and a release phase.

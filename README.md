@@ -8,7 +8,7 @@ Revision C (die 294 x 184 um) with its supply grid hidden: replication queues in
 
 ## Targets and results
 
-Release 1.6 (tag `v1.6`) hands off three layouts, each with release 1.6's mends: a full queue with an odd read pointer no longer overwrites its first unread row, and no old row leaves an engine port after a core reset of one edge. They are revision C of the 1.06 GHz part, laid out afresh, and the 1.2 GHz grade and the derivative with 1,024-row queues, each laid out again. Each gave SIGNOFF PASS in its release run (`signoff run <configuration> --release -j 8`): revision C on commit 0dcac26, the grade on commit 3ac2782 and the derivative on commit 3ac2782, 30 passed each. After the release the testbench gained three cases for mutants that had survived, with the two rates that they check now in the interface, and `make signoff` from a clean clone of commit ab9dbce rebuilt the three layouts byte for byte and gave SIGNOFF PASS on each, 30 passed. Each column's figures come from its release run unless the row names another run; the clean-clone runs gave the same layout, timing, power and IR figures.
+Release 1.6 (tag `v1.6`) hands off three layouts, each with release 1.6's mends: a full queue with an odd read pointer no longer overwrites its first unread row, and no old row leaves an engine port after a core reset of one edge. They are revision C of the 1.06 GHz part, laid out afresh, and the 1.2 GHz grade and the derivative with 1,024-row queues, each laid out again. Each gave SIGNOFF PASS in its release run (`signoff run <configuration> --release -j 8`): revision C on commit 0dcac26, the grade on commit 3ac2782 and the derivative on commit 3ac2782, 30 passed each. After the release the testbench gained three cases for mutants that had survived, with the two rates that they check now in the interface, and `make signoff` from a clean clone of commit ab9dbce rebuilt the three layouts byte for byte and gave SIGNOFF PASS on each, 30 passed. Further DRC draws after the release judged 96.0% of revision C's windows and 95.8% of the grade's, every draw clean. Each column's figures come from its release run unless the row names another run; the clean-clone runs gave the same layout, timing, power and IR figures.
 
 | Target | Specification | Revision C | 1.2 GHz grade | Derivative | Run |
 |---|---|---|---|---|---|
@@ -26,7 +26,7 @@ Release 1.6 (tag `v1.6`) hands off three layouts, each with release 1.6's mends:
 | Outline, utilization | 1.6 to 1, 53% | 294 x 184 um, 52.65% | 294 x 184 um, 53.01% | 350 x 219 um, 52.08% | the same |
 | Pins, bump map | release 1.0.1's order by edge | equal, pin by pin | equal, pin by pin | edges and order as release 1.0.1; bumps from the keep-out centre | `make GRADE=<grade> <grade>-views` |
 | Scan chains | 16 on clk within 1%, chain 16 no longer | 766 to 767, 616 | 766 to 767, 615 | 767 to 768, 616 | `<grade>-checks` |
-| DRC | none beyond a stock block | 0 in 547 of 570 windows (96.0%) | 0 in 363 of 570 | 0 in 238 of 770 | release run and the further draws of `make GRADE=<grade> <grade>-drc-coverage` |
+| DRC | none beyond a stock block | 0 in 547 of 570 windows (96.0%) | 0 in 546 of 570 (95.8%) | 0 in 238 of 770 | release run and the further draws of `make GRADE=<grade> <grade>-drc-coverage` |
 | LVS, router violations | clean, 0 | clean, 0 | clean, 0 | clean, 0 | release run |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.6%, 97.2%; 96.7%, 100% | 98.6%, 97.2%; 96.7%, 100% | 99.6%, 99.1%; 96.7%, 100% | `make signoff` on ab9dbce |
 
@@ -72,7 +72,7 @@ Releases 1.0 to 1.6 are tagged `v1.0` to `v1.6`. The [release history](doc/relea
 
 ## Open points
 
-- DRC coverage of the grade and the derivative: the grade has 363 of its 570 windows judged clean (the release run's draw and the 9 seeds of `GRADE_DRC_SEEDS`) and the derivative 238 of 770 (seed 1), against the 95% that revision C reached with 42 further draws (547 of 570, 96.0%, `make GRADE=revc revc-drc-coverage` on commit 2f0c0de). A draw takes 14 to 30 minutes on four threads.
+- DRC coverage of the derivative: 238 of its 770 windows are judged clean (the release run's draw and seed 1), against the 95% that revision C (547 of 570, 96.0%) and the grade (546 of 570, 95.8%) reached with 42 and 44 further draws, every draw clean (`make GRADE=<grade> <grade>-drc-coverage` with the seed lists in `flow/revc.mk` and `flow/grade.mk`, runs record Release 1.6: tests for the surviving mutants). A draw takes 14 to 30 minutes on four threads.
 - The power-up case of the `reset` run shows only from a start with both reset flip-flops high, which the sign-off's netlist runs take and the RTL runs do not. The four-state reset check keeps the register reset at eight cycles in its one-edge run, since after one edge of each reset the register handshake's unreset synchronizers carry an unknown round their loop in four states. Seven assertions besides `mode_change_when_empty` check the edge at which their reset rises and fail from an all-unknown start (design review, Release 1.6).
 - The views checks of the three layouts pass; their comparison of the shift models with the functional ones lists `same_signal` differences and leaves them out (runs record Release 1.6). The views were not made again after the release, since the layouts are unchanged.
 - The grade's setup slack is +26.8 ps, 17 ps below release 1.2's layout.
