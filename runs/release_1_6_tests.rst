@@ -160,7 +160,7 @@ The draws went on until revision C and the grade passed the coverage goal, four 
 
 Every new draw passed with 0 violations, in 14 to 23 minutes. ``make GRADE=revc revc-drc-coverage`` ends ``PASS drc coverage 96.0% (547 of 570 windows, goal 95%), 0 runs not passed`` and ``make GRADE=1200 grade-drc-coverage`` ends ``PASS drc coverage 95.8% (546 of 570 windows, goal 95%), 0 runs not passed``. The windows of every judged draw are kept in ``runs/revc_drc_windows.txt`` and ``runs/grade_1200_drc_windows_1_6.txt`` (``make GRADE=revc revc-drc-windows``, ``make GRADE=1200 grade-drc-windows``). Three of the grade's draws (seeds 129, 377 and 451) stopped when the disk filled during the run, without a report or with a failed one; their folders were removed and the three were drawn again, and only the second draws count. The derivative had no further draws and stays open.
 
-``.ci/run`` in a clean clone of 619dfc7 with an empty ``HOME`` passed in 9 minutes 47 seconds on an otherwise idle machine, its three chains' bench, coverage and mutant checks included.
+``.ci/run`` in a clean clone of 619dfc7 with an empty ``HOME`` passed in 9 minutes 47 seconds on an otherwise idle machine, its three chains' bench, coverage and mutant checks included. On commit 453719f, after the further draws, it passed in 13 minutes 24 seconds in a clean clone with an empty ``HOME``.
 
 Open
 ----
